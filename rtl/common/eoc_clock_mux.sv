@@ -1,0 +1,16 @@
+// Clock mux behind the kit's mux2: select 0 gives clk0, 1 gives clk1
+module eoc_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__mux2_2 u_mux (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// Reset synchronizer: asynchronous assertion, release on the second clk edge.
+// In test_mode the raw reset passes straight through so that scan controls it.
+module eoc_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_n_out = test_mode ? rst_n : stage2;
+
+endmodule
