@@ -205,8 +205,8 @@ Bit    ``STATUS`` field      Meaning
 9      ``enable_refused``    a write that set ``enable`` was refused; write 1 to clear
 =====  ====================  ===================================================================================
 
-``idle`` is 0 while ``enable`` is 1 and for at least 16 cycles after ``enable`` is written to 0, and then becomes
-1 once every FIFO, station, buffer, ECC lane and link register is empty.
+``idle`` is 0 while ``enable`` is 1 and for 16 cycles after every write to ``CONTROL``, and then becomes 1 once
+every FIFO, station, buffer, ECC lane and link register is empty. It reads 1 while BIST runs.
 A link's last symbol may still be on ``link_symbol`` in the cycle where ``idle`` rises.
 
 
