@@ -1,0 +1,626 @@
+Plan of driffield-eoc
+=====================
+
+driffield-eoc is the end-of-column readout periphery of a 256 x 256 hybrid pixel chip, in sky130hd with an 80 MHz
+core clock. It takes hits from the 128 double columns of the matrix, buffers them in four SRAMs and sends them out
+on eight 8b/10b links.
+It is built in two levels.
+The column-group partition ``eoc_colgroup`` serves 32 double columns and is placed four times (``u_colgroup_0`` to
+``u_colgroup_3``, group 0 on the left).
+The top, ``eoc_top``, holds the four partitions, the SRAM buffers, the ECC checker, the link arbiter and encoders,
+the March BIST controller and the register port.
+The behaviour at the ports and registers is specified in Interface of driffield-eoc, and this page does not repeat
+it.
+
+A hit takes the following way through the block.
+A double column's token ring puts a 37-bit packet on its column bus.
+The partition registers it, decodes its Gray times and queues it in the column's FIFO.
+A 32-way arbiter picks one column every two cycles, and the packer adds the column address and seven check bits.
+The 55-bit codeword travels through two route stations to the group's SRAM buffer.
+The buffer reads it back, the checker corrects or flags it, and the link arbiter hands it to an idle link, which
+sends it as six symbols.
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - Level
+     - Module
+     - Function
+   * - colgroup
+     - ``colgroup_receiver``
+     - receive register, ``col_ready`` and the column mask (a masked column is accepted and its packet dropped, so
+       its token ring does not stall)
+   * - colgroup
+     - ``colgroup_gray_decoder``
+     - Gray to binary for the coarse and fine time of arrival
+   * - colgroup
+     - ``colgroup_fifo``
+     - ``FIFO_DEPTH`` decoded packets per double column, entries clock-gated
+   * - colgroup
+     - ``colgroup_arbiter``
+     - 32-way round-robin, priority starting after the last grant, one decision every two cycles
+   * - colgroup
+     - ``colgroup_mux``
+     - eight segment registers of four columns each, loaded through an AND-OR by the decoded grant, then one OR
+       chain
+   * - colgroup
+     - ``colgroup_packer``
+     - column address, SEC-DED encoder, output register, ``pkt_ready`` and ``pkt_idle``
+   * - colgroup
+     - ``colgroup_config``
+     - byte-wide configuration writes, the 32 mask bits and the enable as applied
+   * - top
+     - ``eoc_station``
+     - route pipeline register, one per station and group
+   * - top
+     - ``eoc_buffer``
+     - 256-packet ring buffer of two words per packet, read credits, space flag to the partition, ECC error
+       injection
+   * - top
+     - ``eoc_sram``
+     - wrapper of ``sky130_sram_2kbyte_1rw1r_32x512_8`` (port 0 writes, port 1 reads), BIST mux and read-capture
+       registers
+   * - top
+     - ``eoc_ecc_checker``
+     - four lanes of SEC-DED check, correction and flagging, error counters
+   * - top
+     - ``eoc_link_arbiter``
+     - up to two dispatches per cycle into eight links
+   * - top
+     - ``eoc_link_encoder``
+     - 8b/10b with running disparity and K28.5 idle, one per link
+   * - top
+     - ``eoc_bist``
+     - March C- on the four SRAMs in parallel, pass and fail per macro
+   * - top
+     - ``eoc_regport``
+     - reg_clk side of the register port and its crossing
+   * - top
+     - ``eoc_registers``
+     - core side of the register file: control, masks, BIST, ECC and status
+   * - both
+     - ``eoc_clock_gate``, ``eoc_sync``, ``eoc_reset_sync``, ``eoc_clock_mux``
+     - wrappers of the kit's sdlclkp clock gate, a two-flop synchronizer, a reset synchronizer and the clock mux
+
+The group arbiter is the hardest unit.
+Its requests come from 32 FIFOs spread over 3.5 mm.
+They are the FIFOs' registered non-empty flags, and the grant goes back as a registered 5-bit index with a valid
+bit, which each column decodes for itself.
+Because only one column is granted per decision and the segment registers form a single rank, a packet never meets
+another one in the OR chain, and no vertical cut of the strip carries more than two 37-bit buses.
+
+
+Pipeline and latency
+--------------------
+
+The count below is in rising edges of ``clk`` from the accept edge (edge 0), for a packet that meets no
+contention.
+
+======  ==========================  ==========================================================================
+Edge    Unit                        What is registered
+======  ==========================  ==========================================================================
+0       ``colgroup_receiver``       receive register, in the cycle where ``col_valid`` and ``col_ready`` are high
+1       ``colgroup_fifo``           Gray-decoded packet into the FIFO entry
+2       ``colgroup_arbiter``        grant register (index and valid)
+3       ``colgroup_mux``            segment registers, and the FIFO pop
+4       ``colgroup_packer``         OR chain, column address and SEC-DED encode into the output register
+5       ``eoc_station``             first route station
+6       ``eoc_station``             second route station, at the buffer's write side
+7, 8    ``eoc_buffer``              SRAM write of word 0, then word 1
+9, 10   ``eoc_buffer``              SRAM read of word 0, then word 1 (address sampled)
+10, 11  ``eoc_sram``                read-capture registers, one rising edge after each read
+12      ``eoc_ecc_checker``         check and correction register
+13      ``eoc_link_arbiter``        dispatch into an idle link's packet register
+14      ``eoc_link_encoder``        first symbol, 8b/10b encoded, in the link output register
+======  ==========================  ==========================================================================
+
+That is 14 of the 16 cycles allowed.
+We keep the two spare cycles for a third station in case placement needs one.
+Because the buffer is not bypassed, even when empty, all uncontended packets take the same 14 cycles.
+
+The longest logic in the partition is at edge 4.
+The OR chain runs up to 1.75 mm along the strip and feeds the encoder's XOR trees, and we budget 7 ns for it.
+
+
+Packets and codewords
+---------------------
+
+The partition widens the 37-bit column packet to 48 bits with the type, two flag bits at 0 and the double-column
+address ``{cfg_group, local column}``, and decodes the two times to binary.
+It then appends seven Hsiao (55,48) check bits.
+The fields, the check matrix and the split of the codeword into two SRAM words are in Interface of driffield-eoc,
+Output packet and Check code.
+
+Because the checker recomputes the check bits after the buffer, a bit flipped on the route or in the SRAM is
+corrected or flagged.
+The checker also writes the two flag bits.
+ECC injection flips the chosen codeword bits at the buffer's write side, which lets the bench test correction and
+detection from the ports.
+
+
+Links
+-----
+
+Each link holds the packet that it is sending, one next packet, a symbol count and a count of packets since its
+last K28.5.
+It sends a packet as six data symbols, most significant byte first, and sends K28.5 when it has nothing.
+A receiver takes the first data symbol after a K28.5 as the start of a packet and counts six symbols per packet from
+there.
+Under load a link would otherwise never idle.
+After 128 packets in a row it therefore sends one K28.5 before its next packet.
+A receiver that has slipped finds its alignment again within 769 symbols.
+
+The link arbiter dispatches up to two packets per cycle, round-robin over the four ECC lanes.
+It picks idle links first, and a link on its last symbol counts as idle.
+It fills a busy link's next-packet register only when no link is idle, so an uncontended packet does not wait
+behind another one.
+A link that owes its K28.5 counts as idle only from the cycle in which the comma is on its output.
+Packets on different links can leave in any order, since each carries its own address and time.
+
+
+Rates and read credits
+----------------------
+
+Each column accepts at most one packet per cycle, and its FIFO evens out the bursts of its token ring.
+The arbiter decides once every two cycles from the FIFOs' registered flags, and a pop always shows in the flags
+before the next decision.
+A partition therefore sends at most 0.5 packets per cycle, which is one SRAM word written per cycle on port 0.
+
+The links carry 8 x 8 = 64 payload bits per cycle between commas.
+With one K28.5 after 128 packets a busy link sends 768 data symbols in 769 cycles, which gives 64 x 768 / 769 =
+63.9 bits per cycle, or 63.9 / 48 = 1.33 packets per cycle.
+
+======================================  ===================  ==================
+Source                                  Packets per cycle    Payload bits
+======================================  ===================  ==================
+one group (arbiter, buffer, lane)       0.5                  24
+two busy groups                         1.0                  48
+three busy groups                       1.5                  72
+link arbiter, dispatches                2                    96
+eight links, sustained                  1.33                 63.9
+======================================  ===================  ==================
+
+Any three busy groups fill the links, and two do not.
+With four busy groups the surplus waits in the buffers and the FIFOs and shows as ``col_ready`` low.
+
+The read side works on credits because the SRAM does not hold ``dout1`` past the next rising edge.
+A buffer may only read a packet that already has a register waiting for it.
+Each lane has three packet registers between the SRAM and the dispatch (the capture pair, the ECC register and one
+skid register), and the buffer holds one credit for each.
+A credit is taken when word 0 is read and returned when the packet is dispatched.
+Uncontended, word 0 is read at edge 9 and the packet is dispatched at edge 13.
+The credit can then pay for a read again from edge 14, five cycles after it was taken.
+A lane starts a packet at most every two cycles, one word per cycle.
+In those five cycles it starts three packets (edges 9, 11 and 13), and the fourth, at edge 15, finds the first
+credit back.
+Three credits therefore sustain 0.5 packets per cycle per lane.
+With two credits the third read would wait until edge 14, and a lane would deliver only 0.4 packets per cycle.
+
+``FIFO_DEPTH`` was planned at 2 and is allowed from 1 to 3.
+It sets the partition's size but not the output rate.
+It is set to 3, the depth whose trial synthesis came nearest the planned 15,000 cells per partition (the sizing
+record in runs/ gives the counts).
+Each step adds 32 x 37 = 1,184 flops per partition, about 31,000 um2 of scan flops and at least 16 um of strip
+height at 54% utilization.
+
+
+Partition to buffer
+-------------------
+
+``pkt_valid`` marks a one-cycle transfer.
+The top takes each codeword that it marks, and the stations are plain registers with no ready signal against the
+data.
+A ready signal running back 4 mm would need pipelining and skid registers at each station.
+Flow control therefore acts one step earlier.
+``pkt_ready`` only permits the partition's arbiter to start new grants.
+
+The buffer drops its space flag while fewer than 8 packet slots are free, which leaves at least 7 free when it falls.
+Let the flag fall at edge t.
+It passes the two stations and the partition's input register.
+The arbiter sees it low from edge t + 4, and its last grant can be at edge t + 3.
+A packet is written into the buffer six edges after its grant (grant at edge 2, word 1 written at edge 8).
+The packets that the buffer has not counted at edge t are those granted from edge t - 5 on.
+Between t - 5 and t + 3, at one grant every two cycles, there are at most five grants.
+Five packets fit into the seven free slots with two to spare.
+The flag rises again when 8 slots are free.
+
+The top cannot see into a partition's FIFOs, so each partition reports ``pkt_idle`` from a register beside its
+output register.
+``pkt_idle`` goes through the same two stations as the packets.
+When the top sees it high, the partition's last packet has passed the second station and is counted in the buffer.
+``STATUS.idle`` combines the four delayed ``pkt_idle`` bits, the empty flags of the stations, buffers, ECC lanes and
+link registers, and the enable at 0.
+It stays low for 16 cycles after a write that clears the enable, which covers the time for ``cfg_enable`` to reach
+the partitions and for their ``pkt_idle`` to come back.
+
+
+Clocks and modes
+----------------
+
+Timing is closed at the slow corner (ss, 1.60 V, 100 C) with 5% OCV derates, and hold also at the fast corner (ff,
+1.95 V, -40 C).
+The clock uncertainty is 0.4 ns for setup and 50 ps for hold.
+
+========  ===========  =========  ==============  ===========================================
+Mode      test_mode    scan_en    clk period      Register port side
+========  ===========  =========  ==============  ===========================================
+func      0            0          12.5 ns         ``reg_clk``, 100 ns, asynchronous to clk
+bist      0            0          12.5 ns         ``reg_clk``, 100 ns, asynchronous to clk
+shift     1            1          50 ns           clk, through the clock mux
+========  ===========  =========  ==============  ===========================================
+
+In ``test_mode`` the clock mux puts the register port's side on clk, so scan shift has one clock.
+The reset synchronizers pass their reset input straight through in ``test_mode``, so that scan controls both resets.
+The modes differ in the case analysis on ``test_mode`` and ``scan_en`` and in the false paths around the BIST mux
+(see BIST below).
+The BIST-select register gets no case analysis and is timed in all modes.
+The partition knows only func and shift, and its func constraints hold in the top's bist mode as well, because BIST
+does not reach into the partitions.
+
+The register port crosses between reg_clk and clk as a four-phase handshake.
+The request level goes to the core through a two-flop synchronizer, and the acknowledge level comes back the same
+way.
+Address, write enable and write data are held by the master until ``reg_ack`` and are sampled by the core only after
+its synchronized request is high, at least two clk edges after they settled.
+The read data is registered in the core before its acknowledge level rises and is held until the request falls.
+Each path that crosses is bounded by a maximum delay of one core period (12.5 ns) without clock latency and has
+no hold check, which keeps its settling well inside the synchronizer's two edges.
+
+The clock enters at the centre of the top's bottom edge.
+The top's tree drives the top's registers, the four partitions' ``clk`` pins at the centre of their bottom edges and
+the SRAMs' ``clk0`` and ``clk1``.
+The SRAM clock pins hang on the register tree next to the registers that serve them, not on a separate tree for
+macros.
+
+The read-capture registers' clock must arrive no later than the SRAM's ``clk1``, at both corners and with the OCV
+derates applied against us (capture clock late, ``clk1`` early).
+The kit's SRAM model drives ``dout1`` unknown 1 ns after ``clk1`` rises, but the Liberty shows only the launch from
+the falling edge.
+A hold check therefore compares the capture at the next rising edge against a launch half a cycle earlier, finds a
+large margin, and does not see that the old data goes away 1 ns after the rising edge.
+A capture register clocked later than ``clk1`` by that nanosecond less its hold time would take unknown data.
+We keep the whole nanosecond as margin because it comes from the simulation model and not from a characterized
+hold time, and the project's flat timing script checks this skew for all four SRAMs at both corners.
+
+The SRAM's write side and read capture keep 1.25 ns of setup slack in func, because the SRAM Liberty is typical
+only.
+The read capture has half a cycle, from the falling edge, for the access and the capture register's setup.
+All SRAM timing figures, including the 1 ns above, rest on the typical-only model and are estimates.
+
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a reset synchronizer on the clock of their domain.
+In the core all registers that hold control state have an asynchronous reset: valid bits, pointers, credits,
+counters, arbiter priority, handshake levels, synchronizers and the link output registers.
+Data registers behind a valid bit (FIFO entries, segment, station and capture data) have none, and the SRAM keeps
+its contents, which the cleared pointers make unreachable.
+
+``rst_n`` alone
+   The top's synchronizer releases the top's core logic on the second clk edge after ``rst_n`` rises.
+   Its output is the partitions' ``rst_n``, and each partition releases it again through its synchronizer two
+   edges later.
+   This makes the release inside a partition a short local path.
+   While the core is held, ``col_ready`` is low and the link output registers hold K28.5 at negative disparity
+   (``0x0FA``), with the disparity register at positive.
+   On the reg_clk side, ``rst_n`` sets a core-reset flag asynchronously, which clears the acknowledge path and holds
+   ``reg_ack`` low.
+   The flag is released by a reset synchronizer on reg_clk.
+   A request that is still high after the release is synchronized again, performed and then acknowledged.
+
+``reg_rst_n`` alone
+   It clears the request level, the acknowledge synchronizer, ``reg_ack`` and ``reg_rdata`` on the reg_clk side.
+   The core sees the request fall through its synchronizer, finishes any access that it has started and drops its
+   acknowledge level.
+   The registers, the traffic and BIST go on.
+
+The minimum lengths are 4 clk cycles for ``rst_n`` and 3 reg_clk cycles for ``reg_rst_n`` (Interface of
+driffield-eoc, Resets).
+Since assertion is asynchronous, neither reset needs a clock edge to clear its side.
+The 4 cycles (50 ns) of ``rst_n`` only have to cover the spread of the assertion through the top's reset tree to
+the four partitions and the cells' minimum reset pulse width, which are a few nanoseconds at the slow corner.
+A core reset can be shorter than a reg_clk period and fall between two reg_clk edges, which is why it clears the
+reg_clk side through the asynchronous flag and does not wait for a reg_clk edge.
+Besides the reg_clk side, ``reg_rst_n`` has to clear the handshake.
+While the reg_clk side holds its request low, the core must see it fall through its two-flop synchronizer and drop
+its acknowledge, which takes about 4 clk cycles (50 ns), well inside the 3 cycles (300 ns).
+After 300 ns the core's side of the handshake is idle, and the reg_clk side cannot pick up a stale acknowledge
+once it is released.
+
+
+BIST
+----
+
+One engine in the central block drives all four SRAMs in parallel with the same address and data.
+It writes through port 0 and reads through port 1, one operation per cycle, using the element sequence of March C-
+with solid backgrounds given in Interface of driffield-eoc, BIST.
+In an element with a read and a write on each word, the read of a word goes out in one cycle and its write in the
+next.
+Where one element ends and the next starts on the same word (for example word 511, where the up elements give way
+to the down elements), the read follows the write by one cycle.
+The kit's model allows that, because the write lands on the falling edge before the read's address is sampled.
+
+The read data is captured in the wrapper's read-capture register one rising edge after the read and compared in
+the next cycle.
+The compare therefore works on registered data and stays out of the half cycle after the falling edge.
+A fail bit per macro is set on the first miscompare and held until the next accepted start.
+
+March C- has 10 operations on each of the 512 words, which is 5,120 cycles at one operation per cycle.
+The select, the last read's capture and compare, and the clearing of the buffers at the end add a few cycles, for
+about 5,150 of the 6,000 allowed.
+The measured count is set later from the ``bist`` bench run.
+
+The BIST mux sits in the SRAM wrapper on ``csb0``, ``addr0``, ``din0``, ``csb1`` and ``addr1``, 52 pins per
+SRAM. ``web0`` and ``wmask0`` are tied, since port 0 only ever writes whole words.
+It must fit inside the setup slack that the write side keeps.
+
+BIST and traffic never use the SRAMs at the same time, and the hardware enforces it.
+A start is accepted only while ``CONTROL.enable`` is 0, ``STATUS.idle`` is 1 and BIST is not busy.
+A write that sets the enable while BIST is busy keeps the enable at 0.
+Both refusals are reported in ``STATUS`` (``start_refused``, ``enable_refused``), and all accesses are acknowledged
+as usual.
+Holding back the acknowledge of a start until it could be taken would hang the port.
+A start written while the enable is 1 would not be acknowledged, and the master could not clear the enable while
+the port was busy.
+At the end of BIST the pointers and word phase of all buffers are cleared, so that no BIST pattern is read out as a
+packet.
+
+In func the paths from the BIST engine's registers through the mux to the SRAM pins are false, and in bist the paths
+from the buffer controllers' registers through the mux are false.
+This is sound for three reasons.
+First, each source is timed at the full 80 MHz in the mode where it is selected, so no path that can switch an SRAM
+pin goes untimed.
+Second, the select is a register timed in all modes, and it changes only while both sources are quiet.
+An accepted start finds the buffers empty, and the engine sets the select one cycle before its first operation and
+clears it one cycle after its last.
+Third, the interlock keeps traffic away from the SRAMs for the whole run, and the bench asserts that traffic and
+BIST never overlap.
+
+
+Scan
+----
+
+The design has full scan with sdfxtp and sdfrtp flops and sdlclkp clock gates whose test enable is ``scan_en``.
+There are sixteen chains at the top.
+Each partition has four chains, one per quarter of the strip (local columns 8j to 8j + 7 for chain j).
+Each chain enters and leaves at the centre of the partition's bottom edge.
+The receivers, decoders and FIFOs of a quarter go on its chain, and the arbiter, mux, packer and configuration
+flops along the bottom of the strip are shared out by location so that the four chains have equal length.
+
+Top chain k is a segment of top flops followed by chain k mod 4 of partition k div 4.
+Its length is L(k) = T(k) + P(k mod 4), where T is the top segment and P a partition chain.
+Because the four partitions are identical, the sixteen lengths are equal when the four P are equal and the sixteen
+T are equal.
+Each top segment takes a quarter of its group's top flops (stations, buffer controller, capture registers and ECC
+lane) and a sixteenth of the central block's.
+The longest chain may be at most 10% longer than the shortest, and a script of the project checks it on the
+stitched netlist.
+
+In shift the chains cross between the top's tree and the partitions' trees at 20 MHz, with the shift budgets of
+the partition's ports given under Partition budgets.
+
+
+Floorplan
+---------
+
+Coordinates are in um from the lower-left corner of the top die.
+H is the die height, Hp the partition height, t the distance from the partition's top edge to the die's top edge
+(at most 10 um), and C the width of the central block.
+The SRAM is 683.1 um wide and 416.54 um tall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Object
+     - Place
+   * - top die
+     - 14,080 um wide (256 pixels of 55 um), height H set at RTL freeze (about 630 um)
+   * - ``u_colgroup_g``
+     - 3,500 um wide at x = 10 + 3,520 g, top edge at H - t, orientation R0 (a mirror would reverse the column
+       order)
+   * - upper band
+     - about 50 um under the partitions: stations, buffer controllers with both pointers, BIST mux of the write
+       side, packet, configuration and scan routes
+   * - SRAM row
+     - one row from y = 40 to 456.5, orientation MX, SRAM g holding buffer g, the two SRAMs of each pair 60 um
+       apart and the central block between SRAM 1 and SRAM 2
+   * - central block
+     - x from 7,040 - C/2 to 7,040 + C/2, beside the SRAMs: ECC checker, link arbiter and encoders, BIST engine,
+       registers and register port
+   * - lower band
+     - about 40 um at the bottom: read capture, ECC lanes, link dispatch, bottom-edge pins
+   * - bottom-edge pins
+     - links, register port, clocks, resets and scan, within 200 um of x = 7,040
+
+=======  =====================  ===================
+SRAM     Left edge x            With C = 400 um
+=======  =====================  ===================
+0        5,613.8 - C/2          5,413.8
+1        6,356.9 - C/2          6,156.9
+2        7,040 + C/2            7,240.0
+3        7,783.1 + C/2          7,983.1
+=======  =====================  ===================
+
+No cells are placed in the two gaps.
+
+The partition's pins follow the matrix.
+Local column l has its 39 pins on met2 on the top edge, in column order, between x = 110 l and 110 l + 90 of the
+strip.
+This keeps them inside both the strip and the matrix's 110 um slot of that double column, since the strip starts
+10 um into the slot of its first column.
+The packet, configuration, clock, reset and scan pins lie on the bottom edge within 200 um of the strip's centre.
+Inside the strip each double column's receiver, decoder and FIFO sit under its pins, and the arbiter, mux
+segments and packer run along the bottom.
+With the bottom pins at the centre the partition's internal routes run at most 1.75 mm.
+The top's longest route, from partition 0 or 3 to its SRAM's write pins, is about 4 mm, and the first station sits
+about halfway along it.
+
+After MX the SRAM's pins face the bands as follows.
+
+================================  ==============================================================================
+Side after MX                     Pins
+================================  ==============================================================================
+top edge, to the upper band       ``din0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]`` (and the unused ``dout0``)
+bottom edge, to the lower band    ``dout1``, ``clk1``, ``addr1[1:0]``
+left edge, on met3                ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``, 40 to 185 um below the top
+right edge, on met3               ``addr1[6:2]`` 68 to 96 um below the top, ``csb1`` 21 um above the bottom
+================================  ==============================================================================
+
+Each buffer controller keeps both pointers in the upper band.
+Its read address and ``csb1`` run down the gap beside its SRAM, and the write port's side pins are reached from the
+gap on the other side.
+The gap between SRAM 0 and SRAM 1 therefore carries SRAM 0's read port and SRAM 1's write port side pins, and the
+same holds for SRAM 2 and SRAM 3.
+SRAM 1's read port and SRAM 2's write port face the central block.
+
+
+Layers and power
+----------------
+
+The partition routes on met1 to met4.
+Its rails are on met1, its straps and power pins on met4, and its column pins on met2.
+The top routes on met1 to met5, with its grid on met4 (vertical) and met5 (horizontal).
+The met5 straps cross the partitions and the SRAMs and join their met4 power pins.
+The SRAMs block met1 to met4 almost entirely and leave only met5 to cross them.
+Their supply pins are ``vccd1`` and ``vssd1``.
+
+The supply enters only at the top's bottom edge, with one feed point per rail every 440 um on the met5 straps.
+That is 32 points per rail, 8 under each partition (3,520 = 8 x 440).
+With the points at x = 220 + 440 i, the two nearest the centre are at 6,820 and 7,260 and leave the 440 um between
+them for the 400 um of bottom-edge pins.
+Inside the SRAM row the met4 straps can rise only in the gaps and the central block.
+Beside the row they run from the bottom edge to the partitions.
+
+The drop limit of 3% per rail is shared between the levels, since their drops add.
+The partition gets 1%, from its met4 power pins to its cells.
+Its grid is short, because the strip is about 120 um tall and fed along its whole width.
+The top gets 2%, from the feed points to each cell and macro pin and to the partitions' power pins, which lie
+furthest from the feeds.
+Each SRAM is counted at 5 mW at full rate, about 3 mA at 1.60 V (an estimate from the typical-only model).
+The power of the partitions and of the top's logic comes from the activity of the workload run, and the drops are
+set later from the sign-off runs of each level.
+
+
+Sizes and margins
+-----------------
+
+The partition height follows from its cell area A at 54% utilization over the 3,500 um width:
+
+   Hp = A / (0.54 x 3,500 um)
+
+rounded up to whole rows of 2.72 um.
+At the planned 15,000 cells and an average of 12 to 15 um2 per cell, with a scan flop at 26 um2, this gives 95 to
+120 um.
+A and Hp are set at RTL freeze from the synthesized area.
+The partition's area is then 3,500 um x Hp, about 0.42 mm2 at 120 um.
+
+The die height adds up the column from the top:
+
+   H = t + Hp + 50 + 416.54 + 40
+
+which is about 630 um with Hp = 120 um and t = 5 um.
+
+The central block holds about 1,200 flops of links, masks and registers plus the ECC, 8b/10b and dispatch logic,
+roughly 66,000 um2 of cells (an estimate).
+At 60% utilization it needs about 110,000 um2, which over the SRAM row's height of 416.5 um is at least 265 um of
+width.
+We plan C at about 400 um to leave room for the side pins of SRAM 1 and SRAM 2, the trunks of the clock and reset
+trees and the met4 straps that feed the upper band.
+C is set at RTL freeze from the synthesized area of these units.
+
+The worst cut of the upper band is at x = 5,700, over SRAM 0 and past group 0's second station.
+Group 0's packet route has ended there, while group 1's has not, and the configuration and scan wires of groups 0
+and 1 still run towards their partitions.
+
+============================================================  =========
+Wires across the cut at x = 5,700                              Count
+============================================================  =========
+group 1 packet (``pkt_valid``, ``pkt_data``, ``pkt_idle``)     57
+group 1 ``pkt_ready``                                          1
+configuration of groups 0 and 1 (12 each)                      24
+scan of groups 0 and 1 (10 each)                               20
+clock and reset of groups 0 and 1                              4
+buffer 0 to the central block (BIST, injection, status)        about 30
+total                                                          about 136
+============================================================  =========
+
+In the 50 um band there are 73 met3 tracks and 14 met5 tracks, and about 30% of the 147 met1 tracks, since the
+band's cells take the rest.
+That is about 131 tracks, which is short of 136.
+The met5 strap pitch over the SRAM row must therefore leave at least half of its 122 met5 tracks free, which adds
+about 60 tracks and brings the cut to about 70%.
+The open area beside the SRAM row also lets the router take group 0's configuration and scan wires along the lower
+band.
+Sending the masks as byte writes keeps 40 wires off this cut, 20 for each partition.
+
+Each 60 um gap carries about 20 signal wires.
+These are the read port's five side address bits, ``csb1`` and ``addr1[1:0]`` of the left SRAM, the ten side pins of
+the right SRAM's write port, and a few credit and status wires between the bands.
+Against 130 met2 tracks that is little, and the gap width is set by a met4 strap pair with its vias and by the
+access to the SRAMs' met3 side pins.
+
+=====================================  =====================  ================
+Margin                                 Planned                Allowed
+=====================================  =====================  ================
+latency without contention             14 cycles              16
+BIST                                   about 5,150 cycles     6,000
+link load with three busy groups       1.5 packets per cycle  1.33 taken
+dispatch                               2 packets per cycle    1.33 needed
+buffer slots after the flag falls      7 free                 5 can arrive
+=====================================  =====================  ================
+
+
+Partition budgets
+-----------------
+
+The partition is timed alone with the budgets below.
+Each delay counts from the mean clock arrival at the partition's port registers, which sit next to their pins.
+All minimum delays are 0.
+
+=================================================================  =========  ======  ===========
+Port                                                               Direction  Mode    Max delay
+=================================================================  =========  ======  ===========
+``col_valid``, ``col_data``                                        in         func    5.2 ns
+``col_ready``                                                      out        func    5.2 ns
+``pkt_valid``, ``pkt_data``, ``pkt_idle``                          out        func    8.0 ns
+``pkt_ready`` and the ``cfg_*`` ports                              in         func    8.0 ns
+all ports                                                          both       shift   25.0 ns
+=================================================================  =========  ======  ===========
+
+``rst_n`` is asynchronous and goes only to the partition's reset synchronizer.
+Like the other asynchronous inputs it is bounded by one core period.
+``cfg_group`` is tied at the top and only keeps the constraint for completeness.
+
+The column budgets follow from the top's 5.0 ns at the matrix edge.
+The matrix abuts the top's top edge, and the partition's top edge is a few microns under it.
+The top's share between its pin and the partition's pin is its port buffer and a few microns of wire, for which
+we allow 0.2 ns.
+The partition therefore sees 5.0 + 0.2 = 5.2 ns on both the input and the output side.
+Since the top counts its budget from the mean arrival at the same receive registers, no clock term enters the
+split.
+That leaves the partition 12.5 - 5.2 - 0.4 = 6.9 ns between its pin and its port register.
+
+The packet and configuration budgets follow from the stations.
+Each partition port has a register of the top one route away.
+For ``pkt_valid``, ``pkt_data``, ``pkt_idle`` and ``pkt_ready`` it is the group's first station, and for the
+``cfg_*`` ports it is the register file in the central block.
+The top gets 8.0 ns for that route, its clock offset and the far register's setup or clock-to-output, because its
+routes are long.
+The longest is the ``cfg_*`` route to partition 0 or 3, about 5.5 mm, which a buffered route covers in about 4 ns
+at the slow corner (an estimate until the flat timing).
+The partition keeps 12.5 - 8.0 - 0.4 = 4.1 ns, which is plenty for a register next to its pin.
+
+The hold side of the column inputs needs a word of explanation.
+The 0.0 ns minimum input delay counts from the mean clock arrival at the receive registers, as all port budgets
+here do.
+The clock's insertion delay to those registers therefore does not add to the hold requirement.
+What remains is the skew of each receive register about the mean, which the partition's tree keeps within 300 ps,
+plus the 50 ps of hold uncertainty, and the hold repair covers it with a few delay cells where needed.
+The flat timing at the fast corner confirms it across both levels.
