@@ -30,3 +30,33 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in test_mode the reset synchronizer is bypassed so that scan controls the reset"
+
+# Partition budgets, counted from the mean clock arrival at the port registers (the plan, Partition budgets)
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["col_*"]
+modes = ["func"]
+input_ns = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["pkt_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10.0

@@ -1,0 +1,33 @@
+# driffield-eoc build
+
+include tools/tools.mk
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+LIB_SLOW = $(KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST = $(KIT_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL = $(KIT_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+TECH_LEF = $(KIT_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF = $(KIT_DIR)/lef/sky130_fd_sc_hd.lef
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+
+# Probe and power-domain cells have no place here
+DONT_USE_CELLS = *__probe* *__lpflow*
+
+# Synthesis maps only to flops that have a plain scan twin. Enable flops are kept out too, because their
+# scan twins are slower.
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) *__edf* *__sedf* *__sdf* *__dfxbp* *__dfrbp* *__dfsbp* *__dfbb* *__dfrtn*
+
+export PDK_ROOT FLOW_HOME LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEF PLATFORM_DIR DONT_USE_CELLS THREADS
+
+# Each level adds its own targets to all and its own checks to ci
+.PHONY: all ci FORCE
+all: colgroup
+ci: colgroup-ci
+
+FORCE:
+
+include flow/colgroup/colgroup.mk
+-include flow/top/top.mk
