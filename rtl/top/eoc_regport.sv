@@ -61,8 +61,11 @@ module eoc_regport (
 
   assign start = req_in && !req_level && !reg_ack && !done_seen && !ack_seen;
 
-  always_ff @(posedge port_clk or negedge port_rst_n) begin
-    if (!port_rst_n) begin
+  // The sampled request is cleared by a core reset too. Otherwise a request that the master dropped just after an
+  // acknowledge, which the core reset then took away, would still look raised at the next port clock edge and the
+  // wiped access would be started again.
+  always_ff @(posedge port_clk or negedge ack_rst_n) begin
+    if (!ack_rst_n) begin
       req_in <= 1'b0;
     end else begin
       req_in <= reg_req;
