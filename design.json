@@ -72,7 +72,8 @@
       "+test=links +seed=10",
       "+test=three_groups +seed=11",
       "+test=far_grants +seed=12"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/eoc_model_pkg.sv",

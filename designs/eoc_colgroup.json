@@ -54,7 +54,8 @@
       "+test=far_grants +seed=12",
       "+test=masks +seed=8",
       "+test=reset_core +seed=5"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/eoc_model_pkg.sv",
