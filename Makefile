@@ -30,4 +30,5 @@ ci: colgroup-ci
 FORCE:
 
 include flow/colgroup/colgroup.mk
+include tools/equiv.mk
 -include flow/top/top.mk
