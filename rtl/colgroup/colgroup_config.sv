@@ -47,11 +47,15 @@ module colgroup_config (
   end
 
   // Column mask
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mask <= 32'd0;
-    end else if (write_port) begin
-      mask[8 * byte_port +: 8] <= data_port;
+  // Each byte has its own decoded write. An indexed part-select write here came out of one Verilog writer as a
+  // shift by a negative amount, which a simulator then read as a different shift.
+  for (genvar index = 0; index < 4; index++) begin : u_mask_byte
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        mask[8 * index +: 8] <= 8'd0;
+      end else if (write_port && (byte_port == 2'(index))) begin
+        mask[8 * index +: 8] <= data_port;
+      end
     end
   end
 
