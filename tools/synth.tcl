@@ -9,6 +9,11 @@ set_thread_count $env(THREADS)
 
 # Kit
 read_liberty $env(LIB_SLOW)
+if {[info exists env(ADDITIONAL_LIBS)]} {
+    foreach lib $env(ADDITIONAL_LIBS) {
+        read_liberty $lib
+    }
+}
 read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEF)
 
@@ -22,7 +27,13 @@ if {[info exists env(RTL_PARAMETERS)]} {
         lappend parameters -parameter $setting
     }
 }
-read_rtl -top $top {*}$parameters {*}$env(RTL_FILES)
+set boxes {}
+if {[info exists env(SYNTH_BLACKBOXES)]} {
+    foreach module $env(SYNTH_BLACKBOXES) {
+        lappend boxes -blackbox $module
+    }
+}
+read_rtl -top $top {*}$parameters {*}$boxes {*}$env(RTL_FILES)
 
 # Registers stay as written, one cell per bit of the RTL, so that equivalence and sign-off pair them by name.
 # Instantiated clock gates are kept as they are.
