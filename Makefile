@@ -25,7 +25,19 @@ export PDK_ROOT FLOW_HOME LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEF PLATFO
 # Each level adds its own targets to all and its own checks to ci
 .PHONY: all ci FORCE
 all: colgroup
-ci: colgroup-ci
+ci: colgroup-ci ci-signoff ci-faults
+
+# Sign-off checks that need only the sources, at both levels, each in its own folder
+SIGNOFF_SOURCE_CHECKS = lock,design,bench,coverage,mutants
+
+.PHONY: ci-signoff ci-faults
+ci-signoff:
+	signoff run signoff/eoc_top.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top
+	signoff run signoff/eoc_colgroup.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_colgroup
+
+# Deliberate faults of the project's own checks
+ci-faults: colgroup-equiv-selftest $(COLGROUP_BUILD)/place.def
+	sh tests/cases/floorplan_fault.sh $(COLGROUP_BUILD)/place.def flow/colgroup/settings.tcl $(CELL_LEF) build/faults/floorplan
 
 FORCE:
 

@@ -3,7 +3,13 @@ design = "designs/eoc_colgroup.json"
 
 [files]
 synth = "build/colgroup/synth.v"
-def = "build/colgroup/place.def"
+def = "build/colgroup/final.def"
+gds = "build/colgroup/views/eoc_colgroup.gds"
+
+# The top's met5 straps cross every met4 power pin of the strip at 54.4 um, so the drop is taken from the met4
+# pins inwards, as the plan shares it out (1% in the partition)
+[power]
+mode = "func"
 
 [[mode]]
 name = "func"
