@@ -21,6 +21,12 @@ sdc = ["constraints/top.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
+[[macro]]
+name = "eoc_colgroup"
+lef = "build/colgroup/views/eoc_colgroup.lef"
+gds = "build/colgroup/views/eoc_colgroup.gds"
+lib = { slow = "build/colgroup/views/eoc_colgroup_ss_100C_1v60.lib", typical = "build/colgroup/views/eoc_colgroup_tt_025C_1v80.lib", fast = "build/colgroup/views/eoc_colgroup_ff_n40C_1v95.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -38,3 +44,8 @@ scheme = "other"
 from = ["rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in test_mode the reset synchronizers are bypassed so that scan controls the resets"
+
+# Supply feed points on the met5 straps at the bottom edge, one per rail every 440 um
+[power]
+sources.VDD = [["met5", 220.0, 6.120], ["met5", 660.0, 6.120], ["met5", 1100.0, 6.120], ["met5", 1540.0, 6.120], ["met5", 1980.0, 6.120], ["met5", 2420.0, 6.120], ["met5", 2860.0, 6.120], ["met5", 3300.0, 6.120], ["met5", 3740.0, 6.120], ["met5", 4180.0, 6.120], ["met5", 4620.0, 6.120], ["met5", 5060.0, 6.120], ["met5", 5500.0, 6.120], ["met5", 5940.0, 6.120], ["met5", 6380.0, 6.120], ["met5", 6820.0, 6.120], ["met5", 7260.0, 6.120], ["met5", 7700.0, 6.120], ["met5", 8140.0, 6.120], ["met5", 8580.0, 6.120], ["met5", 9020.0, 6.120], ["met5", 9460.0, 6.120], ["met5", 9900.0, 6.120], ["met5", 10340.0, 6.120], ["met5", 10780.0, 6.120], ["met5", 11220.0, 6.120], ["met5", 11660.0, 6.120], ["met5", 12100.0, 6.120], ["met5", 12540.0, 6.120], ["met5", 12980.0, 6.120], ["met5", 13420.0, 6.120], ["met5", 13860.0, 6.120]]
+sources.VSS = [["met5", 220.0, 9.520], ["met5", 660.0, 9.520], ["met5", 1100.0, 9.520], ["met5", 1540.0, 9.520], ["met5", 1980.0, 9.520], ["met5", 2420.0, 9.520], ["met5", 2860.0, 9.520], ["met5", 3300.0, 9.520], ["met5", 3740.0, 9.520], ["met5", 4180.0, 9.520], ["met5", 4620.0, 9.520], ["met5", 5060.0, 9.520], ["met5", 5500.0, 9.520], ["met5", 5940.0, 9.520], ["met5", 6380.0, 9.520], ["met5", 6820.0, 9.520], ["met5", 7260.0, 9.520], ["met5", 7700.0, 9.520], ["met5", 8140.0, 9.520], ["met5", 8580.0, 9.520], ["met5", 9020.0, 9.520], ["met5", 9460.0, 9.520], ["met5", 9900.0, 9.520], ["met5", 10340.0, 9.520], ["met5", 10780.0, 9.520], ["met5", 11220.0, 9.520], ["met5", 11660.0, 9.520], ["met5", 12100.0, 9.520], ["met5", 12540.0, 9.520], ["met5", 12980.0, 9.520], ["met5", 13420.0, 9.520], ["met5", 13860.0, 9.520]]
