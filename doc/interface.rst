@@ -64,6 +64,11 @@ synchronizers still hold the partition, while ``CONTROL.enable`` is 0, and while
 A column whose mask bit is set (``MASK``) is still accepted when enabled, and its packets are dropped, so its token
 ring never stalls.
 
+Each column has a FIFO of three packets. An empty column whose group has nothing else queued accepts three
+packets on consecutive cycles before ``col_ready`` can fall.
+The group arbiter is round-robin over the columns that hold packets, so under sustained load the 32 columns of a
+group share the group's rate equally.
+
 
 Output packet
 -------------
@@ -270,7 +275,8 @@ Resets
 =============  ==================  ======================================================================================
 Reset          Minimum length      What it does alone
 =============  ==================  ======================================================================================
-``rst_n``      4 ``clk`` cycles    clears all core state: packets in flight are lost, registers return to their reset
+``rst_n``      4 ``clk`` cycles    clears all core state: packets in flight are lost (none accepted before the reset is
+                                   sent after it), registers return to their reset
                                    values, BIST stops, links send ``0x0FA``, ``col_ready`` is low, ``reg_ack`` is low
 ``reg_rst_n``  3 ``reg_clk``       clears the register port's own side: ``reg_ack`` and ``reg_rdata`` go low; registers,
                cycles              traffic and BIST go on
