@@ -7,14 +7,12 @@ We synthesized the full partition at each depth (a parameter override in a scrat
 and took each through scan twins, the 54% floorplan, stitching and placement with the committed scripts
 (runs cg-size-1, cg-size-2 and cg-size-3, at commit ad0e37c).
 
-=====  ==========  =========  ===========  =======  =========  =========  ==========  =========
-Depth  Synthesis   Registers  Synth area   Height   Placed     Taps       Utilization  WNS
-       cells                  (um2)        (um)     cells                 placed       (ns)
-=====  ==========  =========  ===========  =======  =========  =========  ==========  =========
-1      5,132       2,975      78,600       57.12    7,187      2,909      55.0%       +1.74
-2      7,567       4,191      110,615      78.88    10,075     3,921      55.6%       +1.43
-3      9,990       5,439      145,069      103.36   12,735     5,060      54.8%       +1.94
-=====  ==========  =========  ===========  =======  =========  =========  ==========  =========
+.. csv-table::
+   :header: Depth, Synthesis cells, Registers, Synthesis area (um2), Height (um), Placed cells, Taps, Utilization placed, WNS (ns)
+
+   1, "5,132", "2,975", "78,600", 57.12, "7,187", "2,909", 55.0%, +1.74
+   2, "7,567", "4,191", "110,615", 78.88, "10,075", "3,921", 55.6%, +1.43
+   3, "9,990", "5,439", "145,069", 103.36, "12,735", "5,060", 54.8%, +1.94
 
 Placed cells include port and repair buffers and leave out taps. Slack is at ss_100C_1v60 with 5% OCV, 0.4 ns
 setup uncertainty, an ideal clock and parasitics estimated from placement.

@@ -3,16 +3,18 @@ Runs
 
 Each run that decided something has a record beside this table.
 Slack is at ss_100C_1v60 with 5% OCV and 0.4 ns setup uncertainty unless the record says otherwise.
-Before the clock tree, clocks are ideal and parasitics are estimated from placement.
+Before the clock tree, clocks are ideal and parasitics are estimated from placement, and hold is at the slow
+corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
 
-==============  ==========  ========  =============  ========  ========  ========  =========  =====  ==============  =============================
-Run             Commit      Level     Stage reached  WNS (ns)  TNS (ns)  Hold      Overflow   DRC    Area            Record
-==============  ==========  ========  =============  ========  ========  ========  =========  =====  ==============  =============================
-cg-size-1       ad0e37c     colgroup  placement      +1.74     0         -0.11     not run    -      3,500 x 57.12   colgroup-sizing
-cg-size-2       ad0e37c     colgroup  placement      +1.43     0         +0.23     not run    -      3,500 x 78.88   colgroup-sizing
-cg-size-3       ad0e37c     colgroup  placement      +1.94     0         +0.24     not run    -      3,500 x 103.36  colgroup-sizing
-cg-place-1      none        colgroup  placement      -0.59     n/r       n/r       not run    -      3,500 x 103.36  colgroup-trial-placement
-cg-place-3      ad0e37c     colgroup  placement      +2.16     0         +0.26     not run    -      3,500 x 103.36  colgroup-trial-placement
-==============  ==========  ========  =============  ========  ========  ========  =========  =====  ==============  =============================
+.. csv-table::
+   :header: Run, Commit, Level, Stage reached, WNS (ns), TNS (ns), Hold (ns), Overflow, DRC, Area, Record
+   :widths: 10, 8, 8, 10, 7, 7, 7, 7, 5, 12, 19
 
-n/r: not recorded. Hold before the clock tree is at the slow corner with ideal clocks.
+   cg-size-1, ad0e37c, colgroup, placement, +1.74, 0, -0.11, not run, not run, 3500 x 57.12, colgroup-sizing
+   cg-size-2, ad0e37c, colgroup, placement, +1.43, 0, +0.23, not run, not run, 3500 x 78.88, colgroup-sizing
+   cg-size-3, ad0e37c, colgroup, placement, +1.94, 0, +0.24, not run, not run, 3500 x 103.36, colgroup-sizing
+   cg-place-1, not committed, colgroup, placement, -0.59, not recorded, not recorded, not run, not run, 3500 x 103.36, colgroup-trial-placement
+   cg-place-3, ad0e37c, colgroup, placement, +2.16, 0, +0.26, not run, not run, 3500 x 103.36, colgroup-trial-placement
+   cg-route-1, 530c668, colgroup, GDS and whole sign-off, +1.766, 0, +0.094, 0, 1 (npc.2), 3500 x 103.36, colgroup-first-signoff
+   mut-top-2, 7405baf, top, mutation check, , , , , , , mutation-reading
+   top-place-1, 855d239, top, placement, +1.072, 0, +0.214, not run, not run, 14080 x 620.16, top-trial-placement
