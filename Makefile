@@ -44,3 +44,6 @@ FORCE:
 include flow/colgroup/colgroup.mk
 include tools/equiv.mk
 -include flow/top/top.mk
+include flow/checks.mk
+include tools/checks.mk
+include tools/sim.mk
