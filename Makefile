@@ -35,6 +35,20 @@ ci-signoff:
 	signoff run signoff/eoc_top.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top
 	signoff run signoff/eoc_colgroup.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_colgroup
 
+# Whole sign-off of both levels from a clean build, then the project's own checks across them
+.PHONY: signoff signoff-colgroup signoff-top own-checks
+signoff: signoff-colgroup signoff-top own-checks
+
+signoff-colgroup: colgroup
+	signoff run signoff/eoc_colgroup.toml
+
+signoff-top: top signoff-colgroup
+	signoff run signoff/eoc_top.toml
+
+own-checks: signoff-top
+	$(MAKE) check-utilization check-scan-chains check-ir check-flat-timing check-sram-slack check-skew \
+		check-scan-colgroup check-scan-top check-reset-colgroup check-reset-top
+
 # Deliberate faults of the project's own checks
 ci-faults: colgroup-equiv-selftest $(COLGROUP_BUILD)/place.def
 	sh tests/cases/floorplan_fault.sh $(COLGROUP_BUILD)/place.def flow/colgroup/settings.tcl $(CELL_LEF) build/faults/floorplan

@@ -78,7 +78,8 @@
   "spec": "doc/interface.rst",
   "model": "model/eoc_model_pkg.sv",
   "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8"
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "eoc_colgroup"
   ],
   "platform": "sky130hd",
   "flow": {
