@@ -40,6 +40,7 @@
       "rtl/top/eoc_sram.sv",
       "rtl/top/eoc_station.sv",
       "rtl/top/eoc_top.sv",
+      "model/sram_fault_pkg.sv",
       "model/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
       "model/eoc_model_pkg.sv",
       "tb/eoc_link_receiver.sv",

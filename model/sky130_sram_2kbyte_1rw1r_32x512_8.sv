@@ -16,6 +16,8 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   output logic [31:0] dout1
 );
 
+  import sram_fault_pkg::*;
+
   logic [31:0] mem [0:511];
 
   logic        csb0_reg;
@@ -25,6 +27,13 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   logic [31:0] din0_reg;
   logic        csb1_reg;
   logic [8:0]  addr1_reg;
+
+  // Own path for the stuck-bit fault
+  string instance_path;
+
+  initial begin
+    instance_path = plain_path($sformatf("%m"));
+  end
 
   // port 0 sample
   always @(posedge clk0) begin
@@ -46,7 +55,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       end
     end
     if (!csb0_reg && web0_reg) begin
-      dout0 <= #3 mem[addr0_reg];
+      dout0 <= #3 faulted_word(instance_path, addr0_reg, mem[addr0_reg]);
     end
   end
 
@@ -60,7 +69,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   // port 1 read
   always @(negedge clk1) begin
     if (!csb1_reg) begin
-      dout1 <= #3 mem[addr1_reg];
+      dout1 <= #3 faulted_word(instance_path, addr1_reg, mem[addr1_reg]);
     end
   end
 

@@ -3,6 +3,7 @@
 module eoc_tb;
 
   import eoc_model_pkg::*;
+  import sram_fault_pkg::*;
 
   // Register map
   localparam logic [7:0] ADDRESS_CONTROL = 8'h00;
@@ -35,6 +36,11 @@ module eoc_tb;
   localparam int ACCESS_TIMEOUT = 200;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int PORT_RESET_CYCLES = 3;
+  localparam int FIFO_PACKETS = 3;
+
+  // Under sustained load every column holds packets, so the round-robin grants of two columns differ by at most
+  // one. A column can also hold its receive register and three FIFO entries at either end of the window.
+  localparam int SHARE_SPREAD = 1 + 2 * (FIFO_PACKETS + 1);
 
   localparam real REG_CLK_PERIOD = 100.0;
   localparam real REG_CLK_OFFSET = 3.1;
@@ -206,6 +212,7 @@ module eoc_tb;
   longint window_symbols = 0;
   longint link_symbols [LINKS];
   logic   window_comma [LINKS];
+  longint window_accepts [COLUMNS];
 
   // Column driver
   bit          saturate [COLUMNS];
@@ -239,6 +246,7 @@ module eoc_tb;
       saturate[c] = 1'b0;
       offer_budget[c] = 0;
       column_sequence[c] = '0;
+      window_accepts[c] = 0;
     end
   end
 
@@ -335,6 +343,9 @@ module eoc_tb;
     local_column = column % 32;
     accepted_total++;
     group_accepted[group]++;
+    if (window_open) begin
+      window_accepts[column]++;
+    end
     if (!intake_allowed) begin
       fail($sformatf("column %0d accepted a packet while enable is 0", column));
     end
@@ -671,7 +682,34 @@ module eoc_tb;
     for (int k = 0; k < LINKS; k++) begin
       window_comma[k] = 1'b0;
     end
+    for (int c = 0; c < COLUMNS; c++) begin
+      window_accepts[c] = 0;
+    end
     window_open = 1'b1;
+  endtask
+
+  // Equal share of a busy group's rate
+  task automatic check_share(input int group);
+    longint fewest;
+    longint most;
+    int starved;
+    fewest = window_accepts[32 * group];
+    most = fewest;
+    starved = 32 * group;
+    for (int c = 32 * group; c < 32 * group + 32; c++) begin
+      if (window_accepts[c] < fewest) begin
+        fewest = window_accepts[c];
+        starved = c;
+      end
+      if (window_accepts[c] > most) begin
+        most = window_accepts[c];
+      end
+    end
+    $display("group %0d share: %0d to %0d packets per column", group, fewest, most);
+    if (most - fewest > longint'(SHARE_SPREAD)) begin
+      fail($sformatf("group %0d columns got %0d to %0d packets under sustained load (column %0d fewest)", group,
+                     fewest, most, starved));
+    end
   endtask
 
   function automatic real close_window();
@@ -686,9 +724,22 @@ module eoc_tb;
     #(clk_period * fraction);
   endtask
 
+  // The outputs are checked just after rst_n falls, before any clock edge, because the reset is asynchronous.
   task automatic pulse_core_reset(input int cycles);
     rst_n = 1'b0;
-    #(clk_period * cycles);
+    #(clk_period / 20.0);
+    if (col_ready !== '0) begin
+      fail($sformatf("col_ready 0x%032h as rst_n falls", col_ready));
+    end
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack is not 0 as rst_n falls");
+    end
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_symbol[10*k +: 10] !== 10'h0FA) begin
+        fail($sformatf("link %0d sends 0x%03h as rst_n falls", k, link_symbol[10*k +: 10]));
+      end
+    end
+    #(clk_period * cycles - clk_period / 20.0);
     rst_n = 1'b1;
   endtask
 
@@ -733,10 +784,33 @@ module eoc_tb;
     if (payload < PAYLOAD_LIMIT) begin
       fail($sformatf("payload %0.2f bits per cycle is below %0.1f", payload, PAYLOAD_LIMIT));
     end
+    for (int g = 0; g < GROUPS; g++) begin
+      check_share(g);
+    end
     stop_traffic();
     drain();
     set_intake(1'b0);
     wait_idle();
+  endtask
+
+  // Three packets on consecutive cycles into local column l of every group, each group empty before
+  task automatic burst_every_group(input int local_column);
+    @(posedge clk);
+    for (int g = 0; g < GROUPS; g++) begin
+      offer_budget[32 * g + local_column] = FIFO_PACKETS;
+    end
+    @(negedge clk);
+    for (int n = 0; n < FIFO_PACKETS; n++) begin
+      @(posedge clk);
+      @(negedge clk);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (accepted_last[32 * g + local_column] !== 1'b1) begin
+          fail($sformatf("empty column %0d took only %0d of %0d packets on consecutive cycles",
+                         32 * g + local_column, n, FIFO_PACKETS));
+        end
+      end
+    end
+    drain(200);
   endtask
 
   // Latency
@@ -776,7 +850,7 @@ module eoc_tb;
   endtask
 
   // BIST
-  task automatic run_bist_to_end(output longint cycles);
+  task automatic run_bist_to_end(output longint cycles, input logic [3:0] expected_fail = 4'd0);
     logic [31:0] status;
     realtime start_time;
     int polls;
@@ -796,9 +870,24 @@ module eoc_tb;
     if (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]) begin
       fail($sformatf("BIST did not finish, STATUS 0x%08h", status));
     end
-    if (!status[STATUS_BIST_PASS] || status[7:4] != 4'd0) begin
+    if (expected_fail == 4'd0 && (!status[STATUS_BIST_PASS] || status[7:4] != 4'd0)) begin
       fail($sformatf("BIST failed, STATUS 0x%08h", status));
     end
+    if (expected_fail != 4'd0 && (status[STATUS_BIST_PASS] || status[7:4] != expected_fail)) begin
+      fail($sformatf("BIST with a stuck bit in macro %0d gives STATUS 0x%08h", $clog2(expected_fail), status));
+    end
+  endtask
+
+  // BIST with one stuck bit in the read data of macro g
+  task automatic run_bist_with_fault(input int group);
+    longint cycles;
+    fault_instance = $sformatf("u_sram_%0d.u_macro", group);
+    fault_word = random_below(512);
+    fault_bit = random_below(32);
+    fault_value = next_random() & 1;
+    $display("stuck bit in macro %0d: word %0d, bit %0d at %0b", group, fault_word, fault_bit, fault_value);
+    run_bist_to_end(cycles, 4'(1 << group));
+    fault_instance = "";
   endtask
 
   task automatic run_bist();
@@ -859,6 +948,12 @@ module eoc_tb;
     if (cycles > longint'(BIST_LIMIT)) begin
       fail($sformatf("BIST took %0d cycles", cycles));
     end
+
+    // Each macro fails alone, then all pass again
+    for (int g = 0; g < GROUPS; g++) begin
+      run_bist_with_fault(g);
+    end
+    run_bist_to_end(cycles);
 
     // Start is refused while enable is 1
     set_intake(1'b1);
@@ -964,6 +1059,15 @@ module eoc_tb;
     end
     stop_traffic();
     drain();
+
+    // Enabled and empty, every col_ready high
+    wait_cycles(4);
+    if (col_ready !== '1) begin
+      fail($sformatf("col_ready 0x%032h with enable set and every FIFO empty", col_ready));
+    end
+    at_core_phase(0.4);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    check_register(ADDRESS_CONTROL, CONTROL_RESET, '1, ACCESS_TIMEOUT);
 
     // In each cycle of a register access
     set_intake(1'b0);
@@ -1091,6 +1195,22 @@ module eoc_tb;
     wait_idle();
   endtask
 
+  // Mask pattern whose four bytes all differ
+  function automatic logic [31:0] distinct_bytes();
+    logic [7:0] bytes [4];
+    bit repeated;
+    for (int b = 0; b < 4; b++) begin
+      do begin
+        bytes[b] = next_random();
+        repeated = 1'b0;
+        for (int other = 0; other < b; other++) begin
+          repeated |= (bytes[other] == bytes[b]);
+        end
+      end while (repeated);
+    end
+    return {bytes[3], bytes[2], bytes[1], bytes[0]};
+  endfunction
+
   // Masks
   task automatic run_masks();
     logic [31:0] pattern;
@@ -1126,6 +1246,17 @@ module eoc_tb;
     check_register(ADDRESS_MASK + 8'd2, pattern);
     write_register(ADDRESS_MASK + 8'd1, 32'd0);
     wait_cycles(200);
+
+    // Four different bytes in every mask, twice
+    for (int n = 0; n < 2; n++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        write_register(ADDRESS_MASK + 8'(g), distinct_bytes());
+      end
+      wait_cycles(200);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      check_register(ADDRESS_MASK + 8'(g), mask_now[g]);
+    end
     stop_traffic();
     drain();
     set_intake(1'b0);
@@ -1177,6 +1308,23 @@ module eoc_tb;
       end
       write_register(ADDRESS_ECC_COUNT + 8'(g), next_random());
       check_register(ADDRESS_ECC_COUNT + 8'(g), 32'd0);
+    end
+
+    // Single error on every codeword bit of every group
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int b = 0; b < CODEWORD_BITS; b++) begin
+        write_register(ADDRESS_ECC_INJECT, {16'd0, 6'd0, 6'(b), 1'b0, 2'(g), 1'b1});
+        @(posedge clk);
+        offer_packet(32 * g + random_below(32));
+        drain(200);
+      end
+      check_register(ADDRESS_ECC_INJECT, 32'd0, 32'd1);
+      check_register(ADDRESS_ECC_COUNT + 8'(g), {16'(ecc_uncorrectable[g]), 16'(ecc_corrected[g])});
+      if (ecc_corrected[g] != CODEWORD_BITS || ecc_uncorrectable[g] != 0) begin
+        fail($sformatf("group %0d counts %0d corrected and %0d uncorrectable of %0d single errors", g,
+                       ecc_corrected[g], ecc_uncorrectable[g], CODEWORD_BITS));
+      end
+      write_register(ADDRESS_ECC_COUNT + 8'(g), 32'd0);
     end
 
     // Clean traffic after
@@ -1265,6 +1413,11 @@ module eoc_tb;
     if (group_accepted[quiet] != 0) begin
       fail("the quiet group sent packets");
     end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g != quiet) begin
+        check_share(g);
+      end
+    end
     stop_traffic();
     drain();
     set_intake(1'b0);
@@ -1276,6 +1429,11 @@ module eoc_tb;
     int pairs [8][2] = '{'{1, 9}, '{0, 31}, '{9, 1}, '{31, 0}, '{3, 28}, '{15, 16}, '{7, 24}, '{0, 16}};
     logic [127:0] columns;
     set_intake(1'b1);
+
+    // Bursts into every column
+    for (int l = 0; l < 32; l++) begin
+      burst_every_group(l);
+    end
 
     // Single pairs in every group at once
     foreach (pairs[p]) begin
