@@ -25,7 +25,16 @@ export PDK_ROOT FLOW_HOME LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEF PLATFO
 # Each level adds its own targets to all and its own checks to ci
 .PHONY: all ci FORCE
 all: colgroup
-ci: colgroup-ci ci-signoff ci-faults
+ci: colgroup-ci ci-signoff ci-faults top-early
+
+FORCE:
+
+include flow/colgroup/colgroup.mk
+include tools/equiv.mk
+-include flow/top/top.mk
+include flow/checks.mk
+include tools/checks.mk
+include tools/sim.mk
 
 # Sign-off checks that need only the sources, at both levels, each in its own folder
 SIGNOFF_SOURCE_CHECKS = lock,design,bench,coverage,mutants
@@ -53,11 +62,7 @@ own-checks: signoff-top
 ci-faults: colgroup-equiv-selftest $(COLGROUP_BUILD)/place.def
 	sh tests/cases/floorplan_fault.sh $(COLGROUP_BUILD)/place.def flow/colgroup/settings.tcl $(CELL_LEF) build/faults/floorplan
 
-FORCE:
-
-include flow/colgroup/colgroup.mk
-include tools/equiv.mk
--include flow/top/top.mk
-include flow/checks.mk
-include tools/checks.mk
-include tools/sim.mk
+# The top's constraints held to its limits on its synthesized netlist, which CI does not place
+.PHONY: top-early
+top-early: $(TOP_BUILD)/synth.v
+	signoff run signoff/eoc_top.toml --early $<

@@ -1,9 +1,11 @@
 include = "signoff/eoc_top.limits.toml"
 design = "design.json"
+patience = 3                   # the top's tools read four partitions and 14 mm of routing
 
 [files]
 synth = "build/top/synth.v"
-def = "build/top/place.def"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
@@ -17,15 +19,24 @@ sdc = ["constraints/top.sdc"]
 name = "shift"
 sdc = ["constraints/top.sdc"]
 
+# The layout uses a copy of the SRAM's LEF with a gate area on every input pin, since the kit's has none
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+lef = "build/top/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["model/sram_fault_pkg.sv", "model/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
+# The abstract is the top's own, written from the routed partition with its real shapes along the edges
 [[macro]]
 name = "eoc_colgroup"
-lef = "build/colgroup/views/eoc_colgroup.lef"
+lef = "build/top/views/eoc_colgroup.lef"
 gds = "build/colgroup/views/eoc_colgroup.gds"
 lib = { slow = "build/colgroup/views/eoc_colgroup_ss_100C_1v60.lib", typical = "build/colgroup/views/eoc_colgroup_tt_025C_1v80.lib", fast = "build/colgroup/views/eoc_colgroup_ff_n40C_1v95.lib" }
+
+# The SRAM's view limits the slew at its address and mask pins to 0.04 ns, which no cell of the kit drives.
+# The SDC holds them to the 0.5 ns that the view allows on its other inputs.
+[[timing.macro_pin]]
+name = ["u_sram_*.u_macro/addr0*", "u_sram_*.u_macro/addr1*", "u_sram_*.u_macro/wmask0*"]
+reason = "the kit's typical-only SRAM view sets 0.04 ns on these pins, below any cell's output slew"
 
 [[inserted]]
 hold = { scan_en = 0 }
