@@ -421,7 +421,7 @@ The SRAM is 683.1 um wide and 416.54 um tall.
    * - Object
      - Place
    * - top die
-     - 14,080 um wide (256 pixels of 55 um), height H set at RTL freeze (about 630 um)
+     - 14,080 um wide (256 pixels of 55 um), 620.16 um tall (set at RTL freeze, see Sizes and margins)
    * - ``u_colgroup_g``
      - 3,500 um wide at x = 10 + 3,520 g, top edge at H - t, orientation R0 (a mirror would reverse the column
        order)
@@ -439,14 +439,14 @@ The SRAM is 683.1 um wide and 416.54 um tall.
    * - bottom-edge pins
      - links, register port, clocks, resets and scan, within 200 um of x = 7,040
 
-=======  =====================  ===================
-SRAM     Left edge x            With C = 400 um
-=======  =====================  ===================
-0        5,613.8 - C/2          5,413.8
-1        6,356.9 - C/2          6,156.9
-2        7,040 + C/2            7,240.0
-3        7,783.1 + C/2          7,983.1
-=======  =====================  ===================
+=======  =====================  ===========================
+SRAM     Left edge x            As built, with C = 330 um
+=======  =====================  ===========================
+0        5,613.8 - C/2          5,448.8
+1        6,356.9 - C/2          6,191.9
+2        7,040 + C/2            7,205.0
+3        7,783.1 + C/2          7,948.1
+=======  =====================  ===========================
 
 No cells are placed in the two gaps.
 
@@ -519,13 +519,19 @@ rounded up to whole rows of 2.72 um.
 At the planned 15,000 cells and an average of 12 to 15 um2 per cell, with a scan flop at 26 um2, this gives 95 to
 120 um.
 A and Hp are set at RTL freeze from the synthesized area.
-The partition's area is then 3,500 um x Hp, about 0.42 mm2 at 120 um.
+At ``FIFO_DEPTH`` 3 the partition synthesizes to 9,990 cells, and A is 184,104 um2 with the scan twins and one
+buffer per port, which the placement adds.
+With the taps counted against the rows this gives 38 rows, Hp = 103.36 um, and a placed utilization of 54.9% (run
+cg-place-3).
+The partition's area is 3,500 x 103.36 um, or 0.36 mm2.
 
 The die height adds up the column from the top:
 
    H = t + Hp + 50 + 416.54 + 40
 
 which is about 630 um with Hp = 120 um and t = 5 um.
+As built, with Hp = 103.36 um, t = 8.16 um, an upper band of 52.4 um and the SRAM row from y = 39.66 um, the die
+is 620.16 um tall.
 
 The central block holds about 1,200 flops of links, masks and registers plus the ECC, 8b/10b and dispatch logic,
 roughly 66,000 um2 of cells (an estimate).
@@ -534,6 +540,8 @@ width.
 We plan C at about 400 um to leave room for the side pins of SRAM 1 and SRAM 2, the trunks of the clock and reset
 trees and the met4 straps that feed the upper band.
 C is set at RTL freeze from the synthesized area of these units.
+Their synthesized cells with scan twins take 53,944 um2, and at 40% over the row's height that is 330 um, which
+the floorplan uses. The block placed at 61.6% (run top-place-1).
 
 The worst cut of the upper band is at x = 5,700, over SRAM 0 and past group 0's second station.
 Group 0's packet route has ended there, while group 1's has not, and the configuration and scan wires of groups 0
