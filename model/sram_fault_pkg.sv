@@ -3,7 +3,8 @@
 `timescale 1ns/1ps
 package sram_fault_pkg;
 
-  // Instance to fault, matched against the end of the model's own path (for example "u_sram_2.u_macro").
+  // Instance to fault, matched against the end of the model's own path (for example "u_sram_2.u_macro"). The
+  // match takes no boundary before the name, because a flattened netlist may prefix the instance's name.
   // Empty turns the fault off.
   string       fault_instance = "";
   int unsigned fault_word = 0;
@@ -29,9 +30,6 @@ package sram_fault_pkg;
     end
     start = plain.len() - fault_instance.len();
     if (start < 0) begin
-      return 1'b0;
-    end
-    if (start > 0 && plain[start - 1] != ".") begin
       return 1'b0;
     end
     return plain.substr(start, plain.len() - 1) == fault_instance;
