@@ -85,14 +85,18 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -max 5.6 [get_ports {link_symbol[*]}]
     set_output_delay {*}$outside -min 0.0 [get_ports {link_symbol[*]}]
 
-    # Scan ports carry nothing outside shift, so they get half the core period. In func and bist the inputs
-    # are held instead.
+    # Scan ports carry nothing outside shift. In func and bist the inputs are held, and scan_out gets only 1 ns
+    # of the core cycle outside, since the chains of partitions 0 and 3 end 5 mm from their pins.
     if {$mode eq "flow"} {
-        set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
-        set_input_delay {*}$outside -max 6.25 $scan_inputs
-        set_input_delay {*}$outside -min 0.0 $scan_inputs
+        set_input_delay {*}$outside -max 6.25 [get_ports {scan_in[*]}]
+        set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+        # scan_en and test_mode hold still through every shift and capture and are held by case analysis in
+        # every sign-off mode. Here they only have to arrive within the cycle, or the flow would chase their
+        # 5 mm routes into the far partitions at half a core period.
+        set_input_delay {*}$outside -max 0.0 [get_ports {scan_en test_mode}]
+        set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
     }
-    set_output_delay {*}$outside -max 6.25 [get_ports {scan_out[*]}]
+    set_output_delay {*}$outside -max 1.0 [get_ports {scan_out[*]}]
     set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
     # Register port, at half of reg_clk
@@ -109,7 +113,13 @@ if {$mode eq "shift"} {
     # synchronizers included. Bound them to one core period and drop their hold checks.
     set resets [get_ports {rst_n reg_rst_n}]
     set_max_delay 12.5 -ignore_clock_latency -from $resets
-    set_false_path -hold -from $resets
+    if {$mode eq "flow"} {
+        # In shift the resets pass the synchronizers' bypass and meet a removal check at every register. The
+        # flow keeps that check against clk, so that it is repaired with the rest.
+        set_input_delay {*}$outside -min 0.0 $resets
+    } else {
+        set_false_path -hold -from $resets
+    }
 
     # Clock crossings
     # clk and reg_clk are asynchronous and meet only in the register port's synchronizers and in the request
@@ -121,9 +131,9 @@ if {$mode eq "shift"} {
 }
 
 if {$mode eq "flow"} {
-    # scan_en and test_mode are held at 0 in func and bist, and in shift the port side runs on clk, so their
-    # paths into the reg_clk side exist only in the flow's merged view.
-    set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks reg_clk]
+    # The scan ports are held in func and bist, and in shift the port side runs on clk, so their paths into the
+    # reg_clk side exist only in the flow's merged view.
+    set_false_path -from [get_ports {scan_en test_mode scan_in[*]}] -to [get_clocks reg_clk]
 }
 
 # BIST and traffic

@@ -38,11 +38,38 @@ lib = { slow = "build/colgroup/views/eoc_colgroup_ss_100C_1v60.lib", typical = "
 name = ["u_sram_*.u_macro/addr0*", "u_sram_*.u_macro/addr1*", "u_sram_*.u_macro/wmask0*"]
 reason = "the kit's typical-only SRAM view sets 0.04 ns on these pins, below any cell's output slew"
 
+# scan_out carries nothing outside shift, and in func and bist gets 1 ns of the core cycle outside
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 1.0]
+
+# With scan_en at 0 the partitions ignore scan_in, which the stitching moved from the ports to the top's flops
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_colgroup_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "chains are stitched by location after the first global placement, each ahead of a partition chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.req_level", "u_regport.done_level"]
+modes = ["func", "bist"]
+reason = "request level to clk and done level back to reg_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.addr_hold", "u_regport.we_hold", "u_regport.wdata_hold"]
+to = ["u_regport.acc_addr", "u_regport.acc_we", "u_regport.acc_wdata"]
+modes = ["func", "bist"]
+reason = "held by the master until reg_ack and taken by the core only after its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.rdata_hold"]
+to = ["u_regport.reg_rdata"]
+modes = ["func", "bist"]
+reason = "registered before the done level rises and held until the request falls"
 
 [[crossing]]
 scheme = "reset"

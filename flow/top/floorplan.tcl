@@ -39,7 +39,9 @@ set sram_height [ord::dbu_to_microns [[$db findMaster $sram_master] getHeight]]
 # the column port buffers. The SRAM's top edge sits 0.8 um above a multiple of 6.9 um, where routes reach its
 # top pins cleanly, and the partitions sit on whole rows so that rows end at their edges.
 set lower_band 40.0
-set upper_band 50.0
+# The band is 80 um, not the planned 50. At 50 um the global route overflowed over SRAM 1, where 383 nets had
+# to cross the band against 377 tracks.
+set upper_band 80.0
 set core_bottom $row_height
 set sram_grid 6.9
 set sram_grid_offset 0.8
@@ -75,7 +77,9 @@ foreach inst $partitions group {0 1 2 3} {
 # Its width comes from the synthesized area of the central units at a low utilization, which leaves room for
 # the side pins of SRAM 1 and SRAM 2, the clock and reset trunks and the straps that feed the upper band.
 set central_units {u_ecc* u_link* u_bist.* u_registers.* u_regport.*}
-set central_utilization 0.40
+# At 40% the block's rows ended 63% full after repair, and the worst gcells of the global route lay at its
+# edge by SRAM 2's side pins, so it is sized at 30%.
+set central_utilization 0.30
 set central_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

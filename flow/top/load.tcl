@@ -1,4 +1,4 @@
-# Kit, macro views and the previous stage of eoc_top, at the slow corner
+# Kit, macro views and the previous stage of eoc_top
 
 source flow/top/settings.tcl
 source scripts/flow_checks.tcl
@@ -10,6 +10,39 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
 read_lef $::env(COLGROUP_LEF)
-read_liberty $::env(LIB_SLOW)
-read_liberty $::env(SRAM_LIB)
-read_liberty $::env(COLGROUP_LIB_SLOW)
+
+# Placement is timed at the slow corner alone. From the clock tree on, a stage sets corners to {slow fast}
+# before it sources this file, and the SRAM's typical view stands in at both.
+if {![info exists corners]} {
+    set corners slow
+}
+array set cell_lib [list slow $::env(LIB_SLOW) fast $::env(LIB_FAST)]
+array set colgroup_lib [list slow $::env(COLGROUP_LIB_SLOW) fast $::env(COLGROUP_LIB_FAST)]
+if {[llength $corners] == 1} {
+    read_liberty $cell_lib($corners)
+    read_liberty $::env(SRAM_LIB)
+    read_liberty $colgroup_lib($corners)
+} else {
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner $cell_lib($corner)
+        read_liberty -corner $corner $::env(SRAM_LIB)
+        read_liberty -corner $corner $colgroup_lib($corner)
+    }
+}
+
+# Shift mode beside the flow's merged one
+# In shift the register port's side runs on clk through the clock mux, which the merged view cuts, so the hold
+# and removal checks of that side are repaired in a mode of their own, with a scene for each corner.
+proc add_shift_mode {} {
+    set_mode shift
+    set ::env(SIGNOFF_MODE) shift
+    read_sdc_strict $::env(TOP_SDC)
+    unset ::env(SIGNOFF_MODE)
+    set_propagated_clock [all_clocks]
+    foreach corner $::corners {
+        define_scene shift_$corner -mode shift \
+            -liberty [list $::cell_lib($corner) $::env(SRAM_LIB) $::colgroup_lib($corner)]
+    }
+    set_mode flow
+}

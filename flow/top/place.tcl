@@ -9,6 +9,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 
+# Scan chains
+# The chains follow a first placement, and the second one then sees their wires.
+global_placement -density $place_density
+source flow/top/scan_stitch.tcl
+
 # Every endpoint is timed
 check_constrained
 
@@ -19,13 +24,15 @@ global_placement -density $place_density
 
 # Port buffers and electrical repair
 # Every switching port gets a buffer. The column ports' buffers land in the two rows above the partitions.
-# Tie cells are left as the scan swap made them, one for 32 flops, since the chain stitching takes them away.
 estimate_parasitics -placement
 buffer_ports
 repair_design
 
 # Detailed placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# and2_0 has an npc notch 0.16 um inside its left edge, which broke npc.2 against its neighbours in the first
+# routed layout. One free site on each side keeps them apart.
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_connect

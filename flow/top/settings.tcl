@@ -16,6 +16,31 @@ set pin_layer met2
 # Placement
 set place_density 0.60
 
+# Clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_pin_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_pin_step 150.0
+set capture_clock_margin 0.05
+set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+set clock_max_skew 0.3
+set scan_enable_max_fanout 64
+set hold_margin 0.1
+
 # Routing
 set min_routing_layer met1
 set max_routing_layer met5
+set clock_min_routing_layer met3
+set routing_adjustment 0.0
+set repair_margin 20
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Fill
+set decap_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Extraction
+set rc_rules_max $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_min $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -1,0 +1,11 @@
+# eoc_colgroup abstract for the top's router
+
+# The partition's own abstract closes each layer over the whole block and 0.24 um past its edges, which shuts
+# every pin in. This one keeps the real shapes within 2 um of the edges, where the top's wires reach the pins,
+# and closes the rest.
+set edge_detail 2
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_db $::env(COLGROUP_BUILD)/final.odb
+write_abstract_lef -edge_detail $edge_detail $::env(COLGROUP_LEF)
