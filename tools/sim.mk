@@ -49,7 +49,7 @@ check-reset-top: $(TOP_SIM_NETLIST) $(COLGROUP_SIM_NETLIST)
 # testbench's own FAIL verdict, so that a compile error can't pass for a found fault.
 # $(1) case name, $(2) fault script, $(3) netlist, $(4) testbench module, $(5) other sources, $(6) plusargs,
 # $(7) verdict word
-define expect_failure
+define expect_sim_failure
 	mkdir -p $(SIM_BUILD)/faults
 	sed -z -f $(2) $(3) > $(SIM_BUILD)/faults/$(1).v
 	! cmp -s $(3) $(SIM_BUILD)/faults/$(1).v
@@ -60,11 +60,11 @@ define expect_failure
 endef
 
 check-sim-faults: $(COLGROUP_SIM_NETLIST) $(COLGROUP_CHAIN_LIST) $(TOP_SIM_NETLIST) $(TOP_CHAIN_LIST)
-	$(call expect_failure,colgroup_scan,tests/cases/colgroup_scan_fault.sed,$(COLGROUP_SIM_NETLIST),\
+	$(call expect_sim_failure,colgroup_scan,tests/cases/colgroup_scan_fault.sed,$(COLGROUP_SIM_NETLIST),\
 		colgroup_scan_tb,$(COLGROUP_SCAN_SOURCES),+chain_list=$(COLGROUP_CHAIN_LIST),SCAN)
-	$(call expect_failure,colgroup_reset,tests/cases/colgroup_reset_fault.sed,$(COLGROUP_SIM_NETLIST),\
+	$(call expect_sim_failure,colgroup_reset,tests/cases/colgroup_reset_fault.sed,$(COLGROUP_SIM_NETLIST),\
 		colgroup_reset_tb,tests/reset/colgroup_reset_tb.sv,,RESET)
-	$(call expect_failure,top_scan,tests/cases/top_scan_fault.sed,$(TOP_SIM_NETLIST),\
+	$(call expect_sim_failure,top_scan,tests/cases/top_scan_fault.sed,$(TOP_SIM_NETLIST),\
 		top_scan_tb,$(COLGROUP_SIM_NETLIST) $(TOP_SCAN_SOURCES),+chain_list=$(TOP_CHAIN_LIST),SCAN)
-	$(call expect_failure,top_reset,tests/cases/top_reset_fault.sed,$(TOP_SIM_NETLIST),\
+	$(call expect_sim_failure,top_reset,tests/cases/top_reset_fault.sed,$(TOP_SIM_NETLIST),\
 		top_reset_tb,$(COLGROUP_SIM_NETLIST) $(SIM_SRAM_MODEL) tests/reset/top_reset_tb.sv,,RESET)
