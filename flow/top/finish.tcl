@@ -4,7 +4,7 @@ set corners {slow fast}
 source flow/top/load.tcl
 source flow/top/reports.tcl
 source flow/top/sram_clocks.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 
 set block [ord::get_db_block]
 

@@ -1,4 +1,4 @@
-# eoc_top: synthesis, floorplan, power grid, placement, clock tree, routing and GDS
+# eoc_top: synthesis, floorplan, power grid, placement, clock tree, routing, ECO and GDS
 
 TOP_BUILD ?= build/top
 TOP_VIEWS = $(TOP_BUILD)/views
@@ -37,7 +37,7 @@ TOP_RC_RULES = $(foreach corner,min max,\
 	$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(corner).calibre)
 
 .PHONY: top top-views top-synth top-floorplan top-pdn top-place top-report top-cts top-global-route top-route \
-	top-final top-gds
+	top-eco top-final top-gds
 
 all: top
 top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/place.png $(TOP_BUILD)/place_centre.png $(TOP_BUILD)/final.png \
@@ -51,6 +51,7 @@ top-report: $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/timing_$(mode).txt)
 top-cts: $(TOP_BUILD)/cts.def
 top-global-route: $(TOP_BUILD)/global_route.def
 top-route: $(TOP_BUILD)/route.def
+top-eco: $(TOP_BUILD)/eco.def
 top-final: $(TOP_BUILD)/final.def
 top-gds: $(TOP_BUILD)/final.gds
 
@@ -150,12 +151,20 @@ $(TOP_BUILD)/route.def: $(TOP_BUILD)/route.key $(TOP_BUILD)/global_route.def
 	$(PNR_RUN) -log $(TOP_BUILD)/route.log flow/top/route.tcl > /dev/null \
 		|| (tail -20 $(TOP_BUILD)/route.log; exit 1)
 
+# Electrical repair on the extracted routes, and the changed nets routed again
+$(TOP_BUILD)/eco.key: $(TOP_BUILD)/route.key FORCE
+	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) flow/top/eco.tcl
+
+$(TOP_BUILD)/eco.def: $(TOP_BUILD)/eco.key $(TOP_BUILD)/route.def
+	$(PNR_RUN) -log $(TOP_BUILD)/eco.log flow/top/eco.tcl > /dev/null \
+		|| (tail -20 $(TOP_BUILD)/eco.log; exit 1)
+
 # Final database, netlist and extracted parasitics, then timing per mode and corner on them
-$(TOP_BUILD)/finish.key: $(TOP_BUILD)/route.key FORCE
+$(TOP_BUILD)/finish.key: $(TOP_BUILD)/eco.key FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(TOP_MODES)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) flow/top/finish.tcl \
 		flow/top/sram_clocks.tcl
 
-$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/finish.key $(TOP_BUILD)/route.def
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/finish.key $(TOP_BUILD)/eco.def
 	$(PNR_RUN) -log $(TOP_BUILD)/finish.log flow/top/finish.tcl > /dev/null \
 		|| (tail -20 $(TOP_BUILD)/finish.log; exit 1)
 	for mode in $(TOP_MODES); do \
