@@ -66,3 +66,27 @@ ci-faults: colgroup-equiv-selftest $(COLGROUP_BUILD)/place.def
 .PHONY: top-early
 top-early: $(TOP_BUILD)/synth.v
 	signoff run signoff/eoc_top.toml --early $<
+
+# Hand-off views of the assembled periphery for chip integration
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: handoff
+handoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v colgroup-views flow/top/handoff_views.tcl
+	mkdir -p $(HANDOFF_DIR)
+	grep -v set_driving_cell $(TOP_SDC) > $(HANDOFF_DIR)/eoc_top_views.sdc
+	VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/top/handoff_views.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
+		|| (tail -20 $(HANDOFF_DIR)/abstract.log; exit 1)
+	for corner in $(HANDOFF_CORNERS); do \
+		VIEW=$$corner HANDOFF_DIR=$(HANDOFF_DIR) COLGROUP_LIB_TYPICAL=$(COLGROUP_VIEWS)/eoc_colgroup_tt_025C_1v80.lib \
+		$(PNR_RUN) flow/top/handoff_views.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(TOP_BUILD)/final.gds $(HANDOFF_DIR)/eoc_top.gds
+	cp $(TOP_BUILD)/final.v $(HANDOFF_DIR)/eoc_top.v
+	cp $(COLGROUP_BUILD)/final.v $(HANDOFF_DIR)/eoc_colgroup.v
+	cp $(TOP_BUILD)/final_slow.spef $(HANDOFF_DIR)/eoc_top_ss_100C_1v60.spef
+	cp $(TOP_BUILD)/final_fast.spef $(HANDOFF_DIR)/eoc_top_ff_n40C_1v95.spef
+	cp $(COLGROUP_BUILD)/final_slow.spef $(HANDOFF_DIR)/eoc_colgroup_ss_100C_1v60.spef
+	cp $(COLGROUP_BUILD)/final_fast.spef $(HANDOFF_DIR)/eoc_colgroup_ff_n40C_1v95.spef
+	cp $(TOP_SDC) $(HANDOFF_DIR)/eoc_top.sdc

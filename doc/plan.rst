@@ -421,12 +421,12 @@ The SRAM is 683.1 um wide and 416.54 um tall.
    * - Object
      - Place
    * - top die
-     - 14,080 um wide (256 pixels of 55 um), 620.16 um tall (set at RTL freeze, see Sizes and margins)
+     - 14,080 um wide (256 pixels of 55 um), 650.08 um tall (set at RTL freeze, see Sizes and margins)
    * - ``u_colgroup_g``
      - 3,500 um wide at x = 10 + 3,520 g, top edge at H - t, orientation R0 (a mirror would reverse the column
        order)
    * - upper band
-     - about 50 um under the partitions: stations, buffer controllers with both pointers, BIST mux of the write
+     - 82.36 um under the partitions (planned at about 50 um): stations, buffer controllers with both pointers, BIST mux of the write
        side, packet, configuration and scan routes
    * - SRAM row
      - one row from y = 40 to 456.5, orientation MX, SRAM g holding buffer g, the two SRAMs of each pair 60 um
@@ -440,12 +440,12 @@ The SRAM is 683.1 um wide and 416.54 um tall.
      - links, register port, clocks, resets and scan, within 200 um of x = 7,040
 
 =======  =====================  ===========================
-SRAM     Left edge x            As built, with C = 330 um
+SRAM     Left edge x            As built, with C = 440 um
 =======  =====================  ===========================
-0        5,613.8 - C/2          5,448.8
-1        6,356.9 - C/2          6,191.9
-2        7,040 + C/2            7,205.0
-3        7,783.1 + C/2          7,948.1
+0        5,613.8 - C/2          5,393.8
+1        6,356.9 - C/2          6,136.9
+2        7,040 + C/2            7,260.0
+3        7,783.1 + C/2          8,003.1
 =======  =====================  ===========================
 
 No cells are placed in the two gaps.
@@ -530,8 +530,10 @@ The die height adds up the column from the top:
    H = t + Hp + 50 + 416.54 + 40
 
 which is about 630 um with Hp = 120 um and t = 5 um.
-As built, with Hp = 103.36 um, t = 8.16 um, an upper band of 52.4 um and the SRAM row from y = 39.66 um, the die
-is 620.16 um tall.
+As built, with Hp = 103.36 um, t = 8.16 um, an upper band of 82.36 um and the SRAM row from y = 39.66 um, the die
+is 650.08 um tall.
+The first placement used a band of 52.4 um, and its global route overflowed over SRAM 1 (383 nets against 377
+tracks, run top-route-1), so the band was widened until the route had no overflow.
 
 The central block holds about 1,200 flops of links, masks and registers plus the ECC, 8b/10b and dispatch logic,
 roughly 66,000 um2 of cells (an estimate).
@@ -541,7 +543,9 @@ We plan C at about 400 um to leave room for the side pins of SRAM 1 and SRAM 2, 
 trees and the met4 straps that feed the upper band.
 C is set at RTL freeze from the synthesized area of these units.
 Their synthesized cells with scan twins take 53,944 um2, and at 40% over the row's height that is 330 um, which
-the floorplan uses. The block placed at 61.6% (run top-place-1).
+the first placement used (the block placed at 61.6%, run top-place-1).
+The clock tree, the repair and the routes of the side pins then crowded it, and the floorplan now sizes it at 30%,
+which gives C = 440 um.
 
 The worst cut of the upper band is at x = 5,700, over SRAM 0 and past group 0's second station.
 Group 0's packet route has ended there, while group 1's has not, and the configuration and scan wires of groups 0
@@ -567,6 +571,12 @@ about 60 tracks and brings the cut to about 70%.
 The open area beside the SRAM row also lets the router take group 0's configuration and scan wires along the lower
 band.
 Sending the masks as byte writes keeps 40 wires off this cut, 20 for each partition.
+
+This estimate fell short of what the router found.
+Besides the bus wires above, the band carries the buffer controllers, the repair buffers of the long routes and
+the clock tree, and the SRAMs' top-edge pins draw wires across it, so at 52.4 um the global route counted 383
+nets against 377 tracks over SRAM 1 (run top-route-1).
+At 82.36 um the route has no overflow, which costs 30 um of die height.
 
 Each 60 um gap carries about 20 signal wires.
 These are the read port's five side address bits, ``csb1`` and ``addr1[1:0]`` of the left SRAM, the ten side pins of
