@@ -98,7 +98,7 @@ Design review of driffield-eoc
      - serious
      - The capture registers' clock must arrive no later than ``clk1`` at both corners with OCV. The SRAM clock
        pins hang on the register tree, and the project's flat timing script checks the skew.
-     - flat timing
+     - flat timing (own-checks-1): capture clock 0.35 to 0.40 ns before ``clk1`` at ss, 0.11 to 0.14 ns at ff
    * - S2
      - The top cannot see into the partitions' FIFOs, so ``STATUS.idle`` can rise while packets still wait in a
        partition, and a BIST start accepted then meets them in the buffer.
@@ -120,7 +120,7 @@ Design review of driffield-eoc
      - minor
      - The 0.0 ns minimum counts from the mean clock arrival at the receive registers. Only their skew about the
        mean remains, which the tree keeps within 300 ps and the hold repair covers.
-     - flat timing at the fast corner
+     - flat timing at the fast corner (own-checks-1): worst hold +0.011 ns, on a path across a partition boundary
    * - S5
      - With ``pkt_valid`` held until ``pkt_ready``, the ready reaches the partition through two stations three
        cycles late, and packets in flight are lost or sent twice unless every station gets a skid buffer.

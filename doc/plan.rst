@@ -642,3 +642,21 @@ The clock's insertion delay to those registers therefore does not add to the hol
 What remains is the skew of each receive register about the mean, which the partition's tree keeps within 300 ps,
 plus the 50 ps of hold uncertainty, and the hold repair covers it with a few delay cells where needed.
 The flat timing at the fast corner confirms it across both levels.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 7405baf, the last change to ``rtl/``, and the freeze was declared with the runs
+recorded in runs/ after it.
+The outlines follow from it.
+
+==============  ======================  ======================================================================
+Level           Outline                 Derivation
+==============  ======================  ======================================================================
+eoc_colgroup    3,500 x 103.36 um       38 rows of 2.72 um, from 184,104 um2 at 54% over 3,500 um
+eoc_top         14,080 x 650.08 um      t + Hp + upper band + SRAM + lower band = 8.16 + 103.36 + 82.36 +
+                                        416.54 + 39.66
+==============  ======================  ======================================================================
+
+From here on an RTL change needs its reason from a report, a review or a failing test, and goes through the same
+review as the plan.

@@ -18,3 +18,10 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    cg-route-1, 530c668, colgroup, GDS and whole sign-off, +1.766, 0, +0.094, 0, 1 (npc.2), 3500 x 103.36, colgroup-first-signoff
    mut-top-2, 7405baf, top, mutation check, , , , , , , mutation-reading
    top-place-1, 855d239, top, placement, +1.072, 0, +0.214, not run, not run, 14080 x 620.16, top-trial-placement
+   cg-signoff-2, 6165dd6, colgroup, whole sign-off, +1.732, 0, +0.109, 0, 0, 3500 x 103.36, colgroup-first-signoff
+   top-route-1, not committed, top, global route, not timed, not timed, not timed, 318 edges, not run, 14080 x 620.16, top-first-route
+   top-route-2, 110de57, top, whole sign-off, +0.858, 0, +0.098, 0, 3 (npc.2), 14080 x 650.08, top-first-route
+   top-eco-1, 801e9f0, top, ECO and final, +0.909, 0, +0.088, 0, 0 (router), 14080 x 650.08, top-eco
+   cg-signoff-3, c4cb9ca, colgroup, whole sign-off (OPEN), +1.732, 0, +0.109, 0, 0, 3500 x 103.36, colgroup-first-signoff
+   top-signoff-3, 4c36c3f, top, whole sign-off (OPEN), +0.857, 0, +0.102, 0, 0, 14080 x 650.08, top-eco
+   own-checks-1, 4c36c3f, both, own checks, +0.909 (flat), 0, +0.011 (flat), -, -, -, own-checks

@@ -1,13 +1,15 @@
 Layout pictures
 ===============
 
-These pictures are generated files. Each was drawn by ``flow/picture.tcl`` from the DEF of the run named below
-and copied here by hand.
+These pictures are generated files. Each was drawn by the picture script of its level (``flow/picture.tcl`` for
+the partition, ``flow/top/picture.tcl`` for the top) from the final DEF of the run named below, and copied here by
+hand.
 
-==========================  ======================================================  =========================
+==========================  ======================================================  ===================================
 Picture                     Content                                                 Made by
-==========================  ======================================================  =========================
-``top_place.png``           the whole top die after placement                        ``make top``, top-place-1
-``top_place_centre.png``    the centre of the top: SRAMs, central block and bands    ``make top``, top-place-1
-``colgroup_final.png``      the whole partition strip after routing                  ``make colgroup``, cg-route-1
-==========================  ======================================================  =========================
+==========================  ======================================================  ===================================
+``top_final_centre.png``    the centre of the routed top: SRAMs, central block,     ``make top``, top-eco-1
+                            bands and the inner ends of partitions 1 and 2
+``top_final.png``           the whole routed top die                                ``make top``, top-eco-1
+``colgroup_final.png``      the whole routed partition strip                        ``make colgroup``, cg-signoff-2
+==========================  ======================================================  ===================================

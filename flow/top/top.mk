@@ -40,7 +40,7 @@ TOP_RC_RULES = $(foreach corner,min max,\
 	top-eco top-final top-gds
 
 all: top
-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/place.png $(TOP_BUILD)/place_centre.png $(TOP_BUILD)/final.png \
+top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/place.png $(TOP_BUILD)/place_centre.png $(TOP_BUILD)/final.png $(TOP_BUILD)/final_centre.png \
 	top-report
 top-views: $(SRAM_LEF) $(SRAM_LIB) $(COLGROUP_LEF) $(COLGROUP_LIBS)
 top-synth: $(TOP_BUILD)/synth.v
@@ -190,6 +190,11 @@ $(TOP_BUILD)/place_centre.png: $(TOP_BUILD)/place.def flow/top/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="5400 0 8680 620" \
 		$(PICTURE_RUN) flow/top/picture.tcl > $(TOP_BUILD)/picture_centre.log 2>&1 && test -s $@ \
 		|| (tail -20 $(TOP_BUILD)/picture_centre.log; exit 1)
+
+$(TOP_BUILD)/final_centre.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="5300 0 8780 651" \
+		$(PICTURE_RUN) flow/top/picture.tcl > $(TOP_BUILD)/picture_final_centre.log 2>&1 && test -s $@ \
+		|| (tail -20 $(TOP_BUILD)/picture_final_centre.log; exit 1)
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) flow/top/picture.tcl > $(TOP_BUILD)/picture_final.log 2>&1 \
