@@ -88,3 +88,16 @@ Top, ``signoff run signoff/eoc_top.toml``::
             error run: runs/signoff.csv has no row for eoc_top: run once with --record, and commit it [open: no whole run of the top has been recorded in runs/signoff.csv yet]
     figures: bench_payload_bits_per_cycle=63.92 bench_latency_cycles=14 bench_bist_cycles=5248 bench_payload_bits_three_groups=63.91 synth_cells=12886 die_area_um2=9.1531e+06 core_area_um2=9.1021e+06 cell
     SIGNOFF OPEN eoc_top (not signed off): 28 passed; open: levels, goals, record; not applicable: frozen, rebuilt, faults
+
+A fourth whole run of the top (top-signoff-4, on 6384eed) wrote the top's figures into runs/signoff.csv with
+``--record``. It gave the same figures and the same 28 passing checks, and ended SIGNOFF FAIL on one item only,
+because the pending list still held the row for the record that this run made:
+
+::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row eoc_top:record: remove the row
+    SIGNOFF FAIL eoc_top (not signed off): 28 passed; failed: record; open: levels, goals
+
+The row was then removed.
+
