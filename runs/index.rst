@@ -26,3 +26,5 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    top-signoff-3, 4c36c3f, top, whole sign-off (OPEN), +0.857, 0, +0.102, 0, 0, 14080 x 650.08, top-eco
    own-checks-1, 4c36c3f, both, own checks, +0.909 (flat), 0, +0.011 (flat), -, -, -, own-checks
    top-signoff-4, 6384eed, top, whole sign-off with --record, +0.857, 0, +0.102, 0, 0, 14080 x 650.08, signoff-excerpts
+   cg-signoff-4, a2d1024, colgroup, whole sign-off (OPEN), +1.732, 0, +0.109, 0, 0, 3500 x 103.36, signoff-excerpts
+   top-signoff-5, a2d1024, top, whole sign-off (OPEN), +0.857, 0, +0.102, 0, 0, 14080 x 650.08, signoff-excerpts
