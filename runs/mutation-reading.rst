@@ -31,3 +31,25 @@ mut-colgroup-2, 7405baf    not run                                  passes, 5 su
 
 The top's draw still misses the 85% bar by one mutant. The survivors are listed in the pending row and are
 answered by better tests, not by changes to the design.
+
+After the tests for the survivors (commit 1945794) the top's draw catches 28 of 30 (93.3%) and 16 of 20 in control
+logic (80%), and the partition's 29 of 30 and 19 of 20 (runs top-signoff-5 and cg-signoff-4). These survive:
+
+=============================  ==============================================================================
+Survivor                       Why no test reaches it from the ports
+=============================  ==============================================================================
+top 15, partition 8            a partition's reset released one or two edges early; after any reset the
+                               enable is 0, so nothing reaches the partition until a register write many
+                               cycles later, and in test mode that stage is bypassed
+top 96                         the port's reset synchronizer not bypassed in test mode, which only scan
+                               would see; the testbench runs functional mode only
+top 21, partition 93           ``pkt_idle`` one cycle early while the packet is in the first station, which
+                               the top's idle also watches; we did not show whether any visible cycle exists
+top 98                         a FIFO flag without reset, which is reloaded by clock edges while the
+                               partition is held in reset; inferred from the runs, not proved
+top 100                        ``STATUS.idle`` up to about 12 cycles early while a link still holds a packet;
+                               a register read cannot place its sample that finely, and a swept BIST-start
+                               probe was not built
+top 101                        a link that owes its K28.5 counted as free, which costs one cycle of latency
+                               in a case that the latency run does not build
+=============================  ==============================================================================
