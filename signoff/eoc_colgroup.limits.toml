@@ -26,6 +26,11 @@ period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
 
 [[goal]]
-figure = "width_um"            # the strip keeps the matrix's 110 um pitch with 20 um channels
+figure = "die_width_um"        # the strip keeps the matrix's 110 um pitch with 20 um channels
 min = 3500.0
 max = 3500.0
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 3,500 x 103.36 um, 54% utilization
+min = 361700.0
+max = 361800.0

@@ -66,10 +66,3 @@ output_pct = [0.0, 50.0]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
-
-# The locked goal names width_um, a figure that the run does not give. The run's die_width_um is held to the
-# same bounds here, so the strip's width is still judged.
-[[goal]]
-figure = "die_width_um"
-min = 3500.0
-max = 3500.0

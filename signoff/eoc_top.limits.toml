@@ -63,9 +63,13 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10.0
 
 [[goal]]
-figure = "width_um"            # the matrix's 256 pixels of 55 um
+figure = "die_width_um"        # the matrix's 256 pixels of 55 um
 min = 14080.0
 max = 14080.0
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 14,080 x 650.08 um
+max = 9153200.0
 
 [[goal]]
 figure = "bench_payload_bits_per_cycle"   # eight links at saturation, from FIGURE payload_bits_per_cycle

@@ -87,10 +87,3 @@ reason = "in test_mode the reset synchronizers are bypassed so that scan control
 [power]
 sources.VDD = [["met5", 220.0, 6.120], ["met5", 660.0, 6.120], ["met5", 1100.0, 6.120], ["met5", 1540.0, 6.120], ["met5", 1980.0, 6.120], ["met5", 2420.0, 6.120], ["met5", 2860.0, 6.120], ["met5", 3300.0, 6.120], ["met5", 3740.0, 6.120], ["met5", 4180.0, 6.120], ["met5", 4620.0, 6.120], ["met5", 5060.0, 6.120], ["met5", 5500.0, 6.120], ["met5", 5940.0, 6.120], ["met5", 6380.0, 6.120], ["met5", 6820.0, 6.120], ["met5", 7260.0, 6.120], ["met5", 7700.0, 6.120], ["met5", 8140.0, 6.120], ["met5", 8580.0, 6.120], ["met5", 9020.0, 6.120], ["met5", 9460.0, 6.120], ["met5", 9900.0, 6.120], ["met5", 10340.0, 6.120], ["met5", 10780.0, 6.120], ["met5", 11220.0, 6.120], ["met5", 11660.0, 6.120], ["met5", 12100.0, 6.120], ["met5", 12540.0, 6.120], ["met5", 12980.0, 6.120], ["met5", 13420.0, 6.120], ["met5", 13860.0, 6.120]]
 sources.VSS = [["met5", 220.0, 9.520], ["met5", 660.0, 9.520], ["met5", 1100.0, 9.520], ["met5", 1540.0, 9.520], ["met5", 1980.0, 9.520], ["met5", 2420.0, 9.520], ["met5", 2860.0, 9.520], ["met5", 3300.0, 9.520], ["met5", 3740.0, 9.520], ["met5", 4180.0, 9.520], ["met5", 4620.0, 9.520], ["met5", 5060.0, 9.520], ["met5", 5500.0, 9.520], ["met5", 5940.0, 9.520], ["met5", 6380.0, 9.520], ["met5", 6820.0, 9.520], ["met5", 7260.0, 9.520], ["met5", 7700.0, 9.520], ["met5", 8140.0, 9.520], ["met5", 8580.0, 9.520], ["met5", 9020.0, 9.520], ["met5", 9460.0, 9.520], ["met5", 9900.0, 9.520], ["met5", 10340.0, 9.520], ["met5", 10780.0, 9.520], ["met5", 11220.0, 9.520], ["met5", 11660.0, 9.520], ["met5", 12100.0, 9.520], ["met5", 12540.0, 9.520], ["met5", 12980.0, 9.520], ["met5", 13420.0, 9.520], ["met5", 13860.0, 9.520]]
-
-# The locked goal names width_um, a figure that the run does not give. The run's die_width_um is held to the
-# same bounds here, so the die's width is still judged.
-[[goal]]
-figure = "die_width_um"
-min = 14080.0
-max = 14080.0
