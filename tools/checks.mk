@@ -28,7 +28,7 @@ flat_session = FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_DESIGN=eoc_top FLAT_OUT=$
 
 # Runs a script, keeps its log and shows its figures and verdict
 flat_run = $(PNR_RUN) -log $(2) $(1) > /dev/null 2>&1; status=$$?; \
-	grep -E '^(FIGURE|PASS|FAIL|boundary)' $(2) || tail -5 $(2); exit $$status
+	grep -E '^(FIGURE|PASS|FAIL|boundary|worst)' $(2) || tail -5 $(2); exit $$status
 
 FLAT_RUNS = $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
 
