@@ -61,6 +61,13 @@ set outside [at_mean_arrival clk]
 set column_inputs [get_ports {col_valid[*] col_data[*]}]
 set_input_delay {*}$outside -max $column_delay $column_inputs
 set_input_delay {*}$outside -min 0.0 $column_inputs
+if {$mode eq "flow"} {
+    # The top's clock reaches its own registers and the partitions' within about 0.2 ns of each other at the
+    # fast corner (Clocks and modes in the plan), and the column bus is timed from the top's registers. The
+    # layout therefore pads the column inputs' hold by that much here, where the receivers have room, and not
+    # in the top's 8 um strip above the partitions.
+    set_input_delay {*}$outside -min -0.2 $column_inputs
+}
 set_output_delay {*}$outside -max $column_delay [get_ports {col_ready[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {col_ready[*]}]
 

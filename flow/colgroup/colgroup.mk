@@ -66,7 +66,7 @@ $(COLGROUP_BUILD)/place.def: $(COLGROUP_BUILD)/place.key $(COLGROUP_BUILD)/floor
 # Clock tree and repair at both corners
 $(COLGROUP_BUILD)/cts.key: $(COLGROUP_BUILD)/place.key FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(COLGROUP_LAYOUT_INPUTS) $(LIB_FAST) \
-		flow/colgroup/cts.tcl flow/colgroup/reports.tcl
+		flow/clock_spine.tcl flow/colgroup/cts.tcl flow/colgroup/reports.tcl
 
 $(COLGROUP_BUILD)/cts.def: $(COLGROUP_BUILD)/cts.key $(COLGROUP_BUILD)/place.def
 	$(PNR_RUN) flow/colgroup/cts.tcl > $(COLGROUP_BUILD)/cts.log 2>&1 \

@@ -19,6 +19,22 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_max_skew 0.15
+
+# Clock spine (Clocks and modes in the plan): from the clk pin at the bottom centre, a driver for each half of
+# the strip, one repeater a half at the spine pitch, and taps at even steps, each with the leaves of the tree
+# builder below it. Taps that arrive early are padded to the latest.
+set spine_buffer sky130_fd_sc_hd__clkbuf_16
+set spine_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set spine_pitch 875.0
+set spine_taps 16
+set spine_height_share 0.5
+set spine_pad sky130_fd_sc_hd__clkbuf_4
+# The padding cell's delay at the slow corner over that at the fast one (its Liberty, at light load)
+set spine_corner_ratio 2.75
+# Weight of the fast corner's gap against the slow one's when taps are evened out
+set spine_fast_weight 0.5
+set spine_tolerance 0.1
+set spine_rounds 12
 set scan_enable_max_fanout 64
 set hold_margin 0.1
 

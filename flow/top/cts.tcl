@@ -22,12 +22,207 @@ foreach group {0 1 2 3} {
     }
 }
 
-# Clock tree
-# The partitions' clk pins carry the insertion delay of their own trees (about 3 ns at the slow corner), and
-# the builder balances their registers against the top's, which delays the top's branch by as much. Skew is
-# bounded because the port budgets count from the mean arrival at the port registers.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# Clock spine
+# Every sink of the clk port is found on its net: the four partitions' clk pins, the top's registers and clock
+# gates, and the register port's clock mux. The spine runs along the middle of the upper band, between the SRAM
+# row and the partitions.
+source flow/clock_spine.tcl
+set clk_net [$block findNet clk]
+set port_box [[lindex [$clk_net getBTerms] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set sram_top 0
+set colgroup_bottom inf
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        set sram_top [expr {max($sram_top, [ord::dbu_to_microns [$box yMax]])}]
+    } elseif {[[$inst getMaster] getName] eq $colgroup_master} {
+        set colgroup_bottom [expr {min($colgroup_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    }
+}
+set spine_y [expr {($sram_top + $colgroup_bottom) / 2}]
+puts [format "clock spine: clk pin at x = %.2f um, spine at y = %.2f um" $port_x $spine_y]
+
+# Leaf buffers behind the clock gates
+# Each gate clocks one word of an SRAM's read capture, which one clock buffer beside the gate drives with sharp
+# edges. The tree builder's leaves behind a gate came 0.9 ns later than the ungated registers at the slow corner,
+# and the SRAM's clk1, which must not lead the capture, then needed as much padding.
+set gate_leaves 0
+foreach inst [$block getInsts] {
+    if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+        set gate_pin [$inst findITerm GCLK]
+        lassign [spine_xy $gate_pin] x y
+        spine_buffer clock_leaf_$gate_leaves $spine_buffer $x $y [spine_loads [$gate_pin getNet]]
+        incr gate_leaves
+    }
+}
+
+# A buffer under each inner partition's clk pin, for its padding. The far partition of each side hangs on the end
+# of the spine without one, since it sets the latest arrival.
+set partition_pins {}
+set top_sinks {}
+foreach iterm [spine_loads $clk_net] {
+    if {[[[$iterm getInst] getMaster] getName] eq $colgroup_master} {
+        set box [$iterm getBBox]
+        lappend partition_pins [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] $iterm]
+    } else {
+        lappend top_sinks $iterm
+    }
+}
+set partition_pins [lsort -real -index 0 $partition_pins]
+set far_pins [list [lindex $partition_pins 0 1] [lindex $partition_pins end 1]]
+set pin_buffers {}
+set direct_pins {}
+foreach item $partition_pins {
+    lassign $item x iterm
+    if {$iterm in $far_pins} {
+        lappend direct_pins $iterm
+    } else {
+        lappend pin_buffers [spine_buffer clock_pin_[string map {u_colgroup_ {}} [[$iterm getInst] getName]] \
+            $spine_buffer $x $spine_y [list $iterm]]
+    }
+}
+
+# Taps of the top's registers, one for each 880 um stretch around the pin, at the middle of its sinks
+set bins [dict create]
+foreach iterm $top_sinks {
+    lassign [spine_xy $iterm] x
+    dict lappend bins [expr {int(floor(($x - $port_x) / $spine_tap_width + 0.5))}] $iterm
+}
+set taps {}
+dict for {bin loads} $bins {
+    set xs [lmap iterm $loads {lindex [spine_xy $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [spine_xy $iterm] 1}]
+    set name clock_tap_[string map {- m} $bin]
+    lappend taps [spine_buffer $name $spine_buffer [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $loads]
+}
+
+# Spine segments, built from the far ends inwards. Segment k of a side starts at a repeater k pitches from the
+# pin and drives the pin buffers and taps up to the next repeater. The middle tap hangs on the trunk.
+set spine_nets {}
+set trunk_loads {}
+foreach side {left right} sign {-1 1} {
+    set items {}
+    foreach inst [concat $pin_buffers $taps] {
+        set offset [expr {$sign * ([lindex [spine_xy [$inst findITerm A]] 0] - $port_x)}]
+        if {$offset >= $spine_tap_width / 2} {
+            lappend items [list $offset [$inst findITerm A]]
+        }
+    }
+    foreach iterm $direct_pins {
+        set box [$iterm getBBox]
+        set offset [expr {$sign * ([ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $port_x)}]
+        if {$offset > 0} {
+            lappend items [list $offset $iterm]
+            set side_pin($side) $iterm
+        }
+    }
+    # The pitch is evened out so that the last segment ends at the farthest load
+    set farthest [tcl::mathfunc::max {*}[lmap item $items {lindex $item 0}]]
+    set segments [expr {int(ceil($farthest / $spine_pitch))}]
+    set pitch [expr {$farthest / $segments}]
+    set items [lmap item $items {list [expr {min($segments - 1, int(floor([lindex $item 0] / $pitch)))}] \
+        [lindex $item 1]}]
+    set next {}
+    for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
+        set loads $next
+        foreach item $items {
+            if {[lindex $item 0] == $segment} {
+                lappend loads [lindex $item 1]
+            }
+        }
+        set repeater [spine_buffer clock_spine_${side}_$segment $spine_buffer \
+            [expr {$port_x + $sign * $segment * $pitch}] $spine_y $loads]
+        if {$segment == $segments - 1} {
+            set side_end($side) $repeater
+        }
+        lappend spine_nets [[$repeater findITerm X] getNet]
+        set next [list [$repeater findITerm A]]
+    }
+    lappend trunk_loads {*}$next
+}
+foreach tap $taps {
+    if {[[$tap findITerm A] getNet] eq $clk_net} {
+        lappend trunk_loads [$tap findITerm A]
+    }
+}
+set root [spine_buffer clock_root $spine_buffer $port_x [expr {$row_height * 2}] $trunk_loads]
+if {[llength [spine_loads $clk_net]] != 1} {
+    error "clock spine: the clk pin drives [llength [spine_loads $clk_net]] loads, not the root alone"
+}
+# The spine's segments keep to the upper layers, all but those that end at a partition's pin, whose way down to
+# the pin on the partition's edge needs the lower ones
+set upper_nets {}
+foreach net $spine_nets {
+    set to_pin 0
+    foreach iterm [spine_loads $net] {
+        if {$iterm in $direct_pins} {
+            set to_pin 1
+        }
+    }
+    if {!$to_pin} {
+        lappend upper_nets [$net getName]
+    }
+}
+set_net_routing -layers $spine_layers $upper_nets
+puts "clock spine: [spine_diodes {clock_root clock_spine_*} $diode_master] antenna diodes on the trunk and spine"
+puts "clock spine: [llength $pin_buffers] pin buffers, [llength $direct_pins] pins at the spine's ends,\
+    [llength $taps] taps, [llength $spine_nets] spine segments"
+
+# Leaves
+# The tree builder makes the leaves below the taps and the register port's side on reg_clk behind its clock
+# mux, and leaves the spine, the gates and their leaf buffers alone. Skew is bounded because the port budgets count from
+# the mean arrival at the port registers.
+set leaf_nets [lmap tap $taps {[[$tap findITerm X] getNet] getName}]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *u_clock_mux* [$inst getName]] && [string match sky130_fd_sc_hd__mux2* $master]} {
+        lappend leaf_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
+lappend leaf_nets reg_clk
+# The spine's cells stand where legalization puts them before anything is timed
+detailed_placement
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
+
+# Taps and pins evened out
+# A partition's registers arrive its view's clock tree path after its pin. The pins of the inner partitions
+# and the top's taps are padded until they arrive with the far partitions' registers.
+set partition_tree [list [spine_view_insertion $::env(COLGROUP_LIB_SLOW) $spine_pin_slew] \
+    [spine_view_insertion $::env(COLGROUP_LIB_FAST) $spine_pin_slew]]
+proc partition_figure {iterm} {
+    lmap pin [spine_mean_arrival [list $iterm]] tree $::partition_tree {expr {$pin + $tree}}
+}
+set figures {}
+foreach buffer $pin_buffers {
+    lappend figures [list $buffer [list partition_figure [lindex [spine_loads [[$buffer findITerm X] getNet]] 0]]]
+}
+# A far partition is padded, if at all, at the repeater of the last segment, which drives only its pin
+foreach side {left right} {
+    lappend figures [list $side_end($side) [list partition_figure $side_pin($side)]]
+}
+foreach tap $taps {
+    lappend figures [list $tap [list spine_mean_arrival [spine_sinks [[$tap findITerm X] getNet]]]]
+}
+detailed_placement
+estimate_parasitics -placement
+set target {0 0}
+foreach figure $figures {
+    lassign $figure inst proc
+    lassign [{*}$proc] slow fast
+    puts [format "clock spine: %s before padding %.3f ns slow, %.3f ns fast" [$inst getName] $slow $fast]
+    set target [list [expr {max([lindex $target 0], $slow)}] [expr {max([lindex $target 1], $fast)}]]
+}
+set pads [spine_balance $figures $target $spine_tolerance $spine_pad $spine_rounds]
+foreach figure $figures {
+    lassign $figure inst proc
+    puts [format "clock spine: %s %.3f ns slow, %.3f ns fast" [$inst getName] {*}[{*}$proc]]
+}
+puts [format "clock spine: partitions' trees %.3f ns slow and %.3f ns fast from their pins, %d padding buffers" \
+    {*}$partition_tree $pads]
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # and2_0 has an npc notch 0.16 um inside its left edge, which broke npc.2 against its neighbours in the first
@@ -62,13 +257,15 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: $small_clock_nets small gated clocks buffered"
 
+puts "clock spine: [spine_freeze clock_*] cells kept as built"
+
 # SRAM clock pins on the register tree
 # clk0 joins the leaf that clocks the buffer controller's write pointer, and clk1 the ungated register leaf
 # nearest its pin. clk0 gets clock buffers of its own from beside the leaf's buffer to the pin, at most 150 um
 # apart, and clk1 one beside the leaf's buffer, since a bare wire slowed the leaf's edges past the clock slew
 # limit. More buffers on the way to clk1 made it later than the read capture can spare.
 # clk1 then takes more clock buffers at the pin, one more until the read-capture registers' latest arrival is
-# no later than clk1's earliest at both corners, with 50 ps to spare for routing. The capture clock then never
+# no later than clk1's earliest at both corners, with 100 ps to spare for routing (50 ps left SRAM 3 at -2 ps once extracted). The capture clock then never
 # trails the end of the read data. No ungated leaf comes as late as the capture registers, which sit behind the
 # gates and their own buffers (about 1.2 ns at the slow corner), so about five buffers are needed. The leaf of
 # the gates themselves can lie 1.4 mm from the pin, and a chain from there made clk1 late enough to cost the

@@ -117,22 +117,7 @@ detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routi
 # Decap and fill
 # Each and2_0 gets a plain fill cell in the free site on either side first, since a decap cell against its npc
 # notch broke npc.2.
-set fill_one [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
-set site_dbu [ord::microns_to_dbu $site_width]
-set guards 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach x [list [expr {[$box xMin] - $site_dbu}] [$box xMax]] {
-        set guard [odb::dbInst_create $block $fill_one FILLER_GUARD_$guards]
-        $guard setOrient [$inst getOrient]
-        $guard setLocation $x [$box yMin]
-        $guard setPlacementStatus PLACED
-        incr guards
-    }
-}
+set guards [place_fill_guards]
 puts "eco: $guards plain fill cells beside and2_0"
 filler_placement -prefix FILLER_ [concat $decap_masters $fill_masters]
 global_connect

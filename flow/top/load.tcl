@@ -46,3 +46,39 @@ proc add_shift_mode {} {
     }
     set_mode flow
 }
+
+# Fill guards
+# Each and2_0 gets a plain fill cell in the free site on either side, since a decap cell against its npc notch
+# broke npc.2. A guard must stand inside a row: an and2_0 at a row's end has no site beyond it. Returns the
+# number of guards.
+proc place_fill_guards {} {
+    set block [ord::get_db_block]
+    set fill_one [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
+    set site_dbu [ord::microns_to_dbu $::site_width]
+    set rows [lmap row [$block getRows] {$row getBBox}]
+    set guards 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach x [list [expr {[$box xMin] - $site_dbu}] [$box xMax]] {
+            set inside 0
+            foreach row $rows {
+                if {[$box yMin] == [$row yMin] && $x >= [$row xMin] && $x + $site_dbu <= [$row xMax]} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                continue
+            }
+            set guard [odb::dbInst_create $block $fill_one FILLER_GUARD_$guards]
+            $guard setOrient [$inst getOrient]
+            $guard setLocation $x [$box yMin]
+            $guard setPlacementStatus PLACED
+            incr guards
+        }
+    }
+    return $guards
+}

@@ -13,22 +13,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # notch broke npc.2. The other gaps are filled before the wires, so that the router sees every shape, and gaps
 # too narrow for the smallest decap take plain fill.
 set block [ord::get_db_block]
-set fill_one [[ord::get_db] findMaster sky130_fd_sc_hd__fill_1]
-set site_dbu [ord::microns_to_dbu $site_width]
-set guards 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__and2_0"} {
-        continue
-    }
-    set box [$inst getBBox]
-    foreach x [list [expr {[$box xMin] - $site_dbu}] [$box xMax]] {
-        set guard [odb::dbInst_create $block $fill_one FILLER_GUARD_$guards]
-        $guard setOrient [$inst getOrient]
-        $guard setLocation $x [$box yMin]
-        $guard setPlacementStatus PLACED
-        incr guards
-    }
-}
+set guards [place_fill_guards]
 puts "route: $guards plain fill cells beside and2_0"
 filler_placement -prefix FILLER_ [concat $decap_masters $fill_masters]
 global_connect

@@ -22,9 +22,28 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_delay_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_pin_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_pin_step 150.0
-set capture_clock_margin 0.05
+set capture_clock_margin 0.1
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_max_skew 0.3
+
+# Clock spine (Clocks and modes in the plan): a root buffer at the clk pin, a trunk up the central block to the
+# upper band, and a repeated spine each way along the band, on met5, to the partitions' clk pins. The far
+# partitions hang on the spine's ends, the inner ones on a buffer of their own, and the top's registers on taps
+# 880 um apart with the leaves of the tree builder below them. Taps and pins that arrive early are padded to the
+# far partitions' registers.
+set spine_buffer sky130_fd_sc_hd__clkbuf_16
+set spine_pitch 1200.0
+set spine_tap_width 880.0
+set spine_layers met4-met5
+set spine_pad sky130_fd_sc_hd__clkbuf_4
+# The padding cell's delay at the slow corner over that at the fast one (its Liberty, at light load)
+set spine_corner_ratio 2.75
+# Weight of the fast corner's gap against the slow one's when taps are evened out
+set spine_fast_weight 0.5
+set spine_tolerance 0.1
+set spine_rounds 32
+# Slew at a partition's clk pin at which its view's clock tree path is read, in ns
+set spine_pin_slew 0.2
 set scan_enable_max_fanout 64
 set hold_margin 0.1
 

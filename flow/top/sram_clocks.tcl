@@ -1,5 +1,8 @@
 # SRAM clock pins on the register tree, and the read capture against clk1
 
+# The spine's helpers tell clock buffers from other cells
+source flow/clock_spine.tcl
+
 proc sram_pin {group pin} {
     [[ord::get_db_block] findInst "u_sram_$group.u_macro"] findITerm $pin
 }
@@ -33,7 +36,7 @@ proc ungated {inst} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq {} || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+        if {$driver eq {} || ![spine_is_buffer [[$driver getMaster] getName]]} {
             return 0
         }
         set inst $driver

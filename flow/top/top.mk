@@ -70,10 +70,11 @@ $(SRAM_LEF): $(SRAM_KIT_LEF)
 		{ print }' $< > $@
 
 # Partition abstract
-$(COLGROUP_LEF): $(COLGROUP_BUILD)/final.def flow/top/colgroup_abstract.tcl
+$(COLGROUP_LEF): $(COLGROUP_BUILD)/final.def flow/top/colgroup_abstract.tcl flow/top/abstract_pin_windows.py
 	mkdir -p $(@D)
 	$(PNR_RUN) -log $(TOP_VIEWS)/colgroup_abstract.log flow/top/colgroup_abstract.tcl > /dev/null \
 		|| (tail -20 $(TOP_VIEWS)/colgroup_abstract.log; exit 1)
+	python3 flow/top/abstract_pin_windows.py $(COLGROUP_BUILD)/final.def $(basename $@)_edges.lef $@
 
 # Synthesis
 $(TOP_BUILD)/synth.key: $(SRAM_LIB) $(SRAM_LEF) FORCE
@@ -129,7 +130,8 @@ $(TOP_BUILD)/reports/timing_%.txt: $(TOP_BUILD)/report.key $(TOP_BUILD)/place.de
 
 # Clock tree and repair at both corners
 $(TOP_BUILD)/cts.key: $(TOP_BUILD)/place.key FORCE
-	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/sram_clocks.tcl
+	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/sram_clocks.tcl \
+		flow/clock_spine.tcl
 
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.key $(TOP_BUILD)/place.def
 	$(PNR_RUN) -log $(TOP_BUILD)/cts.log flow/top/cts.tcl > /dev/null \
@@ -137,7 +139,8 @@ $(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.key $(TOP_BUILD)/place.def
 
 # Global route, repair on its wires and antenna diodes
 $(TOP_BUILD)/global_route.key: $(TOP_BUILD)/cts.key FORCE
-	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) flow/top/global_route.tcl
+	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) flow/top/global_route.tcl \
+		flow/top/sram_clocks.tcl flow/clock_spine.tcl
 
 $(TOP_BUILD)/global_route.def: $(TOP_BUILD)/global_route.key $(TOP_BUILD)/cts.def
 	$(PNR_RUN) -log $(TOP_BUILD)/global_route.log flow/top/global_route.tcl > /dev/null \
@@ -162,7 +165,7 @@ $(TOP_BUILD)/eco.def: $(TOP_BUILD)/eco.key $(TOP_BUILD)/route.def
 # Final database, netlist and extracted parasitics, then timing per mode and corner on them
 $(TOP_BUILD)/finish.key: $(TOP_BUILD)/eco.key FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(TOP_MODES)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) flow/top/finish.tcl \
-		flow/top/sram_clocks.tcl
+		flow/top/sram_clocks.tcl flow/clock_spine.tcl
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/finish.key $(TOP_BUILD)/eco.def
 	$(PNR_RUN) -log $(TOP_BUILD)/finish.log flow/top/finish.tcl > /dev/null \

@@ -1,0 +1,131 @@
+"""Takes each pin's own wires out of a block abstract's obstructions.
+
+The abstract of the routed partition keeps its real shapes within 2 um of the edges, merged into obstruction
+rectangles of no net. Those rectangles take in the partition's own wire into each pin, so the top's router keeps
+its wire to the pin spaced from that wire of the same net and cannot reach the pin within the spacing rule (met2
+spacing at column pins of partitions 0 and 1 in the first top routes on the clock spine). This script reads the
+routed partition's DEF, takes the met2 segments of each signal pin's net that touch the pin and cuts them out
+of the obstructions, which the abstract writes unmerged (no bloat), so that each obstruction is a real shape.
+Only the pin's own net is cut, so no shape of another net is hidden from the top, and the top's wire may overlap
+the cut one, which is its own net.
+
+Usage: abstract_pin_windows.py BLOCK.def IN.lef OUT.lef
+"""
+
+import re
+import sys
+
+LAYER = "met2"
+HALF_WIDTH = 0.07  # met2 default wire, 0.14 um
+
+
+def subtract(rect, cut):
+    """Parts of rect (x1, y1, x2, y2) outside cut."""
+    x1, y1, x2, y2 = rect
+    cx1, cy1, cx2, cy2 = cut
+    if cx1 >= x2 or cx2 <= x1 or cy1 >= y2 or cy2 <= y1:
+        return [rect]
+    parts = []
+    if y1 < cy1:
+        parts.append((x1, y1, x2, cy1))
+    if cy2 < y2:
+        parts.append((x1, cy2, x2, y2))
+    my1, my2 = max(y1, cy1), min(y2, cy2)
+    if x1 < cx1:
+        parts.append((x1, my1, cx1, my2))
+    if cx2 < x2:
+        parts.append((cx2, my1, x2, my2))
+    return parts
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def pin_wires(def_text):
+    """{pin: [rect]} of the met2 segments of each net that has a PIN, in microns."""
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+    start = def_text.index("\nNETS ")
+    body = def_text[start:def_text.index("\nEND NETS", start)]
+    wires = {}
+    for net in re.finditer(r"\n    - (\S+) (.*?);", body, re.S):
+        pins = re.findall(r"\( PIN (\S+) \)", net.group(2))
+        if not pins:
+            continue
+        rects = []
+        for segment in re.finditer(r"(?:ROUTED|NEW) %s ((?:\( [^)]* \) ?)+)" % LAYER, net.group(2)):
+            points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment.group(1))
+            last_x = last_y = None
+            coordinates = []
+            for x, y in points:
+                last_x = last_x if x == "*" else float(x) / units
+                last_y = last_y if y == "*" else float(y) / units
+                coordinates.append((last_x, last_y))
+            for (ax, ay), (bx, by) in zip(coordinates, coordinates[1:]):
+                rects.append((min(ax, bx) - HALF_WIDTH, min(ay, by) - HALF_WIDTH,
+                              max(ax, bx) + HALF_WIDTH, max(ay, by) + HALF_WIDTH))
+        for pin in pins:
+            wires.setdefault(pin, []).extend(rects)
+    return wires
+
+
+def main(def_file, source, target):
+    wires = pin_wires(open(def_file).read())
+    text = open(source).read()
+    added = {}
+    cuts = []
+    for pin in re.finditer(r"\n  PIN (\S+)\n(.*?)\n  END \1", text, re.S):
+        if "USE SIGNAL" not in pin.group(2):
+            continue
+        name = pin.group(1).replace("\\", "")
+        layer = None
+        shapes = []
+        for line in pin.group(2).splitlines():
+            found = re.match(r"\s*LAYER (\S+) ;", line)
+            if found:
+                layer = found.group(1)
+            found = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+            if found and layer == LAYER:
+                shapes.append(tuple(map(float, found.groups())))
+        own = [rect for rect in wires.get(name, []) if any(touches(rect, shape) for shape in shapes)]
+        if own:
+            added[pin.group(1)] = own
+            cuts.extend(own)
+    if not added:
+        sys.exit("abstract_pin_windows: no pin of %s has a wire of its own in %s" % (source, def_file))
+
+    # The obstructions lose them
+    start = text.find("\n  OBS\n")
+    end = text.find("\n  END\n", start)
+    if start < 0 or end < 0:
+        sys.exit("abstract_pin_windows: no obstructions in %s" % source)
+    out = []
+    layer = None
+    opened = 0
+    for line in text[start:end].split("\n"):
+        found = re.match(r"\s*LAYER (\S+) ;", line)
+        if found:
+            layer = found.group(1)
+        found = re.match(r"(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+        if not found or layer != LAYER:
+            out.append(line)
+            continue
+        rect = tuple(map(float, found.groups()[1:]))
+        parts = [rect]
+        for cut in cuts:
+            parts = [part for piece in parts for part in subtract(piece, cut)]
+        if parts != [rect]:
+            opened += 1
+        for x1, y1, x2, y2 in parts:
+            if x2 - x1 > 1e-6 and y2 - y1 > 1e-6:
+                out.append("%sRECT  %.3f %.3f %.3f %.3f ;" % (found.group(1), x1, y1, x2, y2))
+    with open(target, "w") as handle:
+        handle.write(text[:start] + "\n".join(out) + text[end:])
+    print("abstract_pin_windows: %d wires of %d pins cut out of %d obstruction rectangles" %
+          (len(cuts), len(added), opened))
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4:
+        sys.exit(__doc__)
+    main(*sys.argv[1:])
