@@ -48,7 +48,8 @@ proc spine_driver {net} {
 }
 
 # A clock buffer at x y that takes the given loads off their net and is driven from that net. Its output net
-# bears the buffer's name. The legalizer moves it to the nearest free site.
+# is named after it with _net, since a Verilog netlist cannot give a cell and a wire one name. The legalizer
+# moves the buffer to the nearest free site.
 proc spine_buffer {name master x y loads} {
     if {[llength $loads] == 0} {
         error "clock spine: $name would drive nothing"
@@ -72,7 +73,7 @@ proc spine_buffer {name master x y loads} {
     set height [$cell getHeight]
     $inst setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [expr {[ord::microns_to_dbu $y] - $height / 2}]
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     foreach load $loads {
         $load disconnect

@@ -94,18 +94,19 @@ if {[llength [spine_loads $clk_net]] != 2} {
 puts "clock spine: [llength $taps] taps, $gate_leaves gate leaves"
 
 # Leaves
-# The tree builder makes the leaves below the taps of the registers without a gate, and leaves the spine, the
-# gates' taps and their leaf buffers alone. It trades skew for slack unless it is bounded.
+# The tree builder makes the leaves below the taps of the registers without a gate and below the gates' leaf
+# buffers, and leaves the spine and the gates' taps alone. It trades skew for slack unless it is bounded. One
+# buffer for a gate's 37 registers gave 263 ps of clock slew at the typical corner, where sign-off allows 150.
 set leaf_nets {}
-foreach tap $taps {
-    if {[string match clock_tap_plain_* [$tap getName]]} {
-        lappend leaf_nets [[$tap findITerm X] getNet]
+foreach inst [$block getInsts] {
+    if {[string match clock_tap_plain_* [$inst getName]] || [string match clock_leaf_* [$inst getName]]} {
+        lappend leaf_nets [[$inst findITerm X] getNet]
     }
 }
 # The spine's cells stand where legalization puts them before anything is timed
 detailed_placement
 clock_tree_synthesis -clk_nets [lmap net $leaf_nets {$net getName}] -buf_list $clock_buffers \
-    -root_buf $clock_root_buffer -max_skew $clock_max_skew
+    -root_buf $clock_root_buffer -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 set_propagated_clock [all_clocks]
 repair_clock_nets
 

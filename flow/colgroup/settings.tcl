@@ -18,6 +18,9 @@ set place_density 0.62
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+# Clock slew at register pins at the slow corner, which the tree builder keeps to 4/5 of: sign-off allows 150 ps
+# at the typical corner, about 0.26 ns at the slow one
+set clock_sink_slew 0.28
 set clock_max_skew 0.15
 
 # Clock spine (Clocks and modes in the plan): from the clk pin at the bottom centre, a driver for each half of

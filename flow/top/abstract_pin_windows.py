@@ -4,12 +4,13 @@ The abstract of the routed partition keeps its real shapes within 2 um of the ed
 rectangles of no net. Those rectangles take in the partition's own wire into each pin, so the top's router keeps
 its wire to the pin spaced from that wire of the same net and cannot reach the pin within the spacing rule (met2
 spacing at column pins of partitions 0 and 1 in the first top routes on the clock spine). This script reads the
-routed partition's DEF, takes the met2 segments of each signal pin's net that touch the pin and cuts them out
+routed partition's DEF, takes the met2 shapes of each signal pin's net (segments, patches and vias) that touch
+the pin and cuts them out
 of the obstructions, which the abstract writes unmerged (no bloat), so that each obstruction is a real shape.
 Only the pin's own net is cut, so no shape of another net is hidden from the top, and the top's wire may overlap
 the cut one, which is its own net.
 
-Usage: abstract_pin_windows.py BLOCK.def IN.lef OUT.lef
+Usage: abstract_pin_windows.py TECH.lef BLOCK.def IN.lef OUT.lef
 """
 
 import re
@@ -42,8 +43,24 @@ def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
-def pin_wires(def_text):
-    """{pin: [rect]} of the met2 segments of each net that has a PIN, in microns."""
+def via_shapes(tech_lef):
+    """{via: [rect]} of each technology via's shapes on the layer, relative to its origin."""
+    shapes = {}
+    for via in re.finditer(r"\nVIA (\S+)[^\n]*\n(.*?)\nEND \1", open(tech_lef).read(), re.S):
+        layer = None
+        for line in via.group(2).splitlines():
+            found = re.match(r"\s*LAYER (\S+) ;", line)
+            if found:
+                layer = found.group(1)
+            found = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+            if found and layer == LAYER:
+                shapes.setdefault(via.group(1), []).append(tuple(map(float, found.groups())))
+    return shapes
+
+
+def pin_wires(def_text, vias):
+    """{pin: [rect]} of the shapes on the layer of each net that has a PIN, in microns: wire segments, patches
+    and the layer's part of technology vias."""
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
     start = def_text.index("\nNETS ")
     body = def_text[start:def_text.index("\nEND NETS", start)]
@@ -53,24 +70,36 @@ def pin_wires(def_text):
         if not pins:
             continue
         rects = []
-        for segment in re.finditer(r"(?:ROUTED|NEW) %s ((?:\( [^)]* \) ?)+)" % LAYER, net.group(2)):
-            points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment.group(1))
+        for element in re.split(r"\+ ROUTED |\bNEW ", net.group(2))[1:]:
+            tokens = element.split()
+            layer = tokens[0]
+            points = []
             last_x = last_y = None
-            coordinates = []
-            for x, y in points:
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", element.split(" RECT ")[0]):
                 last_x = last_x if x == "*" else float(x) / units
                 last_y = last_y if y == "*" else float(y) / units
-                coordinates.append((last_x, last_y))
-            for (ax, ay), (bx, by) in zip(coordinates, coordinates[1:]):
-                rects.append((min(ax, bx) - HALF_WIDTH, min(ay, by) - HALF_WIDTH,
-                              max(ax, bx) + HALF_WIDTH, max(ay, by) + HALF_WIDTH))
+                points.append((last_x, last_y))
+            patch = re.search(r"RECT \( (\S+) (\S+) (\S+) (\S+) \)", element)
+            via = re.search(r"\) (\w+)\s*$", element.split(" RECT ")[0].strip())
+            if patch and layer == LAYER and points:
+                x, y = points[0]
+                dx1, dy1, dx2, dy2 = (float(value) / units for value in patch.groups())
+                rects.append((x + dx1, y + dy1, x + dx2, y + dy2))
+            elif via and points:
+                x, y = points[-1]
+                for vx1, vy1, vx2, vy2 in vias.get(via.group(1), []):
+                    rects.append((x + vx1, y + vy1, x + vx2, y + vy2))
+            if layer == LAYER and not patch:
+                for (ax, ay), (bx, by) in zip(points, points[1:]):
+                    rects.append((min(ax, bx) - HALF_WIDTH, min(ay, by) - HALF_WIDTH,
+                                  max(ax, bx) + HALF_WIDTH, max(ay, by) + HALF_WIDTH))
         for pin in pins:
             wires.setdefault(pin, []).extend(rects)
     return wires
 
 
-def main(def_file, source, target):
-    wires = pin_wires(open(def_file).read())
+def main(tech_lef, def_file, source, target):
+    wires = pin_wires(open(def_file).read(), via_shapes(tech_lef))
     text = open(source).read()
     added = {}
     cuts = []
@@ -126,6 +155,6 @@ def main(def_file, source, target):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
+    if len(sys.argv) != 5:
         sys.exit(__doc__)
     main(*sys.argv[1:])

@@ -83,18 +83,23 @@ foreach item $partition_pins {
     }
 }
 
-# Taps of the top's registers, one for each 880 um stretch around the pin, at the middle of its sinks
+# Taps of the top's registers, one for each 880 um stretch around the pin, at the middle of its sinks. The
+# SRAMs' read-capture gates get taps of their own, so that the registers behind them, which the gates and
+# their leaves make later, are padded less than the rest.
 set bins [dict create]
 foreach iterm $top_sinks {
     lassign [spine_xy $iterm] x
-    dict lappend bins [expr {int(floor(($x - $port_x) / $spine_tap_width + 0.5))}] $iterm
+    set bin [string map {- m} [expr {int(floor(($x - $port_x) / $spine_tap_width + 0.5))}]]
+    if {[string match $clock_gate_pattern [[[$iterm getInst] getMaster] getName]]} {
+        set bin gated_$bin
+    }
+    dict lappend bins $bin $iterm
 }
 set taps {}
 dict for {bin loads} $bins {
     set xs [lmap iterm $loads {lindex [spine_xy $iterm] 0}]
     set ys [lmap iterm $loads {lindex [spine_xy $iterm] 1}]
-    set name clock_tap_[string map {- m} $bin]
-    lappend taps [spine_buffer $name $spine_buffer [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    lappend taps [spine_buffer clock_tap_$bin $spine_buffer [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
         [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $loads]
 }
 
@@ -171,10 +176,15 @@ puts "clock spine: [llength $pin_buffers] pin buffers, [llength $direct_pins] pi
     [llength $taps] taps, [llength $spine_nets] spine segments"
 
 # Leaves
-# The tree builder makes the leaves below the taps and the register port's side on reg_clk behind its clock
-# mux, and leaves the spine, the gates and their leaf buffers alone. Skew is bounded because the port budgets count from
+# The tree builder makes the leaves below the taps and the gates' leaf buffers, and the register port's side on
+# reg_clk behind its clock mux, and leaves the spine and the gates alone. Skew is bounded because the port budgets count from
 # the mean arrival at the port registers.
 set leaf_nets [lmap tap $taps {[[$tap findITerm X] getNet] getName}]
+foreach inst [$block getInsts] {
+    if {[string match clock_leaf_* [$inst getName]]} {
+        lappend leaf_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match *u_clock_mux* [$inst getName]] && [string match sky130_fd_sc_hd__mux2* $master]} {
@@ -185,7 +195,7 @@ lappend leaf_nets reg_clk
 # The spine's cells stand where legalization puts them before anything is timed
 detailed_placement
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew
+    -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
 set_propagated_clock [all_clocks]
 
 # Taps and pins evened out

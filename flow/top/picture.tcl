@@ -13,11 +13,23 @@ proc draw {} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
 
-    # The central units, the buffer controllers and the stations in colours of their own
-    set colour 0
-    foreach pattern {u_ecc_checker.* u_link_* u_bist.* u_regis* u_buffer_* u_station_*} {
-        select -type Inst -name $pattern -highlight $colour
-        incr colour
+    if {[info exists ::env(PICTURE_CLOCK)]} {
+        # The clock spine alone: its nets over the die, with the signal wires and cells left out
+        gui::set_display_controls "Nets/Signal" visible false
+        gui::set_display_controls "Nets/Clock" visible false
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        set colour 0
+        foreach pattern {clock_root_net clock_spine_*_net clock_pin_*_net clock_tap_*_net} {
+            select -type Net -name $pattern -highlight $colour
+            incr colour
+        }
+    } else {
+        # The central units, the buffer controllers and the stations in colours of their own
+        set colour 0
+        foreach pattern {u_ecc_checker.* u_link_* u_bist.* u_regis* u_buffer_* u_station_*} {
+            select -type Inst -name $pattern -highlight $colour
+            incr colour
+        }
     }
 
     # Whole die, or the part of an area that lies on it. The die is 23 times wider than tall, so the whole of it

@@ -24,6 +24,9 @@ set clock_pin_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_pin_step 150.0
 set capture_clock_margin 0.1
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+# Clock slew at register pins at the slow corner, which the tree builder keeps to 4/5 of: sign-off allows 150 ps
+# at the typical corner, about 0.26 ns at the slow one
+set clock_sink_slew 0.28
 set clock_max_skew 0.3
 
 # Clock spine (Clocks and modes in the plan): a root buffer at the clk pin, a trunk up the central block to the

@@ -40,7 +40,7 @@ TOP_RC_RULES = $(foreach corner,min max,\
 	top-eco top-final top-gds
 
 all: top
-top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/place.png $(TOP_BUILD)/place_centre.png $(TOP_BUILD)/final.png $(TOP_BUILD)/final_centre.png \
+top: $(TOP_BUILD)/final.gds $(TOP_BUILD)/place.png $(TOP_BUILD)/place_centre.png $(TOP_BUILD)/final.png $(TOP_BUILD)/final_centre.png $(TOP_BUILD)/final_clock.png $(TOP_BUILD)/final_clock_centre.png \
 	top-report
 top-views: $(SRAM_LEF) $(SRAM_LIB) $(COLGROUP_LEF) $(COLGROUP_LIBS)
 top-synth: $(TOP_BUILD)/synth.v
@@ -74,7 +74,7 @@ $(COLGROUP_LEF): $(COLGROUP_BUILD)/final.def flow/top/colgroup_abstract.tcl flow
 	mkdir -p $(@D)
 	$(PNR_RUN) -log $(TOP_VIEWS)/colgroup_abstract.log flow/top/colgroup_abstract.tcl > /dev/null \
 		|| (tail -20 $(TOP_VIEWS)/colgroup_abstract.log; exit 1)
-	python3 flow/top/abstract_pin_windows.py $(COLGROUP_BUILD)/final.def $(basename $@)_edges.lef $@
+	python3 flow/top/abstract_pin_windows.py $(TECH_LEF) $(COLGROUP_BUILD)/final.def $(basename $@)_edges.lef $@
 
 # Synthesis
 $(TOP_BUILD)/synth.key: $(SRAM_LIB) $(SRAM_LEF) FORCE
@@ -198,6 +198,15 @@ $(TOP_BUILD)/final_centre.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="5300 0 8780 651" \
 		$(PICTURE_RUN) flow/top/picture.tcl > $(TOP_BUILD)/picture_final_centre.log 2>&1 && test -s $@ \
 		|| (tail -20 $(TOP_BUILD)/picture_final_centre.log; exit 1)
+
+$(TOP_BUILD)/final_clock.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CLOCK=1 $(PICTURE_RUN) flow/top/picture.tcl \
+		> $(TOP_BUILD)/picture_final_clock.log 2>&1 && test -s $@ || (tail -20 $(TOP_BUILD)/picture_final_clock.log; exit 1)
+
+$(TOP_BUILD)/final_clock_centre.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CLOCK=1 PICTURE_AREA="5300 0 8780 651" $(PICTURE_RUN) flow/top/picture.tcl \
+		> $(TOP_BUILD)/picture_final_clock_centre.log 2>&1 && test -s $@ \
+		|| (tail -20 $(TOP_BUILD)/picture_final_clock_centre.log; exit 1)
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def flow/top/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) flow/top/picture.tcl > $(TOP_BUILD)/picture_final.log 2>&1 \
