@@ -37,6 +37,9 @@ module eoc_tb;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int PORT_RESET_CYCLES = 3;
   localparam int FIFO_PACKETS = 3;
+  localparam int COMMA_RUN = 128;
+  localparam int SWEEP_FIRST_BURST = 9;
+  localparam int SWEEP_BURSTS = 7;
 
   // Under sustained load every column holds packets, so the round-robin grants of two columns differ by at most
   // one. A column can also hold its receive register and three FIFO entries at either end of the window.
@@ -48,6 +51,7 @@ module eoc_tb;
   typedef enum logic [1:0] {
     LATENCY_NONE,
     LATENCY_EXACT,
+    LATENCY_COMMA,
     LATENCY_BOUND
   } latency_class_t;
 
@@ -315,7 +319,7 @@ module eoc_tb;
       latency = int'(rx_packet_edge[link] - accept_edge[packet]);
       if (accept_class[packet] != LATENCY_NONE) begin
         latency_samples++;
-        if (latency > worst_latency) begin
+        if (latency > worst_latency && accept_class[packet] != LATENCY_COMMA) begin
           worst_latency = latency;
         end
         if (latency > LATENCY_LIMIT) begin
@@ -323,6 +327,9 @@ module eoc_tb;
         end else if (accept_class[packet] == LATENCY_EXACT && latency != LATENCY_SPECIFIED) begin
           fail($sformatf("uncontended packet 0x%012h of column %0d left after %0d cycles, not %0d", packet,
                          packet_column(packet), latency, LATENCY_SPECIFIED));
+        end else if (accept_class[packet] == LATENCY_COMMA && latency != LATENCY_SPECIFIED + 1) begin
+          fail($sformatf("packet 0x%012h behind a due K28.5 left after %0d cycles, not %0d", packet, latency,
+                         LATENCY_SPECIFIED + 1));
         end
       end
       accept_edge.delete(packet);
@@ -529,6 +536,22 @@ module eoc_tb;
       if (is_count_address(access_address)) begin
         ecc_corrected[access_address[1:0]] = 0;
         ecc_uncorrectable[access_address[1:0]] = 0;
+      end
+    end
+  end
+
+  // Last reg_ack rise and the edge that registered the last data symbol on any link
+  realtime ack_rise_time = 0.0;
+  realtime last_data_time = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+  end
+
+  always @(posedge clk) begin
+    for (int k = 0; k < LINKS; k++) begin
+      if (link_symbol[10*k +: 10] !== 10'h0FA && link_symbol[10*k +: 10] !== 10'h305) begin
+        last_data_time = $realtime - clk_period;
       end
     end
   end
@@ -829,6 +852,32 @@ module eoc_tb;
     end
     drain();
 
+    // Link owing its K28.5
+    // With one packet every six cycles, each packet is dispatched onto the last symbol of the one before it, so
+    // the lowest enabled link carries them all. The 129th arrives as that link owes its K28.5. With the link alone
+    // enabled the packet waits one cycle, and with the next link enabled too it takes that idle link on time.
+    // Link 7 is never the lowest of two, so it only gets the first case.
+    for (int run = 0; run < LINKS; run++) begin
+      if (run == LINKS - 1) begin
+        set_intake(1'b1, 8'(1 << (seed % LINKS)));
+      end else begin
+        set_intake(1'b1, 8'(3 << run));
+      end
+      wait_cycles(20);
+      latency_class = LATENCY_EXACT;
+      for (int n = 0; n <= COMMA_RUN; n++) begin
+        @(posedge clk);
+        if (n == COMMA_RUN && run == LINKS - 1) begin
+          latency_class = LATENCY_COMMA;
+        end
+        offer_packet(32 * (n % GROUPS) + (n / GROUPS + seed) % 32);
+        wait_cycles(5);
+      end
+      drain();
+    end
+    set_intake(1'b1);
+    wait_cycles(20);
+
     // Two groups close together
     latency_class = LATENCY_BOUND;
     foreach (pairs[p]) begin
@@ -842,7 +891,7 @@ module eoc_tb;
     latency_class = LATENCY_NONE;
 
     $display("FIGURE latency_cycles %0d", worst_latency);
-    if (latency_samples != COLUMNS + 2 * $size(pairs)) begin
+    if (latency_samples != COLUMNS + LINKS * (COMMA_RUN + 1) + 2 * $size(pairs)) begin
       fail($sformatf("latency measured on %0d packets only", latency_samples));
     end
     set_intake(1'b0);
@@ -974,6 +1023,73 @@ module eoc_tb;
                    32'h0000_03FF);
   endtask
 
+  // BIST start swept over the drain
+  // A burst of packets goes to link 0 alone, so the last two wait in its packet registers after every lane is
+  // empty. The burst moves by one cycle per step against a fixed register schedule, from late to early, until two
+  // starts have been taken. The core performs an access at least two reg_clk periods before reg_ack rises,
+  // because the done level comes back through a two-flop synchronizer and the reg_ack register, so a taken start
+  // must find the last data symbol registered before that point.
+  task automatic bist_start_sweep();
+    logic [31:0] status;
+    int taken;
+    int packets;
+    int delay;
+    realtime start_bound;
+    taken = 0;
+    for (int position = 6 * SWEEP_BURSTS - 1; position >= 0 && taken < 2; position--) begin
+      packets = SWEEP_FIRST_BURST + position / 6;
+      delay = position % 6;
+      drain(400);
+      set_intake(1'b1, 8'h01);
+      @(negedge reg_clk);
+      fork
+        begin
+          wait_cycles(delay + 1);
+          for (int n = 0; n < packets; n++) begin
+            offer_packet(32 * (n % GROUPS) + (7 * n + position) % 32);
+          end
+        end
+        begin
+          set_intake(1'b0, 8'h01);
+          write_register(ADDRESS_BIST, 32'd1);
+        end
+      join
+      start_bound = ack_rise_time - 2.0 * REG_CLK_PERIOD;
+      read_register(ADDRESS_STATUS, status);
+      if (status[STATUS_BIST_BUSY] == status[STATUS_START_REFUSED]) begin
+        fail($sformatf("BIST start at step %0d gives STATUS 0x%08h, not busy or refused", position, status));
+      end
+      if (status[STATUS_START_REFUSED]) begin
+        write_register(ADDRESS_STATUS, 32'd1 << STATUS_START_REFUSED);
+        continue;
+      end
+
+      // Taken: nothing may have been on its way
+      taken++;
+      if (last_data_time >= start_bound) begin
+        fail($sformatf("BIST start taken at step %0d with link data %0.2f ns after the latest start", position,
+                       last_data_time - start_bound));
+      end
+      if (expected.outstanding() != 0) begin
+        fail($sformatf("BIST start taken at step %0d with %0d packets still to leave", position,
+                       expected.outstanding()));
+      end
+      bist_running = 1'b1;
+      status = 32'd1 << STATUS_BIST_BUSY;
+      for (int polls = 0; polls < 200 && status[STATUS_BIST_BUSY]; polls++) begin
+        read_register(ADDRESS_STATUS, status);
+      end
+      bist_running = 1'b0;
+      if (status[9:0] !== 10'b00_0000_1101) begin
+        fail($sformatf("STATUS after BIST at step %0d is 0x%08h", position, status));
+      end
+    end
+    if (taken == 0) begin
+      fail("no BIST start was taken over the whole sweep");
+    end
+    set_intake(1'b0);
+  endtask
+
   // BIST in mid-traffic
   task automatic run_bist_traffic();
     logic [31:0] status;
@@ -1001,6 +1117,15 @@ module eoc_tb;
     // Clean traffic afterwards
     set_intake(1'b1);
     wait_cycles(600);
+    stop_traffic();
+    drain();
+    set_intake(1'b0);
+    wait_idle();
+
+    bist_start_sweep();
+    set_intake(1'b1);
+    saturate_columns('1);
+    wait_cycles(300);
     stop_traffic();
     drain();
     set_intake(1'b0);
