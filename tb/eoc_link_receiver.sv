@@ -176,6 +176,14 @@ module eoc_link_receiver #(
     errors++;
   endtask
 
+  // A reset with the clock stopped sees no clock edge
+  always @(negedge rst_n) begin
+    state = RX_RESET;
+    symbol_index = 0;
+    packets_in_row = 0;
+    release_count = 0;
+  end
+
   // A symbol sampled here was registered by the previous edge.
   always @(posedge clk) begin
     packet_valid <= 1'b0;

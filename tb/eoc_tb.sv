@@ -58,15 +58,19 @@ module eoc_tb;
   // Clocks
   real  clk_period = 12.5;
   logic clk = 1'b0;
+  logic clock_stopped = 1'b0;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b1;
   logic reg_rst_n = 1'b1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
+    // A stopped clock stays low and starts again on its own grid.
     forever begin
       #(clk_period / 2.0);
-      clk = ~clk;
+      if (clk || !clock_stopped) begin
+        clk = ~clk;
+      end
     end
   end
 
@@ -378,6 +382,9 @@ module eoc_tb;
   endtask
 
   // Monitor
+  // A reset with the clock stopped is taken into the mirror at the first edge after it, once the packet that the
+  // receivers finished before it has been checked.
+  logic reset_unseen = 1'b0;
   logic core_reset_held = 1'b1;
   logic port_reset_held = 1'b1;
 
@@ -423,8 +430,9 @@ module eoc_tb;
       end
 
       // Core reset
-      if (!rst_n) begin
+      if (!rst_n || reset_unseen) begin
         forget_core_state();
+        reset_unseen = 1'b0;
         if (core_reset_held) begin
           if (col_ready !== '0) begin
             fail("col_ready is not 0 during rst_n");
@@ -586,7 +594,7 @@ module eoc_tb;
     end while (reg_ack !== 1'b1 && cycles < ACCESS_TIMEOUT);
     if (reg_ack !== 1'b1) begin
       fail($sformatf("no reg_ack for %s of address 0x%02h", write ? "write" : "read", address));
-    end else if (cycles < ACCESS_MIN_CYCLES || cycles > max_cycles) begin
+    end else if ((!test_mode && cycles < ACCESS_MIN_CYCLES) || cycles > max_cycles) begin
       fail($sformatf("reg_ack of address 0x%02h came after %0d reg_clk cycles", address, cycles));
     end
     result = reg_rdata;
@@ -1132,6 +1140,89 @@ module eoc_tb;
     wait_idle();
   endtask
 
+  // Length of a write from reg_req rising to reg_ack falling, in clk cycles
+  task automatic measure_access(output int cycles);
+    realtime begin_time;
+    fork
+      write_register(ADDRESS_MASK + 8'd2, 32'd0);
+      begin
+        @(posedge reg_req);
+        begin_time = $realtime;
+        @(negedge reg_ack);
+        cycles = int'(($realtime - begin_time) / clk_period) + 1;
+      end
+    join
+  endtask
+
+  // Test mode
+  task automatic enter_test_mode();
+    at_core_phase(0.3);
+    test_mode = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  task automatic leave_test_mode();
+    at_core_phase(0.3);
+    test_mode = 1'b0;
+    wait_cycles(4);
+  endtask
+
+  task automatic clk_edges_to_ack(output int edges);
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < ACCESS_TIMEOUT) begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+      edges++;
+    end
+  endtask
+
+  task automatic end_test_access();
+    if (reg_rdata !== ID_VALUE) begin
+      fail($sformatf("ID reads 0x%08h in test mode", reg_rdata));
+    end
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+  endtask
+
+  // With the synchronizers bypassed, a read held across the release of the chosen resets is served exactly like
+  // a read raised at that moment. The port's side runs on clk here, so the master is driven by hand between clk
+  // edges and the answer is counted in clk edges.
+  task automatic check_reset_bypass(input bit core, input bit port);
+    int plain;
+    int held;
+    string resets;
+    resets = core ? (port ? "both resets" : "rst_n") : "reg_rst_n";
+    reg_we = 1'b0;
+    reg_addr = ADDRESS_ID;
+    at_core_phase(0.3);
+    reg_req = 1'b1;
+    clk_edges_to_ack(plain);
+    end_test_access();
+
+    at_core_phase(0.3);
+    rst_n = !core;
+    reg_rst_n = !port;
+    wait_cycles(1);
+    at_core_phase(0.3);
+    reg_req = 1'b1;
+    #(REG_CLK_PERIOD * PORT_RESET_CYCLES);
+    at_core_phase(0.3);
+    if (reg_ack !== 1'b0) begin
+      fail("reg_ack rose during a reset in test mode");
+    end
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    clk_edges_to_ack(held);
+    if (held != plain) begin
+      fail($sformatf("in test mode a read held across %s takes %0d clk edges after the release, a plain read %0d",
+                     resets, held, plain));
+    end
+    end_test_access();
+  endtask
+
   // Core reset
   logic request_at_release = 1'b0;
 
@@ -1157,6 +1248,7 @@ module eoc_tb;
   endtask
 
   task automatic run_reset_core();
+    int span;
 
     // Alone in mid-traffic
     set_intake(1'b1);
@@ -1196,7 +1288,8 @@ module eoc_tb;
 
     // In each cycle of a register access
     set_intake(1'b0);
-    for (int delay = 0; delay < 96; delay += 3) begin
+    measure_access(span);
+    for (int delay = 0; delay < span + 4; delay++) begin
       core_reset_during_write(ADDRESS_MASK + 8'd2, next_random() | 32'd1, delay);
     end
 
@@ -1204,6 +1297,36 @@ module eoc_tb;
     set_intake(1'b1);
     saturate_columns('1);
     wait_cycles(300);
+
+    // Test mode, reset in mid-traffic with the clock stopped
+    // The bypassed synchronizers release the core with no clock edge, so every flag must come out of the reset
+    // itself and not from edges while it is held.
+    enter_test_mode();
+    clock_stopped = 1'b1;
+    @(negedge clk);
+    #(clk_period * 0.3);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    reset_unseen = 1'b1;
+    #(clk_period * 0.3);
+    if (col_ready !== '0 || reg_ack !== 1'b0) begin
+      fail("col_ready or reg_ack is not 0 after a reset with the clock stopped");
+    end
+    check_links_idle();
+    clock_stopped = 1'b0;
+    wait_cycles(100);
+    check_reset_values();
+    enable_after_reset();
+    wait_cycles(200);
+    stop_traffic();
+    drain();
+    set_intake(1'b0);
+    wait_idle();
+    check_reset_bypass(1'b1, 1'b0);
+    leave_test_mode();
+
+    set_intake(1'b1);
+    saturate_columns('1);
+    wait_cycles(200);
     stop_traffic();
     drain();
     set_intake(1'b0);
@@ -1226,6 +1349,7 @@ module eoc_tb;
 
   task automatic run_reset_reg();
     logic [31:0] pattern;
+    int span;
 
     // Alone in mid-traffic
     pattern = next_random() & 32'h7777_7777;
@@ -1241,31 +1365,39 @@ module eoc_tb;
     check_register(ADDRESS_MASK, pattern);
     wait_cycles(200);
 
-    // Minimum length during accesses, traffic going on
-    for (int delay = 0; delay < 96; delay += 4) begin
+    // Minimum length in each cycle of an access, traffic going on
+    measure_access(span);
+    for (int delay = 0; delay < span + 4; delay++) begin
       port_reset_during_write(ADDRESS_MASK + 8'd2, next_random(), delay);
     end
     stop_traffic();
     drain();
     set_intake(1'b0);
     wait_idle();
+
+    // Test mode
+    enter_test_mode();
+    check_reset_bypass(1'b0, 1'b1);
+    leave_test_mode();
   endtask
 
   // Both resets
   task automatic run_reset_both();
     logic [31:0] value;
+    int span;
 
-    // Together at minimum length, in mid-traffic and mid-access
+    // Together at minimum length, in mid-traffic and in each cycle of an access
     set_intake(1'b1);
     saturate_columns('1);
     wait_cycles(250);
-    for (int n = 0; n < 6; n++) begin
+    measure_access(span);
+    for (int delay = 0; delay < span + 4; delay++) begin
       value = next_random() | 32'd1;
       fork
         write_register(ADDRESS_MASK + 8'd1, value, ACCESS_TIMEOUT);
         begin
           @(posedge reg_req);
-          repeat (2 + 5 * n) @(negedge clk);
+          repeat (delay) @(negedge clk);
           #(clk_period * 0.3);
           fork
             pulse_core_reset(CORE_RESET_CYCLES);
@@ -1281,7 +1413,7 @@ module eoc_tb;
       end
       check_register(ADDRESS_CONTROL, CONTROL_RESET);
       enable_after_reset();
-      wait_cycles(100);
+      wait_cycles(40);
     end
 
     // Port reset first, core reset ending after it
@@ -1318,6 +1450,11 @@ module eoc_tb;
     drain();
     set_intake(1'b0);
     wait_idle();
+
+    // Test mode
+    enter_test_mode();
+    check_reset_bypass(1'b1, 1'b1);
+    leave_test_mode();
   endtask
 
   // Mask pattern whose four bytes all differ
