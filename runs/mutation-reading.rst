@@ -45,21 +45,20 @@ counts and survivors, then wrote one test for each survivor from the ports.
 The bench allows twelve runs and all twelve are in use, so each test went into the run of its subject and the
 run lists in the design files did not change.
 
-===============  ==========================================================================  =====================
-Survivor         Test                                                                        Run
-===============  ==========================================================================  =====================
-top 101          129 packets back to back onto each link in turn. The 129th meets the due     test=latency,seed=2
-                 K28.5 and must take the next idle link on time, or leave after 15 cycles
-                 where its link is the only one enabled.
-top 100          BIST start against a burst for link 0 that moves by one cycle per step,      test=bist_traffic,
-                 from late to early until two starts are taken. Each start must be taken or   seed=4
-                 reported in ``start_refused``, and a taken start must find no packet on its
-                 way.
-top 96           Test mode with ``scan_en`` low: a read held across the release of a reset    test=reset_reg,seed=6
-                 is answered in exactly as many clk edges as a plain read.                     and reset_both
-top 98           Test mode, core reset in mid-traffic with the clock stopped, then every      test=reset_core,
-                 flag, register and link checked from the release on.                          seed=5
-===============  ==========================================================================  =====================
+===============  ================================================================================  ======================
+Survivor         Test                                                                              Run
+===============  ================================================================================  ======================
+top 101          129 packets back to back onto each link in turn. The 129th meets the due K28.5    test=latency,seed=2
+                 and must take the next idle link on time, or leave after 15 cycles where its
+                 link is the only one enabled.
+top 100          BIST start against a burst for link 0 that moves by one cycle per step, from      test=bist_traffic,
+                 late to early until two starts are taken. Each start must be taken or reported    seed=4
+                 in ``start_refused``, and a taken start must find no packet on its way.
+top 96           Test mode with ``scan_en`` low: a read held across the release of a reset is      test=reset_reg,seed=6,
+                 answered in exactly as many clk edges as a plain read.                            test=reset_both,seed=7
+top 98           Test mode, core reset in mid-traffic with the clock stopped, then every flag,     test=reset_core,seed=5
+                 register and link checked from the release on.
+===============  ================================================================================  ======================
 
 The first three catch their mutants. The fourth does not reach top 98, for the reason given under Survivors left.
 
