@@ -5,13 +5,19 @@ These pictures are generated files. Each was drawn by the picture script of its 
 the partition, ``flow/top/picture.tcl`` for the top) from the final DEF of the run named below, and copied here by
 hand.
 
-==========================  ======================================================  ===================================
-Picture                     Content                                                 Made by
-==========================  ======================================================  ===================================
-``top_final_centre.png``    the centre of the routed top: SRAMs, central block,     ``make top``, top-eco-1
-                            bands and the inner ends of partitions 1 and 2
-``top_final.png``           the whole routed top die                                ``make top``, top-eco-1
-``colgroup_final.png``      the whole routed partition strip                        ``make colgroup``, cg-signoff-3
-``top_place_centre.png``    the centre of the placed top, before the clock tree     ``make top``, top-eco-1
-``colgroup_place.png``      the whole placed partition strip                        ``make colgroup``, cg-signoff-3
-==========================  ======================================================  ===================================
+==============================  ==================================================  ===================================
+Picture                         Content                                             Made by
+==============================  ==================================================  ===================================
+``top_final_centre.png``        the centre of the routed top: SRAMs, central        ``make top``, clock-8
+                                block, bands and the inner ends of partitions 1
+                                and 2
+``top_final.png``               the whole routed top die                            ``make top``, clock-8
+``top_final_clock.png``         the clock spine of the routed top over the whole    ``make top``, clock-8
+                                die: trunk, spine segments, pin and tap nets
+``top_final_clock_centre.png``  the same around the central block, with the trunk   ``make top``, clock-8
+                                from the ``clk`` pin up to the upper band
+``colgroup_final.png``          the whole routed partition strip                    ``make colgroup``, clock-8
+``top_place_centre.png``        the centre of the placed top, before the clock      ``make top``, clock-8
+                                tree
+``colgroup_place.png``          the whole placed partition strip                    ``make colgroup``, clock-8
+==============================  ==================================================  ===================================

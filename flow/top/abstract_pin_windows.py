@@ -1,14 +1,14 @@
-"""Takes each pin's own wires out of a block abstract's obstructions.
+"""Moves each pin's own shapes near the pin out of a block abstract's obstructions and into the pin.
 
 The abstract of the routed partition keeps its real shapes within 2 um of the edges, merged into obstruction
 rectangles of no net. Those rectangles take in the partition's own wire into each pin, so the top's router keeps
 its wire to the pin spaced from that wire of the same net and cannot reach the pin within the spacing rule (met2
 spacing at column pins of partitions 0 and 1 in the first top routes on the clock spine). This script reads the
 routed partition's DEF, takes the met2 shapes of each signal pin's net (segments, patches and vias) that touch
-the pin and cuts them out
-of the obstructions, which the abstract writes unmerged (no bloat), so that each obstruction is a real shape.
-Only the pin's own net is cut, so no shape of another net is hidden from the top, and the top's wire may overlap
-the cut one, which is its own net.
+the pin, clips them to 1 um about it, adds them to the pin's port and cuts them out of the obstructions, which the abstract writes
+unmerged (no bloat), so that each obstruction is a real shape. The top's router then keeps its wire either on
+these shapes or spaced from them, which the merged layout's spacing rule needs (taken out of the obstructions
+alone, they were hidden, and the first merged layout broke met2 spacing at 197 places beside the pins).
 
 Usage: abstract_pin_windows.py TECH.lef BLOCK.def IN.lef OUT.lef
 """
@@ -18,6 +18,10 @@ import sys
 
 LAYER = "met2"
 HALF_WIDTH = 0.07  # met2 default wire, 0.14 um
+# Reach of a pin's own shapes that join its port, beyond the pin's rectangle, um. Deeper ones stay obstructions,
+# so that the top's router does not look for the pin inside the closed part of the block.
+REACH_X = 0.3
+REACH_Y = 1.0
 
 
 def subtract(rect, cut):
@@ -37,6 +41,15 @@ def subtract(rect, cut):
     if cx2 < x2:
         parts.append((cx2, my1, x2, my2))
     return parts
+
+
+def clip(rect, window):
+    """rect cut to window, or None where they do not overlap."""
+    x1, y1 = max(rect[0], window[0]), max(rect[1], window[1])
+    x2, y2 = min(rect[2], window[2]), min(rect[3], window[3])
+    if x2 - x1 > 1e-6 and y2 - y1 > 1e-6:
+        return (x1, y1, x2, y2)
+    return None
 
 
 def touches(a, b):
@@ -116,12 +129,28 @@ def main(tech_lef, def_file, source, target):
             found = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
             if found and layer == LAYER:
                 shapes.append(tuple(map(float, found.groups())))
-        own = [rect for rect in wires.get(name, []) if any(touches(rect, shape) for shape in shapes)]
+        own = []
+        for rect in wires.get(name, []):
+            for shape in shapes:
+                if touches(rect, shape):
+                    clipped = clip(rect, (shape[0] - REACH_X, shape[1] - REACH_Y, shape[2] + REACH_X,
+                                          shape[3] + REACH_Y))
+                    if clipped and clipped not in own:
+                        own.append(clipped)
         if own:
             added[pin.group(1)] = own
             cuts.extend(own)
     if not added:
         sys.exit("abstract_pin_windows: no pin of %s has a wire of its own in %s" % (source, def_file))
+
+    # The pins' ports take them
+    def add_port(match):
+        own = added.get(match.group(1))
+        if not own:
+            return match.group(0)
+        rects = "".join("\n        RECT  %.3f %.3f %.3f %.3f ;" % rect for rect in own)
+        return match.group(0).replace("\n      LAYER %s ;" % LAYER, "\n      LAYER %s ;%s" % (LAYER, rects), 1)
+    text = re.sub(r"\n  PIN (\S+)\n.*?\n  END \1", add_port, text, flags=re.S)
 
     # The obstructions lose them
     start = text.find("\n  OBS\n")
@@ -150,7 +179,7 @@ def main(tech_lef, def_file, source, target):
                 out.append("%sRECT  %.3f %.3f %.3f %.3f ;" % (found.group(1), x1, y1, x2, y2))
     with open(target, "w") as handle:
         handle.write(text[:start] + "\n".join(out) + text[end:])
-    print("abstract_pin_windows: %d wires of %d pins cut out of %d obstruction rectangles" %
+    print("abstract_pin_windows: %d shapes of %d pins moved from %d obstruction rectangles into the pins" %
           (len(cuts), len(added), opened))
 
 
