@@ -75,6 +75,10 @@ foreach clock {clk reg_clk} {
 }
 lassign [arrivals $clk_flop_pins] early late
 puts [format "FIGURE clock_clk_spread_registers_%s %.3f" $corner [expr {$late - $early}]]
+# The same, late against late, without the derates' share of the insertion
+set late_arrivals [lmap pin $clk_flop_pins {get_property $pin arrival_max_rise}]
+puts [format "FIGURE clock_clk_spread_registers_late_%s %.3f" $corner \
+    [expr {[tcl::mathfunc::max {*}$late_arrivals] - [tcl::mathfunc::min {*}$late_arrivals]}]]
 
 # Worst hold path of the whole design, with the clock arrivals at its launch and capture registers
 set hold_paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
