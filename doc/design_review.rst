@@ -2,7 +2,7 @@ Design review of driffield-eoc
 ==============================
 
 .. list-table:: Faults found by reviewing the plan against the requirements (R1 to R11), and the later cases
-   (S1 to S5) that got the same review
+   (S1 to S6) that got the same review
    :header-rows: 1
    :widths: 5 38 8 34 15
 
@@ -128,3 +128,17 @@ Design review of driffield-eoc
      - ``pkt_valid`` is a one-cycle transfer that the top always takes. ``pkt_ready`` only permits new grants and
        falls while fewer than 8 slots are free, which covers the at most 5 packets still on their way.
      - ``+test=workload``, ``+test=links``
+   * - S6
+     - The stock tree builder, given only a buffer list and a skew bound, clocked the partitions' registers 7.24
+       to 8.28 ns and the top's as late as 8.47 ns after the ``clk`` pin at the slow corner. With 5% derates each
+       early and late, every nanosecond of insertion that two registers do not share costs about 0.1 ns, and the
+       thinnest margin of the design was a flat hold of +0.011 ns at the fast corner, from ``col_data`` into a
+       partition's receive register. The figures also mixed the ``reg_clk`` registers into the top's ``clk`` group.
+     - serious
+     - A clock spine at both levels, placed by script from the floorplan (Clocks and modes in the plan), with the
+       tree builder making only the leaves and every tap padded to the latest registers at both corners; the
+       column inputs' hold is padded inside the partitions; the clock figures are reported per clock and region.
+       The latest arrival is 7.30 ns at the slow corner, above the aim of about 4.5 ns, which the distances and
+       the register slew limit put out of reach.
+     - flat timing and read-capture clocking (run clock-7): worst flat hold +0.081 ns in func and +0.033 ns in
+       shift at the fast corner, setup +0.60 ns

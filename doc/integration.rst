@@ -57,9 +57,30 @@ In scan shift, ``clk`` runs at 20 MHz and the register port's side runs on it th
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the block through reset
 synchronizers. Their minimum lengths are 4 ``clk`` cycles and 3 ``reg_clk`` cycles.
 
-The column bus is timed against the mean clock arrival at the receive registers inside the partitions, with
-5.0 ns of input delay and 5.0 ns of output delay on ``col_ready`` (0 ns minimum on both).
-The matrix must launch and capture the column bus on a clock that is balanced against that arrival.
+The column bus is timed against the mean clock arrival at the top's own registers, which the clock spine balances
+with the partitions' registers (Clocks and modes in the plan), with 5.0 ns of input delay and
+5.0 ns of output delay on ``col_ready`` (0 ns minimum on both).
+The matrix must launch and capture the column bus on a clock that is balanced against that arrival, so it needs
+the block's clock latency.
+The table gives it from the block's ``clk`` pin, in ns, early and late with the 5% derates, on the routed block
+(run clock-7 in the run records).
+
+======================================  ===================  ===================
+Point                                   ss_100C_1v60         ff_n40C_1v95
+======================================  ===================  ===================
+``u_colgroup_0`` ``clk`` pin            3.25 to 3.59         1.17 to 1.29
+``u_colgroup_1`` ``clk`` pin            3.53 to 3.90         1.25 to 1.39
+``u_colgroup_2`` ``clk`` pin            3.54 to 3.91         1.26 to 1.39
+``u_colgroup_3`` ``clk`` pin            3.20 to 3.54         1.15 to 1.27
+a partition's registers, from its pin   2.67 to 3.09         0.99 to 1.13
+the partitions' registers               5.86 to 7.19         2.12 to 2.58
+the top's own registers                 6.24 to 7.30         2.22 to 2.62
+======================================  ===================  ===================
+
+The partitions' own figure is the minimum and maximum clock tree path of their timing views.
+A matrix clock that reaches the column bus registers at the block's mean arrival, about 6.6 ns after the edge at
+the block's ``clk`` pin at the slow corner and 2.4 ns at the fast one, sees the 5 ns budgets as written.
+An earlier matrix clock takes the difference from the input budget and gives it to ``col_ready``.
 The links are timed with 5.6 ns of output delay, and the register port at half of its period.
 
 
@@ -72,7 +93,7 @@ The chain lists are written by the flow with the netlist.
 
 BIST is started through the register port: with ``CONTROL.enable`` at 0 and ``STATUS.idle`` at 1, a write of 1 to
 ``BIST.start`` runs March C- on all four SRAMs, and ``STATUS`` gives busy, done, pass and one fail bit per macro.
-It takes about 5,150 cycles.
+It takes at most 5,248 cycles, measured from the register port in the bench's ``bist`` run.
 
 
 Partition budgets

@@ -272,10 +272,61 @@ Each path that crosses is bounded by a maximum delay of one core period (12.5 ns
 no hold check, which keeps its settling well inside the synchronizer's two edges.
 
 The clock enters at the centre of the top's bottom edge.
-The top's tree drives the top's registers, the four partitions' ``clk`` pins at the centre of their bottom edges and
-the SRAMs' ``clk0`` and ``clk1``.
+It reaches the top's registers, the four partitions' ``clk`` pins at the centre of their bottom edges and the
+SRAMs' ``clk0`` and ``clk1`` through a spine that we place by hand, with the tree builder making only the leaves.
 The SRAM clock pins hang on the register tree next to the registers that serve them, not on a separate tree for
 macros.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Over a 14 mm die the distribution is a set of long repeated wires, and we size it from the kit's figures at the
+slow corner.
+The repeater is ``clkbuf_16``: about 0.2 ns of intrinsic delay, about 0.7 kOhm of drive and 7.5 fF of input.
+A wire costs 0.215 fF/um and 0.157 Ohm/um on met3 and 0.154 fF/um and 0.018 Ohm/um on met5.
+The wire's own RC delay is small (0.5 r c L^2 is 24 ps for 1.2 mm of met3), and with the intrinsic delay this large
+the delay per millimetre would be lowest at a pitch of about 3.5 mm.
+The pitch is therefore set by the edge rate.
+The top's constraints limit every slew to 0.5 ns, and a stage keeps about 20% of that for the difference between
+the placement estimate and extraction.
+From the Liberty tables a ``clkbuf_16`` on 1,000 um of met3 takes 0.61 ns with a 0.39 ns edge, and on 1,200 um of
+met5 0.56 ns with a 0.34 ns edge, about 0.45 to 0.6 ns per millimetre.
+
+=======================  ============================================================================================
+Level                    Spine
+=======================  ============================================================================================
+top, trunk               a root buffer at the ``clk`` pin and about 500 um of met4 up the central block to the middle
+                         of the upper band (y = 497 um)
+top, spine               one driver each way at the top of the trunk and repeaters at an even pitch of at most
+                         1,200 um along the band on met4 and met5, five segments of 1,048 um (left) and 1,064 um
+                         (right); the far partitions' pins hang on the ends, and the inner partitions' pins and
+                         five taps of the top's registers, one every 880 um, hang on the segments that pass them
+top, SRAM read capture   the read-capture clock gates have taps of their own, and each gate has one leaf buffer
+                         beside it
+partition, spine         the ``clk`` pin drives one driver for each half of the strip on met3 at mid-height, and
+                         each half has one repeater 875 um out
+partition, taps          16 stretches of 219 um, each with a tap for its clock gates and one for its ungated
+                         registers; each gate has a leaf buffer beside it
+=======================  ============================================================================================
+
+The tree builder makes the leaves under each tap and each gate's leaf buffer, keeping the slew at the registers
+under 0.28 ns at the slow corner, since sign-off allows 150 ps at the typical corner.
+A partition's far taps come one repeater after its near ones, its gated registers a gate and a leaf after its
+ungated ones, and the top's taps and inner partitions sit closer to the pin than the far partitions.
+Every tap and inner partition pin is therefore padded with ``clkbuf_4`` cells until its registers arrive with
+the latest ones.
+Wires scale less than cells from the slow corner to the fast one, so a path with more wire comes relatively later
+at the fast corner, no padding meets both corners exactly, and the padding weighs the two corners' gaps equally.
+The first pad of a tap hangs on a long spine net, so it is a ``clkbuf_16`` for its larger gate, and each load of
+the trunk and spine has an antenna diode beside it.
+
+The expected insertion at the slow corner is about 0.35 ns to the top of the trunk, five stages of about 0.55 ns
+to the far partitions' pins (3.1 ns), and 2.7 to 3.1 ns inside a partition (two spine stages, a tap, a gate, its
+leaf and the leaf tree), about 6 ns in all.
+The aim of 4.5 ns is out of reach with this library: the far partitions' far columns lie 7.5 mm of wire from the
+``clk`` pin, which at 0.45 to 0.6 ns per millimetre is 3.5 to 4 ns of distribution alone, before a gate and a leaf
+tree that meets the slew limit.
+The measured figures are in the run record of the clock redesign.
 
 The read-capture registers' clock must arrive no later than the SRAM's ``clk1``, at both corners and with the OCV
 derates applied against us (capture clock late, ``clk1`` early).
