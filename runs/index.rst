@@ -28,3 +28,19 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    top-signoff-4, 6384eed, top, whole sign-off with --record, +0.857, 0, +0.102, 0, 0, 14080 x 650.08, signoff-excerpts
    cg-signoff-4, a2d1024, colgroup, whole sign-off (OPEN), +1.732, 0, +0.109, 0, 0, 3500 x 103.36, signoff-excerpts
    top-signoff-5, a2d1024, top, whole sign-off (OPEN), +0.857, 0, +0.102, 0, 0, 14080 x 650.08, signoff-excerpts
+   clock-0, a2d1024, both, rebuilt and measured by the new clock check, +0.909 (flat), 0, +0.011 (flat), 0, -, 14080 x 650.08, clock-redesign
+   clock-1, not committed, top, global route (failed: congestion), not timed, not timed, -1.48 before repair, GRT-0232, not run, 14080 x 650.08, clock-redesign
+   clock-2, not committed, top, global route (failed: overflow), not timed, not timed, not timed, 28 edges, not run, 14080 x 650.08, clock-redesign
+   clock-3, not committed, top, ECO (failed: antenna), +0.96, 0, +0.11, 0, 0, 14080 x 650.08, clock-redesign
+   clock-4, not committed, top, ECO (failed: router violations), +0.96, 0, +0.09, 0, 8 (met2), 14080 x 650.08, clock-redesign
+   clock-5, not committed, both, flat checks (failed: shift hold -0.105; clk1 2 ps early), +0.63 (flat), 0, -0.105 (flat), 0, 0 (router), 14080 x 650.08, clock-redesign
+   clock-6, d747722, both, flat checks, +0.95 (flat), 0, +0.115 (flat), 0, 0 (router), 14080 x 650.08, clock-redesign
+   cg-phys-1, d747722, colgroup, sign-off without function checks (failed), +1.85, 0, +0.032, 0, 0, 3500 x 103.36, clock-redesign
+   clock-7, 9ddcfac, both, flat checks, +0.60 (flat), 0, +0.033 (flat shift), 0, 0 (router), 14080 x 650.08, clock-redesign
+   cg-phys-2, 9ddcfac, colgroup, sign-off without function checks, +1.486, 0, +0.096, 0, 0, 3500 x 103.36, clock-redesign
+   top-phys-1, 9ddcfac, top, sign-off without function checks (failed: stale GDS), +0.499, 0, +0.130, 0, not read, 14080 x 650.08, clock-redesign
+   top-decks-1, 9ddcfac, top, drc and lvs (failed: 197 m2.2), -, -, -, -, 197 (m2.2), 14080 x 650.08, clock-redesign
+   clock-8, 6459346, both, flat checks, +0.095 (flat), 0, +0.106 (flat), 0, 0 (router), 14080 x 650.08, clock-redesign
+   top-decks-2, 6459346, top, drc and lvs, -, -, -, -, 0, 14080 x 650.08, clock-redesign
+   cg-signoff-5, 83718e5, colgroup, whole sign-off with --record (PASS), +1.486, 0, +0.096, 0, 0, 3500 x 103.36, signoff-excerpts
+   mut-top-3 to mut-colgroup-4, 77dc3ef and 359d354, both, mutation check before and after the new tests, , , , , , , mutation-reading

@@ -90,3 +90,18 @@ Top, ``signoff run signoff/eoc_top.toml``::
 
 The top's run top-signoff-4 (on 6384eed) wrote its figures into runs/signoff.csv with ``--record`` and ended
 SIGNOFF FAIL on one item only, the pending row of the record that it made, which was then removed.
+
+
+Partition after the clock redesign (cg-signoff-5)
+-------------------------------------------------
+
+``signoff run signoff/eoc_colgroup.toml --record`` on commit 83718e5, with the layout of run clock-8. It wrote the
+partition's figures to ``runs/signoff.csv``, so its own record check was not compared::
+
+    PASS  clocks       10 of 10 items passed, 134 s
+    PASS  lvs          8 of 8 items passed, 155 s
+    PASS  drc          3 of 3 items passed, 336 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=7.1223 period_ns=12.5 setup_slack_ns=1.4857 hold_slack_ns=0.096414 ...
+    SIGNOFF PASS eoc_colgroup: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
