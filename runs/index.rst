@@ -43,4 +43,5 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    clock-8, 6459346, both, flat checks, +0.095 (flat), 0, +0.106 (flat), 0, 0 (router), 14080 x 650.08, clock-redesign
    top-decks-2, 6459346, top, drc and lvs, -, -, -, -, 0, 14080 x 650.08, clock-redesign
    cg-signoff-5, 83718e5, colgroup, whole sign-off with --record (PASS), +1.486, 0, +0.096, 0, 0, 3500 x 103.36, signoff-excerpts
+   top-signoff-6, 6903da8, top, whole sign-off with --record (FAIL: electrical), +0.476, 0, +0.144, 0, 0, 14080 x 650.08, signoff-excerpts
    mut-top-3 to mut-colgroup-4, 77dc3ef and 359d354, both, mutation check before and after the new tests, , , , , , , mutation-reading

@@ -105,3 +105,23 @@ partition's figures to ``runs/signoff.csv``, so its own record check was not com
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     figures: ... power_mw=7.1223 period_ns=12.5 setup_slack_ns=1.4857 hold_slack_ns=0.096414 ...
     SIGNOFF PASS eoc_colgroup: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+
+
+Top after the clock redesign (top-signoff-6)
+--------------------------------------------
+
+``signoff run signoff/eoc_top.toml --record`` on commit 6903da8, with the layout of run clock-8 and the partition's
+run cg-signoff-5. It wrote the top's figures to ``runs/signoff.csv``::
+
+    FAIL  electrical   25 of 28 items passed, 88 s
+            fail slew/func/ss_100C_1v60: 5 pins over; worst clock_spine_right_1/A 0.515 ns (at most 0.5)
+    PASS  slack        72 of 72 items passed, 88 s
+    PASS  ir           2 of 2 items passed, 265 s
+    PASS  clocks       21 of 21 items passed, 791 s
+    PASS  drc          3 of 3 items passed, 891 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=94.892 period_ns=12.5 setup_slack_ns=0.47564 hold_slack_ns=0.14377 ...
+    SIGNOFF FAIL eoc_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+
+The failing net is the first spine segment right of the trunk, whose extracted slew exceeds the flow's estimate by
+about a fifth; a shorter pitch on that side is the fix still to make.
