@@ -171,6 +171,10 @@ foreach net $spine_nets {
     }
 }
 set_net_routing -layers $spine_layers $upper_nets
+create_ndr -name clock_spine_spacing -spacing $spine_ndr_spacing
+foreach net $upper_nets {
+    assign_ndr -ndr clock_spine_spacing -net $net
+}
 puts "clock spine: [spine_diodes {clock_root clock_spine_*} $diode_master] antenna diodes on the trunk and spine"
 puts "clock spine: [llength $pin_buffers] pin buffers, [llength $direct_pins] pins at the spine's ends,\
     [llength $taps] taps, [llength $spine_nets] spine segments"

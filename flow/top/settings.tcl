@@ -38,6 +38,11 @@ set spine_buffer sky130_fd_sc_hd__clkbuf_16
 set spine_pitch 1200.0
 set spine_tap_width 880.0
 set spine_layers met4-met5
+# Spacing rule of the spine's segments. In the central block the router puts signal wires on met5 beside the
+# spine, and their coupling raised the first segments' capacitance from 0.17 to 0.32 pF in sign-off's
+# extraction, and their slew to 0.515 ns at ss (run top-signoff-6). Three times the spacing on met5 keeps the
+# next track on each side free; twice on met4 for the ways down.
+set spine_ndr_spacing {met4 *2 met5 *3}
 set spine_pad sky130_fd_sc_hd__clkbuf_4
 # The padding cell's delay at the slow corner over that at the fast one (its Liberty, at light load)
 set spine_corner_ratio 2.75
