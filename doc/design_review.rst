@@ -1,8 +1,22 @@
 Design review of driffield-eoc
 ==============================
 
-.. list-table:: Faults found by reviewing the plan against the requirements (R1 to R11), and the later cases
-   (S1 to S6) that got the same review
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and
+each fault that they showed with a failing case was fixed in the plan (R1 to R11).
+Later changes to the architecture got the same review (S1 to S6).
+The bench, the project's own checks and the sign-off runs found further faults (F1 to F27), and the mutation
+check found mutants that no test killed (M1 to M5).
+
+A fault is serious when, left alone, it breaks the function, the timing or a sign-off check, and minor when it costs
+margin, reporting or the strength of a test.
+A ``+test=`` entry names a run of the top's bench, which every whole sign-off runs on the RTL and on both netlists
+of its level (the latest is top-signoff-6).
+The other runs are in the table of runs.
+
+Review of the plan
+------------------
+
+.. list-table::
    :header-rows: 1
    :widths: 5 38 8 34 15
 
@@ -54,15 +68,17 @@ Design review of driffield-eoc
        mux pins are timed in no mode, and a late select corrupts the first BIST write.
      - serious
      - No case analysis on the select. In func the engine's paths to the SRAM pins are false and in bist the
-       buffer controllers' are, each with its written reason and backed by the interlock.
-     - flat timing in func and bist, ``+test=bist_traffic``
+       buffer controllers' are, each with its written reason and backed by the interlock. As built the mux has
+       208 pins, since ``web0`` and ``wmask0`` are tied.
+     - flat timing in func and bist (clock-8), sign-off slack in both modes (top-signoff-6),
+       ``+test=bist_traffic``
    * - R7
      - With all four SRAMs 60 um apart around x = 7,040 the central block is 60 x 417 um (25,000 um2), against
        about 110,000 um2 needed at 60% utilization.
      - serious
-     - Only the SRAMs of each pair are 60 um apart. The central block between SRAM 1 and SRAM 2 is about 400 um
-       wide and set from the synthesized area.
-     - top placement
+     - Only the SRAMs of each pair are 60 um apart. The central block between SRAM 1 and SRAM 2 is set from the
+       synthesized area, 330 um in the first placement and 440 um as built.
+     - top-place-1 (block placed at 61.6%), top-route-2
    * - R8
      - The core completes a write, reg_clk samples its acknowledge and ``rst_n`` asserts 1 ns later, so
        ``reg_ack`` rises during the reset for a write that the reset has wiped.
@@ -81,24 +97,37 @@ Design review of driffield-eoc
      - A cut of the upper band at x = 5,700 carries about 143 wires (group 1's packets, the masks of two groups,
        scan and resets) against about 105 tracks in a 40 um band.
      - minor
-     - Masks reach the partitions as byte writes, 20 fewer wires each. The band is about 50 um, and the met5 straps
-       leave signal tracks over the SRAM row.
-     - top global route and its overflow map
+     - Masks reach the partitions as byte writes, 20 fewer wires each, and the met5 straps leave signal tracks
+       over the SRAM row. The band was planned at about 50 um and is 82.36 um as built (F6).
+     - top-route-1 (overflow at 52.4 um), top-route-2 (none at 82.36 um). No overflow map is committed.
    * - R11
      - After MX the write port's controls sit on the SRAM's left edge and the read port's address and ``csb1`` on
        its right and bottom edges, and the 60 um gaps carry vertical wires that were not budgeted.
      - minor
      - Each buffer controller keeps both pointers in the upper band and runs its read address and ``csb1`` down
        the gap. Each gap is budgeted for these wires and the grid's straps.
-     - top global route
+     - top-route-2
+
+Review of later changes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
    * - S1
      - A read-capture register clocked more than about 1 ns after ``clk1`` takes unknown data, because the kit
        model drives ``dout1`` unknown 1 ns after ``clk1`` rises, while the hold check sees only the launch from
        the falling edge and passes.
      - serious
-     - The capture registers' clock must arrive no later than ``clk1`` at both corners with OCV. The SRAM clock
-       pins hang on the register tree, and the project's flat timing script checks the skew.
-     - flat timing (own-checks-1): capture clock 0.35 to 0.40 ns before ``clk1`` at ss, 0.11 to 0.14 ns at ff
+     - The capture registers' clock must arrive no later than ``clk1`` at both corners with OCV. The project's
+       flat timing script checks the skew.
+     - clock-8: capture clock 0.28 to 0.48 ns before ``clk1`` at ss, 0.10 to 0.16 ns at ff
    * - S2
      - The top cannot see into the partitions' FIFOs, so ``STATUS.idle`` can rise while packets still wait in a
        partition, and a BIST start accepted then meets them in the buffer.
@@ -120,7 +149,7 @@ Design review of driffield-eoc
      - minor
      - The 0.0 ns minimum counts from the mean clock arrival at the receive registers. Only their skew about the
        mean remains, which the tree keeps within 300 ps and the hold repair covers.
-     - flat timing at the fast corner (own-checks-1): worst hold +0.011 ns, on a path across a partition boundary
+     - clock-8: column inputs +0.158 ns of hold at ff
    * - S5
      - With ``pkt_valid`` held until ``pkt_ready``, the ready reaches the partition through two stations three
        cycles late, and packets in flight are lost or sent twice unless every station gets a skid buffer.
@@ -130,15 +159,244 @@ Design review of driffield-eoc
      - ``+test=workload``, ``+test=links``
    * - S6
      - The stock tree builder, given only a buffer list and a skew bound, clocked the partitions' registers 7.24
-       to 8.28 ns and the top's as late as 8.47 ns after the ``clk`` pin at the slow corner. With 5% derates each
-       early and late, every nanosecond of insertion that two registers do not share costs about 0.1 ns, and the
-       thinnest margin of the design was a flat hold of +0.011 ns at the fast corner, from ``col_data`` into a
-       partition's receive register. The figures also mixed the ``reg_clk`` registers into the top's ``clk`` group.
+       to 8.28 ns and the top's as late as 8.47 ns after the ``clk`` pin at the slow corner (clock-0). With 5%
+       derates each early and late, every nanosecond of insertion that two registers do not share costs about
+       0.1 ns, and the thinnest margin was a flat hold of +0.011 ns at the fast corner (own-checks-1). The clock
+       check also counted the ``reg_clk`` registers in the ``clk`` group.
      - serious
-     - A clock spine at both levels, placed by script from the floorplan (Clocks and modes in the plan), with the
-       tree builder making only the leaves and every tap padded to the latest registers at both corners; the
-       column inputs' hold is padded inside the partitions; the clock figures are reported per clock and region.
-       The latest arrival is 7.30 ns at the slow corner, above the aim of about 4.5 ns, which the distances and
-       the register slew limit put out of reach.
-     - flat timing and read-capture clocking (run clock-7): worst flat hold +0.081 ns in func and +0.033 ns in
-       shift at the fast corner, setup +0.60 ns
+     - A clock spine at both levels, placed by script from the floorplan, with the tree builder making only the
+       leaves and every tap padded to the latest registers at both corners. The column inputs' hold is padded
+       inside the partitions, and the clock figures are reported by clock and region. The latest arrival at the
+       top's registers is 7.26 ns at the slow corner, above the aim of about 4.5 ns, which the distances and the
+       register slew limit put out of reach.
+     - clock-8: flat hold +0.106 ns at ff in every mode, setup +0.095 ns
+
+Found by runs and tests
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A write acknowledged just before ``rst_n`` was performed again after the release, because the sampled
+       ``reg_req`` was still high at the next port clock edge (``+test=reset_core``).
+     - serious
+     - The sampled request shares the acknowledge path's reset (commit 352a258).
+     - ``+test=reset_core``, ``+test=reset_both``, each reset started in every cycle of a write
+   * - F2
+     - The mutation check's reading of the indexed mask write became a shift by a negative amount, which its
+       simulator read as another shift. Four byte writes left the mask at ``00000011``, and the masks and reset
+       runs failed with no mutant on (mut-top-1, cg-route-1).
+     - serious
+     - One decoded write per mask byte, which every tool reads the same way (commit 7405baf).
+     - ``+test=masks``, mut-top-2, mut-colgroup-2
+   * - F3
+     - The first placed partition missed setup by 0.59 ns from the receive register through the Gray decoder,
+       which synthesis had built as a chain of the smallest XOR gates (cg-place-1).
+     - serious
+     - Synthesis works to a late cell derate of 1.10, which leaves room for the scan twins and the wires. The RTL
+       is unchanged.
+     - cg-place-3 (+2.16 ns)
+   * - F4
+     - npc.2 markers where an ``and2_0`` abuts another cell, one in the partition (cg-route-1) and three at the
+       top (top-route-2).
+     - serious
+     - ``and2_0`` keeps a free site on each side.
+     - drc in cg-signoff-2 and in top-signoff-3 on
+   * - F5
+     - The partition's abstract closed every layer over the block and 0.24 um past its edges, so the router found
+       no access to any of the 5,328 partition pins (DRT-0073).
+     - serious
+     - The top writes its own abstract of the routed partition with the real shapes near its edges.
+     - top-route-2
+   * - F6
+     - With a 52.4 um upper band the global route overflowed on 318 gcell edges, with 383 nets against 377 tracks
+       over SRAM 1 (top-route-1).
+     - serious
+     - The band is 82.36 um and the central block 440 um, at 30% utilization, which adds 30 um of die height.
+     - top-route-2 (no overflow)
+   * - F7
+     - In shift, hold failed by 1.265 ns at ss on the resets' removal checks, because the flow's merged mode had
+       no hold check from the reset ports (first route pass of the top).
+     - serious
+     - The flow keeps the reset ports' removal checks and repairs hold in a shift mode of its own.
+     - top-route-2 (+0.384 ns), flat timing in shift (clock-8)
+   * - F8
+     - SRAM 1's ``clk1`` hung on a gated leaf, so reads were lost and the gate-level workload failed on group 1
+       (first whole sign-off of the top).
+     - serious
+     - ``clk1`` hangs on an ungated leaf. Since the clock redesign the read-capture gates have taps of their own.
+     - gate-level bench from top-route-2 on, read-capture clock check (clock-8)
+   * - F9
+     - The SRAM was drawn as its LEF abstract in the top's GDS (lvs, gds/macros).
+     - serious
+     - The GDS merge copies the kit's SRAM layout into the macro cell.
+     - lvs from top-route-2 on
+   * - F10
+     - 154 register clock pins of the top were over 150 ps of slew at tt, behind the wires to the SRAM clock
+       pins.
+     - serious
+     - The SRAM clock pins get clock buffers of their own beside the leaf's buffer.
+     - clocks from top-route-2 on
+   * - F11
+     - With antenna diodes alone, sign-off found 37 nets over their met3 side-area ratio, and the router's own
+       load gates broke the slew limit.
+     - serious
+     - Antennas are repaired at global route with every method, then one more electrical repair, and after
+       detailed routing with metal bridges only.
+     - antenna from top-route-2 on
+   * - F12
+     - A repeater net of the antenna repair read 0.547 ns of slew once extracted, against 0.5 ns (top-route-2).
+     - serious
+     - An ECO stage on the routed database repairs slew and capacitance and reroutes the changed nets.
+     - top-eco-1, electrical in top-signoff-3
+   * - F13
+     - 75 crossings of the register port had no declared scheme (first whole sign-off of the top).
+     - minor
+     - The crossings are declared as synchronizers or qualified transfers, each with its reason.
+     - crossings from top-route-2 on
+   * - F14
+     - Equivalence found the partitions' ``scan_in`` changed from the synthesized netlist, since the stitching
+       moves it onto the top's flops (first whole sign-off of the top).
+     - minor
+     - ``scan_in`` of the partitions is held at 0 with ``scan_en`` for the equivalence, since the partitions
+       ignore it then.
+     - equiv and rtl from top-route-2 on
+   * - F15
+     - ``scan_out`` had no output budget in func and bist (sdc, top-route-2).
+     - minor
+     - ``scan_out`` gets 1 ns of the core cycle outside the block, since the chains of partitions 0 and 3 end
+       5 mm from their pins.
+     - sdc from top-signoff-3 on
+   * - F16
+     - The locked width goals named a figure (``width_um``) that no run measures, so both levels stayed open
+       (cg-route-1 to top-signoff-5).
+     - minor
+     - The locked goals name ``die_width_um`` and ``die_area_um2`` (commit 77dc3ef).
+     - goals in cg-signoff-5 and top-signoff-6
+   * - F17
+     - Spine taps padded with delay cells and balanced at the slow corner came 0.4 ns early at the fast corner,
+       with 4,232 hold misses after the tree, and the hold buffers overflowed global routing (clock-1).
+     - serious
+     - Taps are padded with clock buffers and the padding weighs the gaps of both corners equally.
+     - clock-6, clock-8
+   * - F18
+     - The column inputs' hold buffers crowded the 8 um strip above partitions 0 and 3 (clock-2).
+     - serious
+     - The column inputs' hold is padded by 0.2 ns inside the partition.
+     - clock-5 on (routed clean)
+   * - F19
+     - One spine net kept a via4 antenna ratio of 6.01 against 6.00 at a padding cell, and the repair leaves nets
+       under dont_touch alone (clock-3).
+     - serious
+     - The first pad of each tap is a spine buffer with its larger gate, and every load of the trunk and spine
+       has an antenna diode beside it.
+     - clock-5 on, antenna in top-signoff-6
+   * - F20
+     - met2 spacing broke at eight column pins of partitions 0 and 1, between the top's wire and the partition's
+       own wire into the pin (clock-4).
+     - serious
+     - The pins' own wires are taken out of the abstract's obstructions, and from F24 on they join the pins.
+     - clock-5 on (routed clean)
+   * - F21
+     - Flat hold in shift failed by 0.105 ns, and SRAM 3's capture clock came 2 ps after ``clk1`` at the fast
+       corner (clock-5).
+     - serious
+     - Equal corner weights in the padding, one leaf buffer for each of the top's clock gates, a spine pitch of at
+       most 1,200 um.
+     - clock-6, clock-8
+   * - F22
+     - The partition's clock slew reached 263 ps at the typical corner against 150 ps, behind single leaf buffers,
+       and a cell and a wire with one name stopped sign-off's netlist reader (cg-phys-1).
+     - serious
+     - The tree builder makes the leaves under each gate's buffer, and the spine's nets take the buffer's name with
+       ``_net``.
+     - cg-phys-2, clocks in cg-signoff-5
+   * - F23
+     - drc and lvs of the top read a GDS that had not been rebuilt (top-phys-1).
+     - minor
+     - The GDS was rebuilt and the decks run again (top-decks-1). The record names no fault in the flow behind the
+       stale GDS, so nothing else was changed.
+     - top-decks-1
+   * - F24
+     - The merged GDS broke met2 spacing (m2.2) at 197 places beside the partitions' pins, where the top's wires ran
+       beside the pins' own wires that the abstract hid (top-decks-1).
+     - serious
+     - The pins' own shapes within 1 um of a pin become shapes of the pin's port in the abstract (commit 6459346).
+     - top-decks-2, drc in top-signoff-6
+   * - F25
+     - The first spine segment right of the trunk reached 0.515 ns of slew at ss against 0.5 ns, after the router
+       put signal wires on met5 beside it (top-signoff-6).
+     - serious
+     - The spine's segments get three times the met5 spacing and twice the met4 spacing (commit c435173).
+     - no recorded run yet
+   * - F26
+     - The SRAM model's fault hook did not match the flattened instance names of the gate-level runs, so the
+       ``bist`` run passed with a stuck bit where it had to fail (first whole sign-off of the top).
+     - serious
+     - The hook matches the end of the instance path (commit 8563cc0).
+     - gate-level ``+test=bist`` from top-route-2 on
+   * - F27
+     - Two deliberate faults of the project's checks did not act. The SRAM slack fault raised only the first row of
+       each setup table and the check passed it, and the simulation faults' make macro shared its name with the
+       checks' macro, so the flat timing faults ran through the wrong one.
+     - minor
+     - The fault raises every entry of the tables (commit b683207), and the macro has a name of its own (commit
+       33d13a7).
+     - ``check-flat-faults``, ``check-sim-faults``
+
+Mutants that survived
+---------------------
+
+The reasons given for M3 to M5 come from reading the RTL cycle by cycle. No proof was run, and the mutation
+check's own proof did not finish on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Top mutants 2, 11 and 26 and partition mutants 1, 13 and 107 survived the bench (mut-top-2,
+       mut-colgroup-2).
+     - minor
+     - Tests: each macro fails alone in the ``bist`` run, every column of a busy group gets an equal share, every
+       column's three-packet burst, every codeword bit of every group flipped, masks whose bytes differ, outputs
+       checked from the first instant of ``rst_n`` (commit 1945794).
+     - top-signoff-5, cg-signoff-4 (all caught)
+   * - M2
+     - Top mutants 96 (the port's reset bypass in test mode), 100 (``STATUS.idle`` ignoring the links) and 101 (a
+       link counted free while its K28.5 is due) survived.
+     - minor
+     - Tests: 129 packets back to back onto each link in turn, a BIST start swept over a link burst one cycle a
+       step, resets in test mode with a read held across the release (commits 7eb0415 and 359d354).
+     - mut-top-4 (all three caught)
+   * - M3
+     - Top mutant 15 and partition mutant 8 move a partition's reset release by one or two edges.
+     - minor
+     - None. The partition is released within two edges of the top, and during the moved cycles its registers
+       only load their own reset values, which no sequence at the ports can tell.
+     - mut-top-4, mut-colgroup-4 (survive)
+   * - M4
+     - Top mutant 21 and partition mutant 93 raise ``pkt_idle`` one cycle early.
+     - minor
+     - None. The early idle reaches the top after the packet is in the buffer, whose empty flag still holds
+       ``STATUS.idle`` low. Partition 93 shows only on the partition's own pin, which the top's bench does not
+       watch.
+     - mut-top-4, mut-colgroup-4 (survive)
+   * - M5
+     - Top mutant 98 leaves one FIFO's non-empty flag without a reset.
+     - minor
+     - None. The flag is reloaded at every edge. Only a reset in test mode with the clock stopped leaves it stale
+       for one cycle, and the one-cycle fall of ``STATUS.idle`` that follows is sampled by no register access.
+     - mut-top-4 (survives)

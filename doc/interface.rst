@@ -252,9 +252,11 @@ BIST
 
 BIST runs March C- on all four SRAMs at once, with solid backgrounds of all zeros and all ones:
 up or down (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up or down (r0).
-That is 10 operations on each of the 512 words, one operation per cycle, and about 5,150 cycles with the read
-pipeline.
+That is 10 operations on each of the 512 words, one operation per cycle, so 5,120 cycles and a few more for the
+read pipeline and the clearing of the buffers.
 The specification allows 6,000 cycles.
+The bench counts from ``reg_req`` of the start to the acknowledge of the first ``STATUS`` read that shows the end,
+which includes the register accesses, and measures 5,248 cycles (run top-signoff-6).
 
 A write of 1 to ``BIST.start`` starts BIST only if ``CONTROL.enable`` is 0, ``STATUS.idle`` is 1 and BIST is not
 busy.

@@ -122,6 +122,7 @@ Edge    Unit                        What is registered
 That is 14 of the 16 cycles allowed.
 We keep the two spare cycles for a third station in case placement needs one.
 Because the buffer is not bypassed, even when empty, all uncontended packets take the same 14 cycles.
+The bench's latency run measures 14 cycles (run top-signoff-6).
 
 The longest logic in the partition is at edge 4.
 The OR chain runs up to 1.75 mm along the strip and feeds the encoder's XOR trees, and we budget 7 ns for it.
@@ -174,6 +175,7 @@ A partition therefore sends at most 0.5 packets per cycle, which is one SRAM wor
 The links carry 8 x 8 = 64 payload bits per cycle between commas.
 With one K28.5 after 128 packets a busy link sends 768 data symbols in 769 cycles, which gives 64 x 768 / 769 =
 63.9 bits per cycle, or 63.9 / 48 = 1.33 packets per cycle.
+The bench measures 63.92 bits per cycle with four busy groups and 63.91 with three (run top-signoff-6).
 
 ======================================  ===================  ==================
 Source                                  Packets per cycle    Payload bits
@@ -203,10 +205,11 @@ With two credits the third read would wait until edge 14, and a lane would deliv
 
 ``FIFO_DEPTH`` was planned at 2 and is allowed from 1 to 3.
 It sets the partition's size but not the output rate.
-It is set to 3, the depth whose trial synthesis came nearest the planned 15,000 cells per partition (the sizing
-record in runs/ gives the counts).
+It is set to 3, the depth whose trial synthesis came nearest the planned 15,000 cells per partition, with 9,990
+cells (runs cg-size-1 to cg-size-3).
 Each step adds 32 x 37 = 1,184 flops per partition, about 31,000 um2 of scan flops and at least 16 um of strip
 height at 54% utilization.
+In the sizing runs the height grew by 21.76 and then 24.48 um per step.
 
 
 Partition to buffer
@@ -326,7 +329,9 @@ leaf and the leaf tree), about 6 ns in all.
 The aim of 4.5 ns is out of reach with this library: the far partitions' far columns lie 7.5 mm of wire from the
 ``clk`` pin, which at 0.45 to 0.6 ns per millimetre is 3.5 to 4 ns of distribution alone, before a gate and a leaf
 tree that meets the slew limit.
-The measured figures are in the run record of the clock redesign.
+As built, the clock reaches the top's registers 6.24 to 7.26 ns and the partitions' registers 5.82 to 7.20 ns after
+the ``clk`` pin at the slow corner (run clock-8).
+The run record of the clock redesign gives the figures by region and corner.
 
 The read-capture registers' clock must arrive no later than the SRAM's ``clk1``, at both corners and with the OCV
 derates applied against us (capture clock late, ``clk1`` early).
@@ -338,10 +343,15 @@ A capture register clocked later than ``clk1`` by that nanosecond less its hold 
 We keep the whole nanosecond as margin because it comes from the simulation model and not from a characterized
 hold time, and the project's flat timing script checks this skew for all four SRAMs at both corners.
 
+In run clock-8 the capture registers are clocked 0.28 to 0.48 ns before ``clk1`` at the slow corner and 0.10 to
+0.16 ns before it at the fast corner.
+
 The SRAM's write side and read capture keep 1.25 ns of setup slack in func, because the SRAM Liberty is typical
 only.
 The read capture has half a cycle, from the falling edge, for the access and the capture register's setup.
-All SRAM timing figures, including the 1 ns above, rest on the typical-only model and are estimates.
+In run clock-8 the worst write side keeps +2.070 ns and the worst read capture +1.597 ns.
+All SRAM timing figures, including the 1 ns above and the figures of this section, rest on the typical-only model
+and are estimates.
 
 
 Resets
@@ -403,9 +413,11 @@ The compare therefore works on registered data and stays out of the half cycle a
 A fail bit per macro is set on the first miscompare and held until the next accepted start.
 
 March C- has 10 operations on each of the 512 words, which is 5,120 cycles at one operation per cycle.
-The select, the last read's capture and compare, and the clearing of the buffers at the end add a few cycles, for
-about 5,150 of the 6,000 allowed.
-The measured count is set later from the ``bist`` bench run.
+The select, the last read's capture and compare, and the clearing of the buffers at the end add a few cycles.
+The bench's ``bist`` run measures 5,248 cycles of the 6,000 allowed (run top-signoff-6).
+It counts from ``reg_req`` of the start to the acknowledge of the first ``STATUS`` read that sees the end, so the
+figure includes the register port's handshakes and the polling.
+The engine's own cycle count has not been measured on its own.
 
 The BIST mux sits in the SRAM wrapper on ``csb0``, ``addr0``, ``din0``, ``csb1`` and ``addr1``, 52 pins per
 SRAM. ``web0`` and ``wmask0`` are tied, since port 0 only ever writes whole words.
@@ -477,16 +489,16 @@ The SRAM is 683.1 um wide and 416.54 um tall.
      - 3,500 um wide at x = 10 + 3,520 g, top edge at H - t, orientation R0 (a mirror would reverse the column
        order)
    * - upper band
-     - 82.36 um under the partitions (planned at about 50 um): stations, buffer controllers with both pointers, BIST mux of the write
-       side, packet, configuration and scan routes
+     - 82.36 um under the partitions (planned at about 50 um): stations, buffer controllers with both pointers,
+       BIST mux of the write side, packet, configuration and scan routes
    * - SRAM row
-     - one row from y = 40 to 456.5, orientation MX, SRAM g holding buffer g, the two SRAMs of each pair 60 um
+     - one row from y = 39.66 to 456.20, orientation MX, SRAM g holding buffer g, the two SRAMs of each pair 60 um
        apart and the central block between SRAM 1 and SRAM 2
    * - central block
      - x from 7,040 - C/2 to 7,040 + C/2, beside the SRAMs: ECC checker, link arbiter and encoders, BIST engine,
        registers and register port
    * - lower band
-     - about 40 um at the bottom: read capture, ECC lanes, link dispatch, bottom-edge pins
+     - 39.66 um at the bottom (planned at about 40 um): read capture, ECC lanes, link dispatch, bottom-edge pins
    * - bottom-edge pins
      - links, register port, clocks, resets and scan, within 200 um of x = 7,040
 
@@ -551,12 +563,15 @@ Beside the row they run from the bottom edge to the partitions.
 
 The drop limit of 3% per rail is shared between the levels, since their drops add.
 The partition gets 1%, from its met4 power pins to its cells.
-Its grid is short, because the strip is about 120 um tall and fed along its whole width.
+Its grid is short, because the strip is 103.36 um tall and fed along its whole width.
 The top gets 2%, from the feed points to each cell and macro pin and to the partitions' power pins, which lie
 furthest from the feeds.
 Each SRAM is counted at 5 mW at full rate, about 3 mA at 1.60 V (an estimate from the typical-only model).
-The power of the partitions and of the top's logic comes from the activity of the workload run, and the drops are
-set later from the sign-off runs of each level.
+The power of the partitions and of the top's logic comes from the activity of the workload run.
+Sign-off of the clock-8 layout gives 7.12 mW for a partition (run cg-signoff-5) and 94.9 mW for the top with its
+partitions and SRAMs (run top-signoff-6).
+The static drop is 0.060% in the partition (run cg-signoff-5) and 1.89% at the top (run top-signoff-6), against
+shares of 1% and 2%.
 
 
 Sizes and margins
@@ -570,8 +585,8 @@ rounded up to whole rows of 2.72 um.
 At the planned 15,000 cells and an average of 12 to 15 um2 per cell, with a scan flop at 26 um2, this gives 95 to
 120 um.
 A and Hp are set at RTL freeze from the synthesized area.
-At ``FIFO_DEPTH`` 3 the partition synthesizes to 9,990 cells, and A is 184,104 um2 with the scan twins and one
-buffer per port, which the placement adds.
+At ``FIFO_DEPTH`` 3 the partition synthesizes to 9,990 cells (run cg-size-3), and A is 184,104 um2 with the scan
+twins and one buffer per port, which the placement adds.
 With the taps counted against the rows this gives 38 rows, Hp = 103.36 um, and a placed utilization of 54.9% (run
 cg-place-3).
 The partition's area is 3,500 x 103.36 um, or 0.36 mm2.
@@ -627,7 +642,7 @@ This estimate fell short of what the router found.
 Besides the bus wires above, the band carries the buffer controllers, the repair buffers of the long routes and
 the clock tree, and the SRAMs' top-edge pins draw wires across it, so at 52.4 um the global route counted 383
 nets against 377 tracks over SRAM 1 (run top-route-1).
-At 82.36 um the route has no overflow, which costs 30 um of die height.
+At 82.36 um the route has no overflow (run top-route-2), which costs 30 um of die height.
 
 Each 60 um gap carries about 20 signal wires.
 These are the read port's five side address bits, ``csb1`` and ``addr1[1:0]`` of the left SRAM, the ten side pins of
@@ -635,15 +650,17 @@ the right SRAM's write port, and a few credit and status wires between the bands
 Against 130 met2 tracks that is little, and the gap width is set by a met4 strap pair with its vias and by the
 access to the SRAMs' met3 side pins.
 
-=====================================  =====================  ================
-Margin                                 Planned                Allowed
-=====================================  =====================  ================
-latency without contention             14 cycles              16
-BIST                                   about 5,150 cycles     6,000
-link load with three busy groups       1.5 packets per cycle  1.33 taken
-dispatch                               2 packets per cycle    1.33 needed
-buffer slots after the flag falls      7 free                 5 can arrive
-=====================================  =====================  ================
+The measured figures below are from the bench runs of run top-signoff-6.
+
+=====================================  =======================  ================  ==============================
+Margin                                 Planned                  Allowed           Measured
+=====================================  =======================  ================  ==============================
+latency without contention             14 cycles                16                14 cycles
+BIST                                   5,120 cycles and a few   6,000             5,248 cycles from the port
+link load with three busy groups       1.5 packets per cycle    1.33 taken        63.91 bits per cycle delivered
+dispatch                               2 packets per cycle      1.33 needed       not measured
+buffer slots after the flag falls      7 free                   5 can arrive      not measured
+=====================================  =======================  ================  ==============================
 
 
 Partition budgets
@@ -683,16 +700,20 @@ For ``pkt_valid``, ``pkt_data``, ``pkt_idle`` and ``pkt_ready`` it is the group'
 The top gets 8.0 ns for that route, its clock offset and the far register's setup or clock-to-output, because its
 routes are long.
 The longest is the ``cfg_*`` route to partition 0 or 3, about 5.5 mm, which a buffered route covers in about 4 ns
-at the slow corner (an estimate until the flat timing).
+at the slow corner (an estimate).
+Flat timing of both routed levels times these routes directly and passes, with its worst setup slack across a
+partition boundary at +0.095 ns (run clock-8).
 The partition keeps 12.5 - 8.0 - 0.4 = 4.1 ns, which is plenty for a register next to its pin.
 
 The hold side of the column inputs needs a word of explanation.
 The 0.0 ns minimum input delay counts from the mean clock arrival at the receive registers, as all port budgets
 here do.
 The clock's insertion delay to those registers therefore does not add to the hold requirement.
-What remains is the skew of each receive register about the mean, which the partition's tree keeps within 300 ps,
-plus the 50 ps of hold uncertainty, and the hold repair covers it with a few delay cells where needed.
-The flat timing at the fast corner confirms it across both levels.
+What remains is the skew of each receive register about the mean, which the partition's tree keeps within 300 ps
+(sign-off measures 0.19 ns at the port registers, run cg-signoff-5), plus the 50 ps of hold uncertainty, and the
+hold repair covers it with a few delay cells where needed.
+The flat timing at the fast corner confirms it across both levels, where the column inputs keep +0.158 ns of hold
+(run clock-8).
 
 RTL freeze
 ----------

@@ -32,8 +32,11 @@ These failed:
 
 The npc.2 marker sat where an ``o21ai_1`` abutted an ``and2_0``, whose npc shape lies 0.16 um inside its left
 edge. The flow now pads ``and2_0`` by one site on its left, as it already pads ``conb_1``, and the layout checks
-then passed on the new layout (drc, lvs, routing, antenna, placement, slack, clocks, electrical).
+then passed on the new layout (drc, lvs, routing, antenna, placement, slack, clocks, electrical) in run
+cg-signoff-2.
 
-The mutation failure is recorded in mutation-reading. The goal names a figure (``width_um``) that the sign-off run
-does not produce. The die width that it does measure (``die_width_um``) is 3,500 um, as the goal asks, and the
-item stands in the pending list.
+The mutation failure came from the indexed mask write and is recorded in mutation-reading. The goal names a
+figure (``width_um``) that the sign-off run does not produce. The die width that it does measure
+(``die_width_um``) is 3,500 um, as the goal asks. The item stood in the pending list until the locked goals were
+corrected to name ``die_width_um`` (commit 77dc3ef), and run cg-signoff-5 passes every goal.
+The partition's row in ``runs/signoff.csv`` was first written by run cg-signoff-2.

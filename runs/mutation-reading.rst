@@ -25,12 +25,13 @@ The RTL's function is unchanged and the bench passed before and after.
 Run                        Top, all-modules draw                    Partition
 =========================  =======================================  ======================================
 mut-top-1, f99a387         error: three runs fail with no mutant    not run
-mut-top-2, 7405baf         25 of 30 caught (83.3%), control passes  not run
-mut-colgroup-2, 7405baf    not run                                  passes, 5 survivors
+mut-top-2, 7405baf         25 of 30 caught (83.3%), control 16/20   not run
+mut-colgroup-2, 7405baf    not run                                  27 of 30 (90%), control 18/20
 =========================  =======================================  ======================================
 
-The top's draw still misses the 85% bar by one mutant. The survivors are listed in the pending row and are
-answered by better tests, not by changes to the design.
+The top's draw still misses the 85% bar by one mutant. Its survivors were 2, 11, 15, 21 and 26 in the
+all-modules draw and 96, 98, 100 and 101 in the control draw, and the partition's were 1, 8 and 13, and 93 and
+107. They stood in the pending list and were answered by better tests, not by changes to the design.
 
 After the tests for the survivors (commit 1945794) the top's draw caught 28 of 30 (93.3%) and 16 of 20 in control
 logic (80%), and the partition's 29 of 30 and 19 of 20 (runs top-signoff-5 and cg-signoff-4).
@@ -103,13 +104,15 @@ mut-top-4, 359d354         28 of 30 (93.3%)   19 of 20 (95%)
 mut-colgroup-4, 359d354                                          29 of 30 (96.7%)   19 of 20 (95%)
 =========================  =================  =================  =================  =================
 
-The top's all-modules draw still counts one mutant that the check proved equivalent, as before.
+One more mutant of the top's all-modules draw (number 1) was proved equivalent by the check and is not among
+the 30, as before.
 
 
 Survivors left
 --------------
 
-Four survivors remain. No run reaches them, and for each we give the reason.
+Five survivors remain, top 15, 21 and 98 and partition 8 and 93. No run reaches them, and for each we give the
+reason.
 These reasons come from reading the RTL cycle by cycle. No proof was run, and the check's own proof did not
 finish on them.
 
@@ -161,4 +164,5 @@ All twelve runs pass on 359d354 in Verilator (about 5 s together) and in the sim
 counts in both.
 The three reset runs also passed by hand from random initial state (Verilator's random reset, seeds 5, 21 and
 33), which the bench's run list does not do.
-Gate-level simulation was not run for these changes.
+Gate-level simulation was not run for these changes when they were made. The whole sign-off runs after them
+(cg-signoff-5 and top-signoff-6) ran the new bench on both netlists of each level and passed.

@@ -18,8 +18,11 @@ The stage extracts the routed wires at both corners, repairs slew and capacitanc
 destroys the wires of the nets whose pins changed, reroutes them incrementally, adds the antenna jumpers again,
 fills, and stops on any router, antenna, slew or capacitance violation that is left.
 
+Setup and hold at the top read the partition through its timing views, and the SRAM figures rest on the SRAM's
+typical-only view, so these are estimates.
+
 ========================================  ====================  ====================
-Figure (router's extraction)              before                after (top-eco-1)
+Figure (router's extraction)              top-route-2           top-eco-1
 ========================================  ====================  ====================
 slew of ``_10292_/X``                     0.50 ns (at limit)    0.315 ns
 worst slew in the design                  0.50 ns               0.42 ns
@@ -33,3 +36,4 @@ read capture, ss                          +1.349 ns             +1.351 ns
 
 ``_10292_`` was resized from or2b_2 to or2b_4, and in all 21 buffers were added and 12 cells resized. 62 nets were
 routed again. The stage takes about 8 s.
+The whole sign-off on the ECO's layout (top-signoff-3) passes electrical.

@@ -19,6 +19,10 @@ placed               22,031 cells without taps (5,167 port buffers, 3,920 from r
 The central block was sized from the synthesized area of its units with scan twins, 53,944 um2, at 40%
 utilization over the SRAM row's 416.54 um, which gives 330 um against the plan's estimate of 400.
 It placed at 61.6%, the lower band at 27% and the upper band at 12.6%.
+The routed top later widened the block to 440 um and the upper band to 82.36 um (top-first-route).
+
+The slack below reads the partition through the timing views of its placed database and the SRAM through its
+typical-only view, with an ideal clock, so it is an estimate.
 
 =====  ==============  ==========  ==============
 Mode   Setup WNS       TNS         Hold WNS
