@@ -17,16 +17,16 @@ eoc_top,bench_bist_cycles,5248
 eoc_top,bench_latency_cycles,14
 eoc_top,bench_payload_bits_per_cycle,63.92
 eoc_top,bench_payload_bits_three_groups,63.91
-eoc_top,cell_area_um2,257970
+eoc_top,cell_area_um2,260187
 eoc_top,core_area_um2,9.10211e+06
 eoc_top,die_area_um2,9.15313e+06
 eoc_top,excepted_endpoints,832
 eoc_top,exceptions,13
-eoc_top,hold_slack_ns,0.143773
+eoc_top,hold_slack_ns,0.14457
 eoc_top,max_delays_ns,12.5
 eoc_top,period_ns,12.5
-eoc_top,power_mw,94.8923
-eoc_top,setup_slack_ns,0.475644
+eoc_top,power_mw,94.7537
+eoc_top,setup_slack_ns,0.525153
 eoc_top,synth_cells,12886
 eoc_top,timed_endpoints,37408
-eoc_top,wire_length_um,1.86166e+06
+eoc_top,wire_length_um,1.85783e+06
