@@ -67,26 +67,59 @@ ci-faults: colgroup-equiv-selftest $(COLGROUP_BUILD)/place.def
 top-early: $(TOP_BUILD)/synth.v
 	signoff run signoff/eoc_top.toml --early $<
 
-# Hand-off views of the assembled periphery for chip integration
-HANDOFF_DIR = build/handoff
+# Hand-off views of both levels for chip integration
+# Every timing view, SPEF and SDC is written in a session of its own. The per-mode SDCs are plain files,
+# without the sign-off helper that the sources use to find the mean clock arrival.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES = func bist shift
+HANDOFF_LEVELS = eoc_top eoc_colgroup
 
 .PHONY: handoff
-handoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v colgroup-views flow/top/handoff_views.tcl
-	mkdir -p $(HANDOFF_DIR)
-	grep -v set_driving_cell $(TOP_SDC) > $(HANDOFF_DIR)/eoc_top_views.sdc
-	VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/top/handoff_views.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
-		|| (tail -20 $(HANDOFF_DIR)/abstract.log; exit 1)
+handoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/scan_chains.txt \
+		$(COLGROUP_VIEW_FILES) $(COLGROUP_BUILD)/final.v $(COLGROUP_BUILD)/scan_chains.txt \
+		flow/top/handoff_views.tcl flow/handoff_sdc.tcl
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_WORK)
+
+# Top: abstract, then parasitics and timing view per corner
+	grep -v set_driving_cell $(TOP_SDC) > $(HANDOFF_WORK)/eoc_top_views.sdc
+	VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/top/handoff_views.tcl \
+		> $(HANDOFF_WORK)/eoc_top_abstract.log 2>&1 || (tail -20 $(HANDOFF_WORK)/eoc_top_abstract.log; exit 1)
 	for corner in $(HANDOFF_CORNERS); do \
-		VIEW=$$corner HANDOFF_DIR=$(HANDOFF_DIR) COLGROUP_LIB_TYPICAL=$(COLGROUP_VIEWS)/eoc_colgroup_tt_025C_1v80.lib \
-		$(PNR_RUN) flow/top/handoff_views.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-			|| { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+		VIEW=$$corner HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_SDC=$(HANDOFF_WORK)/eoc_top_views.sdc \
+		COLGROUP_LIB_TYPICAL=$(COLGROUP_VIEWS)/eoc_colgroup_tt_025C_1v80.lib \
+		$(PNR_RUN) flow/top/handoff_views.tcl > $(HANDOFF_WORK)/eoc_top_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF_WORK)/eoc_top_$$corner.log; exit 1; }; \
 	done
 	cp $(TOP_BUILD)/final.gds $(HANDOFF_DIR)/eoc_top.gds
 	cp $(TOP_BUILD)/final.v $(HANDOFF_DIR)/eoc_top.v
+	cp $(TOP_BUILD)/scan_chains.txt $(HANDOFF_DIR)/eoc_top_scan_chains.txt
+
+# Partition: the views that the top was built with
+	cp $(COLGROUP_VIEWS)/eoc_colgroup.gds $(COLGROUP_VIEWS)/eoc_colgroup.lef $(HANDOFF_DIR)/
+	for corner in $(HANDOFF_CORNERS); do \
+		cp $(COLGROUP_VIEWS)/eoc_colgroup_$$corner.lib $(COLGROUP_VIEWS)/eoc_colgroup_$$corner.spef \
+			$(HANDOFF_DIR)/ || exit 1; \
+	done
 	cp $(COLGROUP_BUILD)/final.v $(HANDOFF_DIR)/eoc_colgroup.v
-	cp $(TOP_BUILD)/final_slow.spef $(HANDOFF_DIR)/eoc_top_ss_100C_1v60.spef
-	cp $(TOP_BUILD)/final_fast.spef $(HANDOFF_DIR)/eoc_top_ff_n40C_1v95.spef
-	cp $(COLGROUP_BUILD)/final_slow.spef $(HANDOFF_DIR)/eoc_colgroup_ss_100C_1v60.spef
-	cp $(COLGROUP_BUILD)/final_fast.spef $(HANDOFF_DIR)/eoc_colgroup_ff_n40C_1v95.spef
-	cp $(TOP_SDC) $(HANDOFF_DIR)/eoc_top.sdc
+	cp $(COLGROUP_BUILD)/scan_chains.txt $(HANDOFF_DIR)/eoc_colgroup_scan_chains.txt
+
+# Constraints, one plain SDC per level and mode
+	for level in $(HANDOFF_LEVELS); do \
+		for mode in $(HANDOFF_MODES); do \
+			HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$${level}_$$mode.sdc \
+			$(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$${level}_$$mode.log 2>&1 \
+				|| { tail -20 $(HANDOFF_WORK)/$${level}_$$mode.log; exit 1; }; \
+		done; \
+	done
+
+# Manifest of the views, with the commit they were built from
+	{ \
+		echo "driffield-eoc hand-off views"; \
+		echo "commit $$(git rev-parse HEAD)"; \
+		if [ -z "$$(git status --porcelain)" ]; then echo "tree clean"; else echo "tree with uncommitted changes"; fi; \
+		echo; \
+		cd $(HANDOFF_DIR) && find . -maxdepth 1 -type f ! -name MANIFEST.txt -printf '%f\n' | sort | xargs sha256sum; \
+	} > $(HANDOFF_DIR)/MANIFEST.txt

@@ -1,4 +1,4 @@
-# eoc_top views for chip integration: the abstract, or the timing view of one corner
+# eoc_top views for chip integration: the abstract, or the parasitics and timing view of one corner
 
 source flow/top/settings.tcl
 set build $::env(TOP_BUILD)
@@ -18,9 +18,9 @@ if {$view eq "abstract"} {
     exit
 }
 
-# Timing view
-# One corner a session, for the same reason as the partition's views. The SRAM has only its typical view, which
-# stands in at every corner.
+# Parasitics and timing view
+# One corner a session, for the same reason as the partition's views, and the timing view on the SPEF of the
+# same session. The SRAM has only its typical view, which stands in at every corner.
 set rc_rules_nom $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 array set liberty [list \
     ss_100C_1v60 [list $::env(LIB_SLOW) $::env(COLGROUP_LIB_SLOW)] \
@@ -36,11 +36,13 @@ foreach lib $liberty($view) {
 read_liberty $::env(SRAM_LIB)
 read_db $build/final.odb
 
+extract_parasitics -ext_model_file $rc_rules($view)
+write_spef $views/eoc_top_$view.spef
+read_spef $views/eoc_top_$view.spef
+
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
-read_sdc $views/eoc_top_views.sdc
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-
-extract_parasitics -ext_model_file $rc_rules($view) -for_timing
 
 write_timing_model -library_name eoc_top_$view -cell_name eoc_top $views/eoc_top_$view.lib
