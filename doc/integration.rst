@@ -5,7 +5,6 @@ The periphery is handed over as one hard block, ``eoc_top``, that sits under the
 its top edge.
 Inside it the four column-group partitions are hard blocks of their own, placed by the top's floorplan, so the
 chip sees only ``eoc_top``.
-This page says what the chip needs to know to place, connect, time and test it.
 The ports and registers are specified in Interface of driffield-eoc, and the plan gives the reasons behind the
 numbers here.
 
@@ -13,24 +12,66 @@ numbers here.
 Views
 -----
 
-``make handoff`` builds every view from the committed files into ``build/handoff/``.
+``make handoff`` builds the views of both levels from the committed files into ``build/handoff/``, together with
+``MANIFEST.txt``, which gives the commit, whether the tree had uncommitted changes, and the SHA-256 of every file.
+The partition's GDS and timing views are the ones that the top was built and timed with.
 
-==================================  =======================================================================
-View                                Content
-==================================  =======================================================================
-``eoc_top.gds``                     the top with the partitions, the SRAMs and the kit's cells merged
-``eoc_top.lef``                     abstract of the top, pins on met2 (top edge) and on the bottom edge
-``eoc_top_<corner>.lib``            timing view for ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-``eoc_top.v``                       final netlist of the top, the partitions as instances of ``eoc_colgroup``
-``eoc_colgroup.v``                  final netlist of the partition, the same for all four copies
-``eoc_top_<corner>.spef``           extracted parasitics of the top, at the slow and fast corners
-``eoc_colgroup_<corner>.spef``      extracted parasitics of the partition, to be read on each instance
-``eoc_top.sdc``                     the constraints of every mode, selected by ``SIGNOFF_MODE``
-==================================  =======================================================================
+===================================  ============  ============  ===================================================
+File                                 Level         Corner, mode  Content
+===================================  ============  ============  ===================================================
+``eoc_top.gds``                      top                         layout with the partitions, the SRAMs and the
+                                                                 kit's cells merged
+``eoc_top.lef``                      top                         abstract, signal pins on met2, grid on met4 and met5
+``eoc_top.v``                        top                         final netlist, the partitions as instances of
+                                                                 ``eoc_colgroup``
+``eoc_top_ss_100C_1v60.lib``         top           ss            timing view, func mode
+``eoc_top_tt_025C_1v80.lib``         top           tt            timing view, func mode
+``eoc_top_ff_n40C_1v95.lib``         top           ff            timing view, func mode
+``eoc_top_ss_100C_1v60.spef``        top           ss            parasitics of the top's nets, max RC rules
+``eoc_top_tt_025C_1v80.spef``        top           tt            parasitics of the top's nets, nominal RC rules
+``eoc_top_ff_n40C_1v95.spef``        top           ff            parasitics of the top's nets, min RC rules
+``eoc_top_func.sdc``                 top           func          constraints, traffic at 80 MHz
+``eoc_top_bist.sdc``                 top           bist          constraints, BIST at 80 MHz
+``eoc_top_shift.sdc``                top           shift         constraints, scan shift at 20 MHz
+``eoc_top_scan_chains.txt``          top                         the 16 chains in shift order, partition flops as
+                                                                 ``INSTANCE/FLOP``
+``eoc_colgroup.gds``                 partition                   layout of the partition
+``eoc_colgroup.lef``                 partition                   abstract, signal pins on met2, power pins on met4
+``eoc_colgroup.v``                   partition                   final netlist, the same for all four copies
+``eoc_colgroup_ss_100C_1v60.lib``    partition     ss            timing view, func mode
+``eoc_colgroup_tt_025C_1v80.lib``    partition     tt            timing view, func mode
+``eoc_colgroup_ff_n40C_1v95.lib``    partition     ff            timing view, func mode
+``eoc_colgroup_ss_100C_1v60.spef``   partition     ss            parasitics, max RC rules, for each instance
+``eoc_colgroup_tt_025C_1v80.spef``   partition     tt            parasitics, nominal RC rules, for each instance
+``eoc_colgroup_ff_n40C_1v95.spef``   partition     ff            parasitics, min RC rules, for each instance
+``eoc_colgroup_func.sdc``            partition     func          constraints with the partition budgets
+``eoc_colgroup_bist.sdc``            partition     bist          the func constraints, since BIST does not reach
+                                                                 into the partition
+``eoc_colgroup_shift.sdc``           partition     shift         constraints, scan shift at 20 MHz
+``eoc_colgroup_scan_chains.txt``     partition                   the four chains in shift order
+===================================  ============  ============  ===================================================
+
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with the kit's max, nominal and min RC rules.
+Each SPEF is extracted from the final database, and each timing view is written on the SPEF of its corner in a
+session that loads only that corner, because with several corners loaded the fast view gets the slow
+clock-to-output.
+The SRAM has a typical view only, which stands in at every corner, so every arc of the top's
+timing views that passes an SRAM is an estimate.
 
 Flat timing of the chip reads both netlists and puts the partition's SPEF on ``u_colgroup_0`` to
 ``u_colgroup_3`` (``read_spef -path``). The timing views of the top include the partitions through their own
 views, which leave out nothing at the ports but do not show the paths inside.
+
+The constraints of each level are kept as one file for all modes in ``constraints/``, where every exception has its
+reason.
+The port budgets there count from the mean clock arrival of the level's registers, which the source finds on the
+built clock tree with a helper of the sign-off tool.
+The hand-off SDCs are plain files instead, one per mode, written from the final layout.
+Each names the register that sits nearest the mean arrival at ss and ff as ``-reference_pin`` of its port delays,
+and names the clocks as propagated.
+They read in OpenSTA without further files, and on the final layout they give the same slack as the sources
+do in the same session.
+Their exceptions name cells of the final netlists, so they belong with ``eoc_top.v`` and ``eoc_colgroup.v``.
 
 
 Placement and pins
@@ -38,14 +79,75 @@ Placement and pins
 
 The block is 14,080 um wide, the width of the matrix's 256 pixels of 55 um, and 650.08 um tall.
 It is placed in R0 with its top edge against the matrix.
-Double column ``c`` has its 39 pins (``col_valid[c]``, ``col_ready[c]``, ``col_data[37c+36:37c]``) on met2 on the
-top edge, inside the 110 um slot that starts at x = 110 c, in column order.
-All other pins (links, register port, clocks, resets, scan and test mode) are on the bottom edge within 200 um of
-its centre at x = 7,040 um.
+Every signal pin is a met2 shape 0.14 um wide and 0.49 um deep at the die edge.
+The positions below are pin centres in the block's coordinates, on the layout of run top-signoff-7.
 
-The block uses met1 to met5. Its power grid is on met4 (vertical) and met5 (horizontal). The supply is meant to
-enter at the bottom edge only, with one feed point per rail every 440 um on the met5 straps (x = 220 + 440 i um),
-and the block's IR budget of 3% per rail assumes exactly that.
+.. csv-table::
+   :header: "Pins, in order from left to right", Edge, x (um), Pitch (um)
+   :widths: 50, 10, 28, 12
+
+   "``col_valid[c]``, ``col_data[37c]`` to ``col_data[37c+36]``, ``col_ready[c]``, for c = 0 to 127", top, "within 110 c + 10.7 and 110 c + 99.1", "2.30 (1.84 to 2.76)"
+   "``scan_in[7:0]``, ``scan_out[7:0]``", bottom, "6,863.43 to 6,891.03", 1.84
+   "``link_symbol[39:0]`` (links 0 to 3)", bottom, "6,892.87 to 6,964.63", 1.84
+   "``scan_en``, ``test_mode``, ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``", bottom, "6,966.47 to 6,979.35", 1.84
+   "``reg_addr``, ``reg_wdata``, ``reg_rdata``, ``reg_ack``", bottom, "6,981.19 to 7,113.67", 1.84
+   "``link_symbol[79:40]`` (links 4 to 7)", bottom, "7,115.51 to 7,187.27", 1.84
+   "``scan_in[15:8]``, ``scan_out[15:8]``", bottom, "7,189.11 to 7,216.71", 1.84
+
+Buses run from bit 0 on the left.
+Double column ``c`` keeps its 39 pins inside its own 110 um slot, which starts at x = 110 c, in the matrix's
+column order.
+Each of them sits straight above the partition pin that it feeds, snapped to the top's met2 tracks, so the pitch
+is 2.30 um inside a partition and varies from 1.84 to 2.76 um at the top's edge.
+Double column 5, for example, has ``col_valid[5]`` at x = 561.43 um, ``col_data[185]`` at 563.27 um,
+``col_data[221]`` at 646.53 um and ``col_ready[5]`` at 648.83 um.
+
+The partition ``u_colgroup_g`` is placed in R0 with its lower left corner at (10 + 3,520 g, 538.56) um, so the
+four strips of 3,500 x 103.36 um keep 20 um channels and their top edges lie 8.16 um under the block's top edge.
+Its own pins, in its own coordinates:
+
+.. csv-table::
+   :header: "Pins, in order from left to right", Edge, x (um), Pitch (um)
+   :widths: 50, 10, 28, 12
+
+   "``col_valid[l]``, ``col_data[37l]`` to ``col_data[37l+36]``, ``col_ready[l]``, for local column l = 0 to 31", top, "within 110 l + 1.0 and 110 l + 89.0", 2.30
+   "``scan_in[3:0]``, ``scan_en``, ``test_mode``, ``cfg_enable``, ``cfg_group``, ``cfg_write``, ``cfg_byte``, ``cfg_data``, ``rst_n``, ``clk``, ``pkt_ready``, ``pkt_valid``, ``pkt_idle``, ``pkt_data``, ``scan_out[3:0]``", bottom, "1,692.57 to 1,807.11", 1.38
+   "``VDD`` straps on met4, 1.6 um wide, full height", , "94.2 + 220 i, i = 0 to 15", 220
+   "``VSS`` straps on met4, 1.6 um wide, full height", , "104.2 + 220 i, i = 0 to 15", 220
+
+The partition routes on met1 to met4, and the top on met1 to met5.
+
+
+Power
+-----
+
+The grid of the top is on met4 (vertical) and met5 (horizontal), with a pair of met5 straps 1.6 um wide every
+54.4 um across the SRAMs and the partitions, where they join the partitions' met4 power pins.
+The supply must enter at the bottom edge only, on the lowest met5 strap of each rail, at the points below.
+The drop figures assume exactly these points.
+
+======  ======  ====================  ======================  ======
+Rail    Layer   Strap centre y (um)   Feed points x (um)      Points
+======  ======  ====================  ======================  ======
+VDD     met5    6.12                  220 + 440 i, i = 0..31  32
+VSS     met5    9.52                  220 + 440 i, i = 0..31  32
+======  ======  ====================  ======================  ======
+
+The limit of 3% per rail is shared between the levels, because their drops add.
+The partition's share runs from its met4 power pins to its cells, and the top's from the feed points to its cells,
+the SRAM pins and the partitions' power pins.
+Each figure is the static drop that the sign-off run named reports for the level.
+
+==============  ======  ==========================  ==========================  ==============
+Level           Share   VDD                         VSS                         Run
+==============  ======  ==========================  ==========================  ==============
+eoc_colgroup    1%      0.060% (1.08 mV)            0.058% (1.05 mV)            cg-signoff-5
+eoc_top         2%      1.39% (25.1 mV), estimate   1.89% (34.0 mV), estimate   top-signoff-7
+sum             3%      1.45%                       1.95%
+==============  ======  ==========================  ==========================  ==============
+
+The top's worst point on both rails is at the power pins of partition 0, the furthest from the feed points.
+Its figures are estimates, because each SRAM is counted at 5 mW from its typical-only model.
 
 
 Clocks and resets
@@ -84,21 +186,141 @@ An earlier matrix clock takes the difference from the input budget and gives it 
 The links are timed with 5.6 ns of output delay, and the register port at half of its period.
 
 
-Test
-----
-
-Scan has sixteen chains from ``scan_in[k]`` to ``scan_out[k]``, shifted on ``clk`` with ``test_mode`` and
-``scan_en`` high. Each chain runs through a segment of the top's flops and then one chain of one partition.
-The chain lists are written by the flow with the netlist.
-
-BIST is started through the register port: with ``CONTROL.enable`` at 0 and ``STATUS.idle`` at 1, a write of 1 to
-``BIST.start`` runs March C- on all four SRAMs, and ``STATUS`` gives busy, done, pass and one fail bit per macro.
-It takes at most 5,248 cycles, measured from the register port in the bench's ``bist`` run.
-
 
 Partition budgets
 -----------------
 
-The partition is timed on its own with the budgets of the plan, Partition budgets.
-Its timing views are written one corner at a time from an SDC without a driving cell, and the top is timed with
-them.
+Each partition is timed alone against the budgets below, one row for each of its ports.
+Each delay counts from the mean clock arrival at the partition's port registers, which sit next to their pins, so
+the clock's insertion delay does not enter the split with the top.
+Minimum delays are 0 ns on every port.
+The partition knows func and shift only, and its func constraints also hold in the top's bist mode, because BIST
+does not reach into the partition.
+The split between partition and top is derived in Plan of driffield-eoc, section Partition budgets.
+
+.. csv-table::
+   :header: Port, Direction, func and bist, shift
+   :widths: 40, 12, 24, 24
+
+   ``clk``, in, 12.5 ns period, 50 ns period
+   "``col_valid``, ``col_data``", in, 5.2 ns, 25.0 ns
+   ``col_ready``, out, 5.2 ns, 25.0 ns
+   "``pkt_valid``, ``pkt_data``, ``pkt_idle``", out, 8.0 ns, 25.0 ns
+   ``pkt_ready``, in, 8.0 ns, 25.0 ns
+   "``cfg_enable``, ``cfg_group``, ``cfg_write``, ``cfg_byte``, ``cfg_data``", in, 8.0 ns, 25.0 ns
+   ``scan_in``, in, 6.25 ns, 25.0 ns
+   "``scan_en``, ``test_mode``", in, held at 0, held at 1
+   ``scan_out``, out, 6.25 ns, 25.0 ns
+   ``rst_n``, in, "12.5 ns maximum delay without clock latency, no hold check", "12.5 ns maximum delay without clock latency, no hold check"
+
+Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output sees 10 fF, and the clock uncertainty is
+0.4 ns for setup and 50 ps for hold, as at the top.
+``cfg_group`` is tied at the top and only keeps the constraint for completeness.
+The partition's hand-off SDCs carry these budgets. Its timing views were written from the same constraints
+without the driving cells, which would otherwise be counted into every arc of the view.
+
+
+Test
+----
+
+Test mode
+~~~~~~~~~
+
+Scan and BIST are controlled from the ports and the register port.
+The table gives what the RTL does with ``test_mode`` and ``scan_en`` and how each mode's constraints hold them.
+
+===========================  ========================  ========================  ===================================
+Setting                      func                      bist                      shift
+===========================  ========================  ========================  ===================================
+``test_mode``                0                         0                         1
+``scan_en``                  0                         0                         1, and 0 for a capture cycle
+``clk``                      12.5 ns                   12.5 ns                   50 ns
+register port side           on ``reg_clk``            on ``reg_clk``            on ``clk``, through the clock mux
+                                                                                 in ``u_regport`` (``reg_clk`` is
+                                                                                 ignored)
+reset synchronizers          release on the second     release on the second     bypassed, so ``rst_n`` and
+                             edge of their clock       edge of their clock       ``reg_rst_n`` reach the registers
+                                                                                 directly and must stay high
+                                                                                 while shifting
+clock gates (``sdlclkp``)    opened by their enables   opened by their enables   forced open by ``scan_en``
+scan flops                   take D                    take D                    take SCD while ``scan_en`` is 1
+``scan_in``                  held at 0                 held at 0                 shift data
+SRAM ports                   buffer controllers        BIST engine               not held
+===========================  ========================  ========================  ===================================
+
+Nothing holds the SRAMs' chip selects in test mode, so shifting can write into them, and the BIST status is
+kept in scan flops.
+A BIST result must therefore be read out before a scan test, and the block reset with ``rst_n`` after one.
+The constraints time shift, with ``scan_en`` at 1.
+A capture cycle has no mode of its own, and inside the register port the paths between the ``reg_clk`` side and
+the core, which func treats as crossings without hold checks, are not checked for hold in capture.
+
+Scan chains
+~~~~~~~~~~~
+
+There are sixteen chains.
+Chain ``k`` starts at ``scan_in[k]``, runs through a segment of the top's flops, enters partition ``k div 4``
+at its ``scan_in[k mod 4]``, runs through that partition's chain ``k mod 4`` and leaves the partition at its
+``scan_out[k mod 4]`` for ``scan_out[k]``.
+The top's segments are stitched by location, so the low chains start over group 0 and the high ones over group 3.
+Each partition chain covers about a quarter of the strip, left to right, with the arbiter, mux, packer and
+configuration flops shared out so that the four are equal.
+The flops of each chain, in shift order, are in ``eoc_top_scan_chains.txt`` and ``eoc_colgroup_scan_chains.txt``.
+
+=====  ======================================  =========  ==========================  ==========  =======
+Chain  Ports                                   Top flops  Partition chain             Its flops   Length
+=====  ======================================  =========  ==========================  ==========  =======
+0      ``scan_in[0]``, ``scan_out[0]``         194        ``u_colgroup_0`` chain 0    1,359       1,553
+1      ``scan_in[1]``, ``scan_out[1]``         193        ``u_colgroup_0`` chain 1    1,360       1,553
+2      ``scan_in[2]``, ``scan_out[2]``         193        ``u_colgroup_0`` chain 2    1,360       1,553
+3      ``scan_in[3]``, ``scan_out[3]``         193        ``u_colgroup_0`` chain 3    1,360       1,553
+4      ``scan_in[4]``, ``scan_out[4]``         194        ``u_colgroup_1`` chain 0    1,359       1,553
+5      ``scan_in[5]``, ``scan_out[5]``         193        ``u_colgroup_1`` chain 1    1,360       1,553
+6      ``scan_in[6]``, ``scan_out[6]``         193        ``u_colgroup_1`` chain 2    1,360       1,553
+7      ``scan_in[7]``, ``scan_out[7]``         193        ``u_colgroup_1`` chain 3    1,360       1,553
+8      ``scan_in[8]``, ``scan_out[8]``         194        ``u_colgroup_2`` chain 0    1,359       1,553
+9      ``scan_in[9]``, ``scan_out[9]``         193        ``u_colgroup_2`` chain 1    1,360       1,553
+10     ``scan_in[10]``, ``scan_out[10]``       193        ``u_colgroup_2`` chain 2    1,360       1,553
+11     ``scan_in[11]``, ``scan_out[11]``       193        ``u_colgroup_2`` chain 3    1,360       1,553
+12     ``scan_in[12]``, ``scan_out[12]``       194        ``u_colgroup_3`` chain 0    1,359       1,553
+13     ``scan_in[13]``, ``scan_out[13]``       193        ``u_colgroup_3`` chain 1    1,360       1,553
+14     ``scan_in[14]``, ``scan_out[14]``       193        ``u_colgroup_3`` chain 2    1,360       1,553
+15     ``scan_in[15]``, ``scan_out[15]``       192        ``u_colgroup_3`` chain 3    1,360       1,552
+=====  ======================================  =========  ==========================  ==========  =======
+
+The table is read from the chain lists of the layout of run top-signoff-7.
+The project's chain check gave the same 16 chains of 1,552 to 1,553 flops (spread 0.1%) at the top and four of
+1,359 to 1,360 in the partition, with no flop left out, in run clock-8, and the scan shift simulation of that run
+moved a marker through every chain in exactly its length.
+A full load takes 1,553 shift cycles, 77.7 us at 20 MHz.
+
+BIST
+~~~~
+
+BIST runs March C- on all four SRAMs at once and is driven entirely through the register port (``CONTROL`` at
+0x00, ``STATUS`` at 0x01, ``BIST`` at 0x02).
+A run goes as follows:
+
+1. Write ``CONTROL`` with ``enable`` at 0, for example 0x0000FF00, which keeps all eight links enabled.
+   No column accepts a packet after the acknowledge.
+2. Read ``STATUS`` until ``idle`` (bit 0) is 1.
+   It stays 0 for at least 16 cycles after the write and until every packet already accepted has left on the
+   links.
+3. Write 0x00000001 to ``BIST``.
+4. Read ``STATUS``.
+   ``bist_busy`` (bit 1) at 1 shows that the start was taken.
+   If ``start_refused`` (bit 8) is 1 instead, write 0x00000100 to ``STATUS`` to clear it and go back to step 2.
+5. Read ``STATUS`` until ``bist_busy`` is 0 and ``bist_done`` (bit 2) is 1.
+6. ``bist_pass`` (bit 3) is 1 if all four SRAMs passed, and ``bist_fail`` (bits 7:4) has a 1 for each SRAM that
+   failed. After a pass ``STATUS`` reads 0x0000000D, and with SRAM 2 failing it reads 0x00000045.
+7. Write ``CONTROL`` with ``enable`` at 1 to take traffic again. The end of BIST has emptied every buffer.
+
+Every other access works while BIST runs. A write that sets ``enable`` during the run leaves it at 0 and sets
+``enable_refused`` (bit 9).
+
+From the ``reg_req`` of the start in step 3 to the ``reg_ack`` of the first read that sees the end, BIST takes
+5,248 ``clk`` cycles (65.6 us at 80 MHz) against the 6,000 allowed.
+This is the count that the testbench's ``bist`` test measured from the register port, which the sign-off runs
+top-signoff-6 and top-signoff-7 recorded as ``bench_bist_cycles``.
+It includes the register port's access times and the polling, so the engine's own run of 10 operations on each
+of the 512 words is somewhat shorter.
