@@ -14,9 +14,13 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    cg-size-2, ad0e37c, colgroup, placement, +1.43, 0, +0.23, not run, not run, 3500 x 78.88, colgroup-sizing
    cg-size-3, ad0e37c, colgroup, placement, +1.94, 0, +0.24, not run, not run, 3500 x 103.36, colgroup-sizing
    cg-place-1, not committed, colgroup, placement, -0.59, not recorded, not recorded, not run, not run, 3500 x 103.36, colgroup-trial-placement
+   cg-place-2, not committed, colgroup, placement, +1.87, 0, not recorded, not run, not run, 3500 x 103.36, colgroup-trial-placement
    cg-place-3, ad0e37c, colgroup, placement, +2.16, 0, +0.26, not run, not run, 3500 x 103.36, colgroup-trial-placement
    cg-route-1, 530c668, colgroup, GDS and whole sign-off, +1.766, 0, +0.094, 0, 1 (npc.2), 3500 x 103.36, colgroup-first-signoff
+   mut-top-1, f99a387, top, mutation check (failed: bench runs fail with no mutant), , , , , , , mutation-reading
+   mut-colgroup-1, f99a387, colgroup, mutation check (failed: bench runs fail with no mutant), , , , , , , mutation-reading
    mut-top-2, 7405baf, top, mutation check, , , , , , , mutation-reading
+   mut-colgroup-2, 7405baf, colgroup, mutation check, , , , , , , mutation-reading
    top-place-1, 855d239, top, placement, +1.072, 0, +0.214, not run, not run, 14080 x 620.16, top-trial-placement
    cg-signoff-2, 6165dd6, colgroup, whole sign-off, +1.732, 0, +0.109, 0, 0, 3500 x 103.36, colgroup-first-signoff
    top-route-1, not committed, top, global route, not timed, not timed, not timed, 318 edges, not run, 14080 x 620.16, top-first-route

@@ -3,7 +3,7 @@ Sign-off excerpts
 
 The printed lines of the last whole sign-off run of each level, both on commit a2d1024, without the notes and
 with the long list of figures in the goals error cut short. The partition's run is cg-signoff-4 and the top's
-is top-signoff-5. Earlier runs (cg-signoff-1 to 3, top-route-2, top-signoff-3 and 4) are in the table of runs.
+is top-signoff-5. Earlier runs (cg-route-1, cg-signoff-2 and 3, top-route-2, top-signoff-3 and 4) are in the table of runs.
 
 Partition, ``signoff run signoff/eoc_colgroup.toml``::
 
