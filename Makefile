@@ -69,7 +69,7 @@ top-early: $(TOP_BUILD)/synth.v
 
 # Hand-off views of both levels for chip integration
 # Every timing view, SPEF and SDC is written in a session of its own. The per-mode SDCs are plain files,
-# without the sign-off helper that the sources use to find the mean clock arrival.
+# without the sign-off command's procedure that the sources use to find the mean clock arrival.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

@@ -65,7 +65,7 @@ views, which leave out nothing at the ports but do not show the paths inside.
 The constraints of each level are kept as one file for all modes in ``constraints/``, where every exception has its
 reason.
 The port budgets there count from the mean clock arrival of the level's registers, which the source finds on the
-built clock tree with a helper of the sign-off tool.
+built clock tree with a procedure of the sign-off command.
 The hand-off SDCs are plain files instead, one per mode, written from the final layout.
 Each names the register that sits nearest the mean arrival at ss and ff as ``-reference_pin`` of its port delays,
 and names the clocks as propagated.

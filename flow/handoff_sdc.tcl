@@ -33,7 +33,7 @@ foreach corner {slow fast} {
 
 # Constraints of the mode
 # The port budgets count from the mean clock arrival, which the source SDC finds on the built tree through the
-# sign-off helper. Here it is resolved once, and the written file names the chosen register instead.
+# sign-off command's procedure. Here it is resolved once, and the written file names the chosen register instead.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $source_mode
 read_sdc_strict $source_sdc
