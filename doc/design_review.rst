@@ -4,8 +4,8 @@ Design review of driffield-eoc
 The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and
 each fault that they showed with a failing case was fixed in the plan (R1 to R11).
 Later changes to the architecture got the same review (S1 to S6).
-The bench, the project's own checks and the sign-off runs found further faults (F1 to F27), and the mutation
-check found mutants that no test killed (M1 to M5).
+The bench, the project's own checks, the sign-off runs and the hand-off found further faults (F1 to F29), and
+the mutation check found mutants that no test killed (M1 to M5).
 
 A fault is serious when, left alone, it breaks the function, the timing or a sign-off check, and minor when it costs
 margin, reporting or the strength of a test.
@@ -350,6 +350,21 @@ Found by runs and tests
      - The fault raises every entry of the tables (commit b683207), and the macro has a name of its own (commit
        33d13a7).
      - ``check-flat-faults``, ``check-sim-faults``
+   * - F28
+     - A capture cycle (``test_mode`` 1, ``scan_en`` 0) has no timing mode. The register port's side then runs on
+       ``clk`` through its clock mux, and its paths to and from the core, which func treats as crossings, get no
+       hold check there (found while writing the hand-off SDCs).
+     - minor
+     - None in this release. A capture mode in the constraints and sign-off would time them, and the flow would
+       have to repair what it finds. Integration notes, Test, says so.
+     - not covered
+   * - F29
+     - Nothing holds the SRAMs' chip selects in test mode, so a scan shift can write into the SRAMs, and the BIST
+       status is kept in scan flops (found while writing the hand-off notes).
+     - minor
+     - None in the frozen RTL. The integration notes ask for the BIST result to be read before a scan test and
+       for a reset after one.
+     - not covered
 
 Mutants that survived
 ---------------------
