@@ -924,6 +924,8 @@ module eoc_tb;
 
     // From the start's reg_req to the acknowledge of the first read that saw the end
     cycles = longint'(($realtime - start_time) / clk_period);
+    $display("bist end after %0d cycles: STATUS 0x%08h, done %0b, pass %0b, fail of macros 3 to 0 %04b", cycles,
+             status, status[STATUS_BIST_DONE], status[STATUS_BIST_PASS], status[7:4]);
     if (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE]) begin
       fail($sformatf("BIST did not finish, STATUS 0x%08h", status));
     end
