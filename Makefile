@@ -49,14 +49,19 @@ ci-signoff:
 signoff: signoff-colgroup signoff-top own-checks
 
 signoff-colgroup: colgroup
-	signoff run signoff/eoc_colgroup.toml
+	signoff run signoff/eoc_colgroup.toml $(SIGNOFF_FLAGS)
 
 signoff-top: top signoff-colgroup
-	signoff run signoff/eoc_top.toml
+	signoff run signoff/eoc_top.toml $(SIGNOFF_FLAGS)
 
 own-checks: signoff-top
 	$(MAKE) check-utilization check-scan-chains check-ir check-flat-timing check-sram-slack check-skew \
 		check-scan-colgroup check-scan-top check-reset-colgroup check-reset-top
+
+# The same run with the release bars, under which no item may stay open
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Deliberate faults of the project's own checks
 ci-faults: colgroup-equiv-selftest $(COLGROUP_BUILD)/place.def
