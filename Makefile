@@ -84,7 +84,7 @@ HANDOFF_LEVELS = eoc_top eoc_colgroup
 .PHONY: handoff
 handoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/scan_chains.txt \
 		$(COLGROUP_VIEW_FILES) $(COLGROUP_BUILD)/final.v $(COLGROUP_BUILD)/scan_chains.txt \
-		flow/top/handoff_views.tcl flow/handoff_sdc.tcl
+		flow/top/handoff_views.tcl flow/handoff_sdc.tcl scripts/clock_latency.tcl
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_WORK)
 
@@ -119,6 +119,14 @@ handoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TO
 				|| { tail -20 $(HANDOFF_WORK)/$${level}_$$mode.log; exit 1; }; \
 		done; \
 	done
+
+# Clock latency at the partitions' clk pins, flat over both levels
+	$(call flat_session,ss_100C_1v60,func) CLOCK_LATENCY_FILE=$(HANDOFF_DIR)/eoc_top_clock_latency_ss_100C_1v60.txt \
+		$(PNR_RUN) -log $(HANDOFF_WORK)/clock_latency_ss_100C_1v60.log scripts/clock_latency.tcl > /dev/null \
+		|| { tail -5 $(HANDOFF_WORK)/clock_latency_ss_100C_1v60.log; exit 1; }
+	$(call flat_session,ff_n40C_1v95,func) CLOCK_LATENCY_FILE=$(HANDOFF_DIR)/eoc_top_clock_latency_ff_n40C_1v95.txt \
+		$(PNR_RUN) -log $(HANDOFF_WORK)/clock_latency_ff_n40C_1v95.log scripts/clock_latency.tcl > /dev/null \
+		|| { tail -5 $(HANDOFF_WORK)/clock_latency_ff_n40C_1v95.log; exit 1; }
 
 # Manifest of the views, with the commit they were built from
 	{ \
