@@ -10,7 +10,7 @@ the mutation check found mutants that no test killed (M1 to M5).
 A fault is serious when, left alone, it breaks the function, the timing or a sign-off check, and minor when it costs
 margin, reporting or the strength of a test.
 A ``+test=`` entry names a run of the top's bench, which every whole sign-off runs on the RTL and on both netlists
-of its level (the latest is top-signoff-6).
+of its level (the latest is the closing run close-2).
 The other runs are in the table of runs.
 
 Review of the plan
@@ -70,7 +70,7 @@ Review of the plan
      - No case analysis on the select. In func the engine's paths to the SRAM pins are false and in bist the
        buffer controllers' are, each with its written reason and backed by the interlock. As built the mux has
        208 pins, since ``web0`` and ``wmask0`` are tied.
-     - flat timing in func and bist (clock-8), sign-off slack in both modes (top-signoff-6),
+     - flat timing in func and bist (close-2), sign-off slack in both modes (close-2),
        ``+test=bist_traffic``
    * - R7
      - With all four SRAMs 60 um apart around x = 7,040 the central block is 60 x 417 um (25,000 um2), against
@@ -127,7 +127,7 @@ Review of later changes
      - serious
      - The capture registers' clock must arrive no later than ``clk1`` at both corners with OCV. The project's
        flat timing script checks the skew.
-     - clock-8: capture clock 0.28 to 0.48 ns before ``clk1`` at ss, 0.10 to 0.16 ns at ff
+     - close-2: capture clock 0.24 to 0.47 ns before ``clk1`` at ss, 0.09 to 0.15 ns at ff
    * - S2
      - The top cannot see into the partitions' FIFOs, so ``STATUS.idle`` can rise while packets still wait in a
        partition, and a BIST start accepted then meets them in the buffer.
@@ -149,7 +149,7 @@ Review of later changes
      - minor
      - The 0.0 ns minimum counts from the mean clock arrival at the receive registers. Only their skew about the
        mean remains, which the tree keeps within 300 ps and the hold repair covers.
-     - clock-8: column inputs +0.158 ns of hold at ff
+     - close-2: column inputs +0.191 ns of hold at ff
    * - S5
      - With ``pkt_valid`` held until ``pkt_ready``, the ready reaches the partition through two stations three
        cycles late, and packets in flight are lost or sent twice unless every station gets a skid buffer.
@@ -167,9 +167,9 @@ Review of later changes
      - A clock spine at both levels, placed by script from the floorplan, with the tree builder making only the
        leaves and every tap padded to the latest registers at both corners. The column inputs' hold is padded
        inside the partitions, and the clock figures are reported by clock and region. The latest arrival at the
-       top's registers is 7.26 ns at the slow corner, above the aim of about 4.5 ns, which the distances and the
-       register slew limit put out of reach.
-     - clock-8: flat hold +0.106 ns at ff in every mode, setup +0.095 ns
+       top's registers is 7.24 ns at the slow corner (close-2), above the aim of about 4.5 ns, which the
+       distances and the register slew limit put out of reach.
+     - close-2: flat hold +0.106 ns at ff in every mode, setup +0.405 ns, SIGNOFF PASS at both levels
 
 Found by runs and tests
 -----------------------
@@ -334,8 +334,11 @@ Found by runs and tests
      - The first spine segment right of the trunk reached 0.515 ns of slew at ss against 0.5 ns, after the router
        put signal wires on met5 beside it (top-signoff-6).
      - serious
-     - The spine's segments get three times the met5 spacing and twice the met4 spacing (commit c435173).
-     - no recorded run yet
+     - The spine's segments get three times the met5 spacing and twice the met4 spacing (commit c435173). The
+       worst spine slew in sign-off's extraction is 0.461 ns. The router's own extraction had shown 0.40 ns on
+       the failing segment, so it reads less coupling than sign-off and its slew figures on long coupled nets are
+       optimistic.
+     - top-elec-1, top-signoff-7, close-2
    * - F26
      - The SRAM model's fault hook did not match the flattened instance names of the gate-level runs, so the
        ``bist`` run passed with a stuck bit where it had to fail (first whole sign-off of the top).

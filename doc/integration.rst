@@ -165,23 +165,27 @@ with the partitions' registers (Clocks and modes in the plan), with 5.0 ns of in
 The matrix must launch and capture the column bus on a clock that is balanced against that arrival, so it needs
 the block's clock latency.
 The table gives it from the block's ``clk`` pin, in ns, early and late with the 5% derates, on the routed block
-(run clock-7 in the run records).
+(run close-2, flat over both levels with extracted parasitics).
+``make handoff`` writes the partitions' pin figures again into ``eoc_top_clock_latency_<corner>.txt``.
 
 ======================================  ===================  ===================
 Point                                   ss_100C_1v60         ff_n40C_1v95
 ======================================  ===================  ===================
-``u_colgroup_0`` ``clk`` pin            3.25 to 3.59         1.17 to 1.29
-``u_colgroup_1`` ``clk`` pin            3.53 to 3.90         1.25 to 1.39
-``u_colgroup_2`` ``clk`` pin            3.54 to 3.91         1.26 to 1.39
-``u_colgroup_3`` ``clk`` pin            3.20 to 3.54         1.15 to 1.27
+``u_colgroup_0`` ``clk`` pin            3.17 to 3.50         1.15 to 1.27
+``u_colgroup_1`` ``clk`` pin            3.47 to 3.84         1.24 to 1.37
+``u_colgroup_2`` ``clk`` pin            3.46 to 3.82         1.23 to 1.36
+``u_colgroup_3`` ``clk`` pin            3.11 to 3.44         1.12 to 1.24
 a partition's registers, from its pin   2.67 to 3.09         0.99 to 1.13
-the partitions' registers               5.86 to 7.19         2.12 to 2.58
-the top's own registers                 6.24 to 7.30         2.22 to 2.62
+the partitions' registers               5.78 to 7.12         2.09 to 2.56
+the top's own registers                 6.22 to 7.24         2.22 to 2.58
 ======================================  ===================  ===================
 
 The partitions' own figure is the minimum and maximum clock tree path of their timing views.
-A matrix clock that reaches the column bus registers at the block's mean arrival, about 6.6 ns after the edge at
-the block's ``clk`` pin at the slow corner and 2.4 ns at the fast one, sees the 5 ns budgets as written.
+A matrix clock that reaches the column bus registers at the block's mean arrival sees the 5 ns budgets as
+written.
+The hand-off SDCs pin that mean to the register nearest it, ``u_regport.acc_wdata[20]``, whose clock arrives 6.45 to
+7.12 ns after the edge at the block's ``clk`` pin at the slow corner and 2.30 to 2.54 ns at the fast one (close-2,
+flat, early to late).
 An earlier matrix clock takes the difference from the input budget and gives it to ``col_ready``.
 The links are timed with 5.6 ns of output delay, and the register port at half of its period.
 
@@ -288,9 +292,9 @@ Chain  Ports                                   Top flops  Partition chain       
 15     ``scan_in[15]``, ``scan_out[15]``       192        ``u_colgroup_3`` chain 3    1,360       1,552
 =====  ======================================  =========  ==========================  ==========  =======
 
-The table is read from the chain lists of the layout of run top-signoff-7.
+The table is read from the chain lists of the layout of run top-signoff-7, which close-2 rebuilt unchanged.
 The project's chain check gave the same 16 chains of 1,552 to 1,553 flops (spread 0.1%) at the top and four of
-1,359 to 1,360 in the partition, with no flop left out, in run clock-8, and the scan shift simulation of that run
+1,359 to 1,360 in the partition, with no flop left out, in run close-2, and the scan shift simulation of that run
 moved a marker through every chain in exactly its length.
 A full load takes 1,553 shift cycles, 77.7 us at 20 MHz.
 
@@ -320,7 +324,7 @@ Every other access works while BIST runs. A write that sets ``enable`` during th
 
 From the ``reg_req`` of the start in step 3 to the ``reg_ack`` of the first read that sees the end, BIST takes
 5,248 ``clk`` cycles (65.6 us at 80 MHz) against the 6,000 allowed.
-This is the count that the testbench's ``bist`` test measured from the register port, which the sign-off runs
-top-signoff-6 and top-signoff-7 recorded as ``bench_bist_cycles``.
+This is the count that the testbench's ``bist`` test measured from the register port, on the RTL and on the final
+netlist, which the sign-off runs top-signoff-7 and close-2 recorded as ``bench_bist_cycles``.
 It includes the register port's access times and the polling, so the engine's own run of 10 operations on each
 of the 512 words is somewhat shorter.

@@ -329,8 +329,8 @@ leaf and the leaf tree), about 6 ns in all.
 The aim of 4.5 ns is out of reach with this library: the far partitions' far columns lie 7.5 mm of wire from the
 ``clk`` pin, which at 0.45 to 0.6 ns per millimetre is 3.5 to 4 ns of distribution alone, before a gate and a leaf
 tree that meets the slew limit.
-As built, the clock reaches the top's registers 6.24 to 7.26 ns and the partitions' registers 5.82 to 7.20 ns after
-the ``clk`` pin at the slow corner (run clock-8).
+As built, the clock reaches the top's registers 6.22 to 7.24 ns and the partitions' registers 5.78 to 7.12 ns after
+the ``clk`` pin at the slow corner (run close-2).
 The run record of the clock redesign gives the figures by region and corner.
 
 The read-capture registers' clock must arrive no later than the SRAM's ``clk1``, at both corners and with the OCV
@@ -343,13 +343,13 @@ A capture register clocked later than ``clk1`` by that nanosecond less its hold 
 We keep the whole nanosecond as margin because it comes from the simulation model and not from a characterized
 hold time, and the project's flat timing script checks this skew for all four SRAMs at both corners.
 
-In run clock-8 the capture registers are clocked 0.28 to 0.48 ns before ``clk1`` at the slow corner and 0.10 to
-0.16 ns before it at the fast corner.
+In run close-2 the capture registers are clocked 0.24 to 0.47 ns before ``clk1`` at the slow corner and 0.09 to
+0.15 ns before it at the fast corner.
 
 The SRAM's write side and read capture keep 1.25 ns of setup slack in func, because the SRAM Liberty is typical
 only.
 The read capture has half a cycle, from the falling edge, for the access and the capture register's setup.
-In run clock-8 the worst write side keeps +2.070 ns and the worst read capture +1.597 ns.
+In run close-2 the worst write side keeps +2.082 ns and the worst read capture +1.617 ns.
 All SRAM timing figures, including the 1 ns above and the figures of this section, rest on the typical-only model
 and are estimates.
 
@@ -568,9 +568,9 @@ The top gets 2%, from the feed points to each cell and macro pin and to the part
 furthest from the feeds.
 Each SRAM is counted at 5 mW at full rate, about 3 mA at 1.60 V (an estimate from the typical-only model).
 The power of the partitions and of the top's logic comes from the activity of the workload run.
-Sign-off of the clock-8 layout gives 7.12 mW for a partition (run cg-signoff-5) and 94.9 mW for the top with its
-partitions and SRAMs (run top-signoff-6).
-The static drop is 0.060% in the partition (run cg-signoff-5) and 1.89% at the top (run top-signoff-6), against
+The closing sign-off gives 7.12 mW for a partition and 94.75 mW for the top with its partitions and SRAMs (run
+close-2).
+The static drop is 0.060% in the partition and 1.89% at the top on VSS, the worse rail (run close-2), against
 shares of 1% and 2%.
 
 
@@ -702,7 +702,7 @@ routes are long.
 The longest is the ``cfg_*`` route to partition 0 or 3, about 5.5 mm, which a buffered route covers in about 4 ns
 at the slow corner (an estimate).
 Flat timing of both routed levels times these routes directly and passes, with its worst setup slack across a
-partition boundary at +0.095 ns (run clock-8).
+partition boundary at +0.473 ns (run close-2).
 The partition keeps 12.5 - 8.0 - 0.4 = 4.1 ns, which is plenty for a register next to its pin.
 
 The hold side of the column inputs needs a word of explanation.
@@ -712,8 +712,8 @@ The clock's insertion delay to those registers therefore does not add to the hol
 What remains is the skew of each receive register about the mean, which the partition's tree keeps within 300 ps
 (sign-off measures 0.19 ns at the port registers, run cg-signoff-5), plus the 50 ps of hold uncertainty, and the
 hold repair covers it with a few delay cells where needed.
-The flat timing at the fast corner confirms it across both levels, where the column inputs keep +0.158 ns of hold
-(run clock-8).
+The flat timing at the fast corner confirms it across both levels, where the column inputs keep +0.191 ns of hold
+(run close-2).
 
 RTL freeze
 ----------

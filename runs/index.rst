@@ -48,4 +48,10 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    top-decks-2, 6459346, top, drc and lvs, -, -, -, -, 0, 14080 x 650.08, clock-redesign
    cg-signoff-5, 83718e5, colgroup, whole sign-off with --record (PASS), +1.486, 0, +0.096, 0, 0, 3500 x 103.36, signoff-excerpts
    top-signoff-6, 6903da8, top, whole sign-off with --record (FAIL: electrical), +0.476, 0, +0.144, 0, 0, 14080 x 650.08, signoff-excerpts
+   clock-9, c435173, both, flat checks, +0.405 (flat), 0, +0.106 (flat), 0, 0 (router), 14080 x 650.08, clock-redesign
+   top-elec-1, c435173, top, electrical and slack checks, +0.525, 0, +0.145, -, -, 14080 x 650.08, clock-redesign
+   top-signoff-7, c435173, top, whole sign-off with --record (PASS), +0.525, 0, +0.145, 0, 0, 14080 x 650.08, clock-redesign
+   close-1, 8102e60, both, make signoff from an empty build folder (PASS at both levels), "+1.486 colgroup, +0.525 top", 0, "+0.096 colgroup, +0.145 top", 0, 0, "3500 x 103.36, 14080 x 650.08", clock-redesign
+   bench-1, fba54cb, top, bench runs with the BIST status printed, -, -, -, -, -, -, release-results
+   close-2, a3b22ae, both, make signoff from an empty build folder (PASS at both levels), "+1.486 colgroup, +0.525 top", 0, "+0.096 colgroup, +0.145 top", 0, 0, "3500 x 103.36, 14080 x 650.08", signoff-excerpts
    mut-top-3 to mut-colgroup-4, 77dc3ef and 359d354, both, mutation check before and after the new tests, , , , , , , mutation-reading

@@ -1,9 +1,102 @@
 Sign-off excerpts
 =================
 
-The printed lines of the last whole sign-off run of each level, both on commit a2d1024, without the notes and
-with the long list of figures in the goals error cut short. The partition's run is cg-signoff-4 and the top's
-is top-signoff-5. Earlier runs (cg-route-1, cg-signoff-2 and 3, top-route-2, top-signoff-3 and 4) are in the table of runs.
+The closing run is close-2: ``make signoff`` in a fresh checkout of commit a3b22ae with an empty build folder,
+which built both levels from the committed files and ran the whole sign-off of each, then the project's own checks.
+Both levels give SIGNOFF PASS.
+The printed lines follow without the notes and without the lock line, and with the long list of figures cut to
+the main ones.
+The lock check has nothing to compare in a checkout that has no lock folder beside it, so it is N/A there.
+``signoff lock`` in the project's working copy on the same commit gives LOCK PASS.
+
+Partition, ``signoff run signoff/eoc_colgroup.toml`` in close-2::
+
+    signoff 1.6d: eoc_colgroup (block, sky130hd); logs in /var/cache/driffield-eoc/close2_build/signoff/eoc_colgroup
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 2 s
+    N/A   macros       the layout holds no macro
+    PASS  structure    6 of 6 items passed, 6 s
+    PASS  grid         7 of 7 items passed, 9 s
+    PASS  crossings    4 of 4 items passed, 22 s
+    PASS  antenna      1 of 1 items passed, 26 s
+    PASS  parasitics   3 of 3 items passed, 30 s
+    PASS  corners      12 of 12 items passed, 30 s
+    PASS  equiv        5 of 5 items passed, 30 s
+    PASS  electrical   13 of 13 items passed, 31 s
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  slack        39 of 39 items passed, 32 s
+    PASS  bench        7 of 7 items passed, 36 s
+    PASS  coverage     3 of 3 items passed, 37 s
+    PASS  design       14 of 14 items passed, 39 s
+    PASS  rtl          5 of 5 items passed, 53 s
+    PASS  routing      6 of 6 items passed, 82 s
+    PASS  gatesim      8 of 8 items passed, 82 s
+    PASS  mutants      2 of 2 items passed, 91 s
+    PASS  power        3 of 3 items passed, 98 s
+    PASS  ir           2 of 2 items passed, 102 s
+    PASS  constrained  19 of 19 items passed, 126 s
+    PASS  clocks       10 of 10 items passed, 126 s
+    PASS  exceptions   3 of 3 items passed, 126 s
+    PASS  sdc          22 of 22 items passed, 127 s
+    PASS  lvs          8 of 8 items passed, 143 s
+    PASS  drc          3 of 3 items passed, 300 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... synth_cells=9990 die_area_um2=3.6176e+05 power_mw=7.1223 period_ns=12.5 setup_slack_ns=1.4857 hold_slack_ns=0.096414 ...
+    SIGNOFF PASS eoc_colgroup: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+Top, ``signoff run signoff/eoc_top.toml`` in close-2::
+
+    signoff 1.6d: eoc_top (block, sky130hd); logs in /var/cache/driffield-eoc/close2_build/signoff/eoc_top
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  structure    6 of 6 items passed, 12 s
+    PASS  antenna      1 of 1 items passed, 39 s
+    PASS  grid         7 of 7 items passed, 49 s
+    PASS  bench        16 of 16 items passed, 51 s
+    PASS  equiv        6 of 6 items passed, 52 s
+    PASS  crossings    9 of 9 items passed, 64 s
+    PASS  parasitics   3 of 3 items passed, 83 s
+    PASS  slack        72 of 72 items passed, 89 s
+    PASS  electrical   28 of 28 items passed, 90 s
+    PASS  corners      15 of 15 items passed, 97 s
+    PASS  macros       11 of 11 items passed, 112 s
+    PASS  gatesim      24 of 24 items passed, 122 s
+    PASS  coverage     3 of 3 items passed, 128 s
+    PASS  power        4 of 4 items passed, 141 s
+    PASS  ir           2 of 2 items passed, 262 s
+    PASS  rtl          7 of 7 items passed, 287 s
+    PASS  placement    4 of 4 items passed, 292 s
+    PASS  mutants      2 of 2 items passed, 322 s
+    PASS  routing      6 of 6 items passed, 360 s
+    PASS  lvs          11 of 11 items passed, 542 s
+    PASS  clocks       21 of 21 items passed, 772 s
+    PASS  exceptions   3 of 3 items passed, 772 s
+    PASS  constrained  26 of 26 items passed, 774 s
+    PASS  sdc          33 of 33 items passed, 778 s
+    PASS  drc          3 of 3 items passed, 909 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... bench_latency_cycles=14 bench_bist_cycles=5248 synth_cells=12886 die_area_um2=9.1531e+06 power_mw=94.754 period_ns=12.5 setup_slack_ns=0.52515 hold_slack_ns=0.14457 ...
+    SIGNOFF PASS eoc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Earlier whole runs
+------------------
+
+The sections below keep the last whole runs before the closing run.
+Older runs (cg-route-1, cg-signoff-2 and 3, top-route-2, top-signoff-3 and 4) are in the table of runs.
+
+Before the clock redesign (commit a2d1024)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's run is cg-signoff-4 and the top's is top-signoff-5.
 
 Partition, ``signoff run signoff/eoc_colgroup.toml``::
 
@@ -93,7 +186,7 @@ SIGNOFF FAIL on one item only, the pending row of the record that it made, which
 
 
 Partition after the clock redesign (cg-signoff-5)
--------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/eoc_colgroup.toml --record`` on commit 83718e5, with the layout of run clock-8. It wrote the
 partition's figures to ``runs/signoff.csv``, so its own record check was not compared::
@@ -108,7 +201,7 @@ partition's figures to ``runs/signoff.csv``, so its own record check was not com
 
 
 Top after the clock redesign (top-signoff-6)
---------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/eoc_top.toml --record`` on commit 6903da8, with the layout of run clock-8 and the partition's
 run cg-signoff-5. It wrote the top's figures to ``runs/signoff.csv``::
@@ -123,5 +216,7 @@ run cg-signoff-5. It wrote the top's figures to ``runs/signoff.csv``::
     figures: ... power_mw=94.892 period_ns=12.5 setup_slack_ns=0.47564 hold_slack_ns=0.14377 ...
     SIGNOFF FAIL eoc_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
 
-The failing net is the first spine segment right of the trunk, whose extracted slew exceeds the flow's estimate by
-about a fifth; a shorter pitch on that side is the fix still to make.
+The failing net is the first spine segment right of the trunk, whose extracted slew exceeded the flow's estimate by
+about a fifth. A spacing rule on the spine's segments fixed it (run clock-9), and the top's next whole run,
+top-signoff-7 on commit c435173, gave SIGNOFF PASS with 30 checks and wrote the top's figures to
+``runs/signoff.csv``.

@@ -8,16 +8,16 @@ hand.
 ==============================  ==================================================  ===================================
 Picture                         Content                                             Made by
 ==============================  ==================================================  ===================================
-``top_final_centre.png``        the centre of the routed top: SRAMs, central        ``make top``, clock-8
+``top_final_centre.png``        the centre of the routed top: SRAMs, central        ``make signoff``, close-2
                                 block, bands and the inner ends of partitions 1
                                 and 2
-``top_final.png``               the whole routed top die                            ``make top``, clock-8
-``top_final_clock.png``         the clock spine of the routed top over the whole    ``make top``, clock-8
+``top_final.png``               the whole routed top die                            ``make signoff``, close-2
+``top_final_clock.png``         the clock spine of the routed top over the whole    ``make signoff``, close-2
                                 die: trunk, spine segments, pin and tap nets
-``top_final_clock_centre.png``  the same around the central block, with the trunk   ``make top``, clock-8
+``top_final_clock_centre.png``  the same around the central block, with the trunk   ``make signoff``, close-2
                                 from the ``clk`` pin up to the upper band
-``colgroup_final.png``          the whole routed partition strip                    ``make colgroup``, clock-8
-``top_place_centre.png``        the centre of the placed top, before the clock      ``make top``, clock-8
+``colgroup_final.png``          the whole routed partition strip                    ``make signoff``, close-2
+``top_place_centre.png``        the centre of the placed top, before the clock      ``make signoff``, close-2
                                 tree
-``colgroup_place.png``          the whole placed partition strip                    ``make colgroup``, clock-8
+``colgroup_place.png``          the whole placed partition strip                    ``make signoff``, close-2
 ==============================  ==================================================  ===================================
