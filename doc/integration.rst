@@ -35,6 +35,8 @@ File                                 Level         Corner, mode  Content
 ``eoc_top_shift.sdc``                top           shift         constraints, scan shift at 20 MHz
 ``eoc_top_scan_chains.txt``          top                         the 16 chains in shift order, partition flops as
                                                                  ``INSTANCE/FLOP``
+``eoc_top_clock_latency_<c>.txt``    top           ss, ff        clock latency at each partition's ``clk`` pin,
+                                                                 flat over both levels (Clocks and resets)
 ``eoc_colgroup.gds``                 partition                   layout of the partition
 ``eoc_colgroup.lef``                 partition                   abstract, signal pins on met2, power pins on met4
 ``eoc_colgroup.v``                   partition                   final netlist, the same for all four copies
