@@ -15,6 +15,8 @@ Views
 ``make handoff`` builds the views of both levels from the committed files into ``build/handoff/``, together with
 ``MANIFEST.txt``, which gives the commit, whether the tree had uncommitted changes, and the SHA-256 of every file.
 The partition's GDS and timing views are the ones that the top was built and timed with.
+The views of release 1.0 were written by run handoff-1 in a fresh checkout of commit 6a01410, after that
+checkout's closing run close-3, and their checksums are in that run's ``MANIFEST.txt``.
 
 ===================================  ============  ============  ===================================================
 File                                 Level         Corner, mode  Content

@@ -123,6 +123,8 @@ close-1        ``make signoff`` from an empty build folder on 8102e60: SIGNOFF P
                passes
 close-2        the same on a3b22ae, after a bench change that prints the BIST status: SIGNOFF PASS at both levels,
                every own check passes, flat figures equal to close-1's
+close-3        the same on the release commit 6a01410, in a checkout beside the lock: SIGNOFF PASS at both
+               levels with the lock check, every own check passes, figures equal to close-2's
 =============  ====================================================================================================
 
 Report lines

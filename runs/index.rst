@@ -54,4 +54,9 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    close-1, 8102e60, both, make signoff from an empty build folder (PASS at both levels), "+1.486 colgroup, +0.525 top", 0, "+0.096 colgroup, +0.145 top", 0, 0, "3500 x 103.36, 14080 x 650.08", clock-redesign
    bench-1, fba54cb, top, bench runs with the BIST status printed, -, -, -, -, -, -, release-results
    close-2, a3b22ae, both, make signoff from an empty build folder (PASS at both levels), "+1.486 colgroup, +0.525 top", 0, "+0.096 colgroup, +0.145 top", 0, 0, "3500 x 103.36, 14080 x 650.08", signoff-excerpts
+   release-1, a3b22ae, both, make release in close-2's checkout (PASS at both levels), "+1.486 colgroup, +0.525 top", 0, "+0.096 colgroup, +0.145 top", 0, 0, "3500 x 103.36, 14080 x 650.08", signoff-excerpts
+   close-3, 6a01410, both, make signoff from an empty build folder beside the lock (PASS at both levels), "+1.486 colgroup, +0.525 top", 0, "+0.096 colgroup, +0.145 top", 0, 0, "3500 x 103.36, 14080 x 650.08", signoff-excerpts
+   release-2, 6a01410, both, make release in close-3's checkout (PASS at both levels), "+1.486 colgroup, +0.525 top", 0, "+0.096 colgroup, +0.145 top", 0, 0, "3500 x 103.36, 14080 x 650.08", signoff-excerpts
+   handoff-1, 6a01410, both, make handoff in close-3's checkout, -, -, -, -, -, -, release-results
+   ci-1, 6a01410, both, make ci in close-3's checkout, -, -, -, -, -, -, -
    mut-top-3 to mut-colgroup-4, 77dc3ef and 359d354, both, mutation check before and after the new tests, , , , , , , mutation-reading

@@ -1,9 +1,10 @@
 Results on the final netlists
 =============================
 
-These are the results that go with the hand-off, all from the closing run close-2 (``make signoff`` in a fresh
-checkout of commit a3b22ae with an empty build folder). The bench, scan and reset runs read the routed netlists
-that the same run built, and the timing reads their extracted parasitics.
+These are the results that go with the hand-off, all from the closing run close-3 (``make signoff`` in a fresh
+checkout of the release commit 6a01410 with an empty build folder). The bench, scan and reset runs read the routed
+netlists that the same run built, and the timing reads their extracted parasitics.
+The earlier closing run close-2 on commit a3b22ae gave the same lines and figures.
 
 BIST on the final top netlist
 -----------------------------
