@@ -32,6 +32,7 @@ FORCE:
 include flow/colgroup/colgroup.mk
 include tools/equiv.mk
 -include flow/top/top.mk
+-include eco/eco1/eco1.mk
 include flow/checks.mk
 include tools/checks.mk
 include tools/sim.mk
@@ -40,13 +41,14 @@ include tools/sim.mk
 SIGNOFF_SOURCE_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci-signoff ci-faults
-ci-signoff:
+ci-signoff: $(ECO1_SRC)/design.json
 	signoff run signoff/eoc_top.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top
 	signoff run signoff/eoc_colgroup.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_colgroup
+	signoff run signoff/eoc_top_eco1.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top_eco1
 
-# Whole sign-off of both levels from a clean build, then the project's own checks across them
-.PHONY: signoff signoff-colgroup signoff-top own-checks
-signoff: signoff-colgroup signoff-top own-checks
+# Whole sign-off of both levels and of ECO 1 from a clean build, then the project's own checks across them
+.PHONY: signoff signoff-colgroup signoff-top own-checks signoff-eco1 own-checks-eco1
+signoff: signoff-colgroup signoff-top own-checks signoff-eco1 own-checks-eco1
 
 signoff-colgroup: colgroup
 	signoff run signoff/eoc_colgroup.toml $(SIGNOFF_FLAGS)
@@ -57,6 +59,12 @@ signoff-top: top signoff-colgroup
 own-checks: signoff-top
 	$(MAKE) check-utilization check-scan-chains check-ir check-flat-timing check-sram-slack check-skew \
 		check-scan-colgroup check-scan-top check-reset-colgroup check-reset-top
+
+signoff-eco1: eco1 signoff-colgroup
+	signoff run signoff/eoc_top_eco1.toml $(SIGNOFF_FLAGS)
+
+own-checks-eco1: signoff-eco1
+	$(MAKE) eco1-own-checks
 
 # The same run with the release bars, under which no item may stay open
 .PHONY: release
@@ -81,8 +89,18 @@ HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func bist shift
 HANDOFF_LEVELS = eoc_top eoc_colgroup
 
+# Release 1.1 hands over the top of ECO 1 with the unchanged partition. HANDOFF_TOP_BUILD=build/top gives release
+# 1.0's top.
+HANDOFF_TOP_BUILD ?= $(ECO1_BUILD)
+
+HANDOFF_FLAT = FLAT_NETLISTS="$(HANDOFF_TOP_BUILD)/final.v $(FLAT_COLGROUP_NETLIST)" \
+	FLAT_SPEF=$(HANDOFF_TOP_BUILD)/final_slow.spef
+HANDOFF_FLAT_FAST = FLAT_NETLISTS="$(HANDOFF_TOP_BUILD)/final.v $(FLAT_COLGROUP_NETLIST)" \
+	FLAT_SPEF=$(HANDOFF_TOP_BUILD)/final_fast.spef
+
 .PHONY: handoff
-handoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/scan_chains.txt \
+handoff: $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.v \
+		$(TOP_BUILD)/scan_chains.txt $(ECO1_CAPTURE_SDC) \
 		$(COLGROUP_VIEW_FILES) $(COLGROUP_BUILD)/final.v $(COLGROUP_BUILD)/scan_chains.txt \
 		flow/top/handoff_views.tcl flow/handoff_sdc.tcl scripts/clock_latency.tcl
 	rm -rf $(HANDOFF_DIR)
@@ -90,16 +108,16 @@ handoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TO
 
 # Top: abstract, then parasitics and timing view per corner
 	grep -v set_driving_cell $(TOP_SDC) > $(HANDOFF_WORK)/eoc_top_views.sdc
-	VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/top/handoff_views.tcl \
+	TOP_BUILD=$(HANDOFF_TOP_BUILD) VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/top/handoff_views.tcl \
 		> $(HANDOFF_WORK)/eoc_top_abstract.log 2>&1 || (tail -20 $(HANDOFF_WORK)/eoc_top_abstract.log; exit 1)
 	for corner in $(HANDOFF_CORNERS); do \
-		VIEW=$$corner HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_SDC=$(HANDOFF_WORK)/eoc_top_views.sdc \
+		TOP_BUILD=$(HANDOFF_TOP_BUILD) VIEW=$$corner HANDOFF_DIR=$(HANDOFF_DIR) VIEWS_SDC=$(HANDOFF_WORK)/eoc_top_views.sdc \
 		COLGROUP_LIB_TYPICAL=$(COLGROUP_VIEWS)/eoc_colgroup_tt_025C_1v80.lib \
 		$(PNR_RUN) flow/top/handoff_views.tcl > $(HANDOFF_WORK)/eoc_top_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/eoc_top_$$corner.log; exit 1; }; \
 	done
-	cp $(TOP_BUILD)/final.gds $(HANDOFF_DIR)/eoc_top.gds
-	cp $(TOP_BUILD)/final.v $(HANDOFF_DIR)/eoc_top.v
+	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_DIR)/eoc_top.gds
+	cp $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_DIR)/eoc_top.v
 	cp $(TOP_BUILD)/scan_chains.txt $(HANDOFF_DIR)/eoc_top_scan_chains.txt
 
 # Partition: the views that the top was built with
@@ -114,17 +132,20 @@ handoff: $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TO
 # Constraints, one plain SDC per level and mode
 	for level in $(HANDOFF_LEVELS); do \
 		for mode in $(HANDOFF_MODES); do \
-			HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$${level}_$$mode.sdc \
+			TOP_BUILD=$(HANDOFF_TOP_BUILD) HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/$${level}_$$mode.sdc \
 			$(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$${level}_$$mode.log 2>&1 \
 				|| { tail -20 $(HANDOFF_WORK)/$${level}_$$mode.log; exit 1; }; \
 		done; \
 	done
+	TOP_BUILD=$(HANDOFF_TOP_BUILD) TOP_SDC=$(ECO1_CAPTURE_SDC) HANDOFF_LEVEL=eoc_top HANDOFF_MODE=capture \
+		HANDOFF_SDC=$(HANDOFF_DIR)/eoc_top_capture.sdc $(PNR_RUN) flow/handoff_sdc.tcl \
+		> $(HANDOFF_WORK)/eoc_top_capture.log 2>&1 || { tail -20 $(HANDOFF_WORK)/eoc_top_capture.log; exit 1; }
 
 # Clock latency at the partitions' clk pins, flat over both levels
-	$(call flat_session,ss_100C_1v60,func) CLOCK_LATENCY_FILE=$(HANDOFF_DIR)/eoc_top_clock_latency_ss_100C_1v60.txt \
+	$(call flat_session,ss_100C_1v60,func) $(HANDOFF_FLAT) CLOCK_LATENCY_FILE=$(HANDOFF_DIR)/eoc_top_clock_latency_ss_100C_1v60.txt \
 		$(PNR_RUN) -log $(HANDOFF_WORK)/clock_latency_ss_100C_1v60.log scripts/clock_latency.tcl > /dev/null \
 		|| { tail -5 $(HANDOFF_WORK)/clock_latency_ss_100C_1v60.log; exit 1; }
-	$(call flat_session,ff_n40C_1v95,func) CLOCK_LATENCY_FILE=$(HANDOFF_DIR)/eoc_top_clock_latency_ff_n40C_1v95.txt \
+	$(call flat_session,ff_n40C_1v95,func) $(HANDOFF_FLAT_FAST) CLOCK_LATENCY_FILE=$(HANDOFF_DIR)/eoc_top_clock_latency_ff_n40C_1v95.txt \
 		$(PNR_RUN) -log $(HANDOFF_WORK)/clock_latency_ff_n40C_1v95.log scripts/clock_latency.tcl > /dev/null \
 		|| { tail -5 $(HANDOFF_WORK)/clock_latency_ff_n40C_1v95.log; exit 1; }
 

@@ -3,7 +3,8 @@
 set handoff_level $::env(HANDOFF_LEVEL)
 set handoff_mode $::env(HANDOFF_MODE)
 set output $::env(HANDOFF_SDC)
-if {$handoff_level ni {eoc_top eoc_colgroup} || $handoff_mode ni {func bist shift}} {
+if {$handoff_level ni {eoc_top eoc_colgroup} || $handoff_mode ni {func bist shift capture}
+        || ($handoff_mode eq "capture" && $handoff_level ne "eoc_top")} {
     error "handoff_sdc: unknown level $handoff_level or mode $handoff_mode"
 }
 
