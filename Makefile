@@ -24,7 +24,7 @@ export PDK_ROOT FLOW_HOME LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEF PLATFO
 
 # Each level adds its own targets to all and its own checks to ci
 .PHONY: all ci FORCE
-all: colgroup
+all: colgroup top-congestion
 ci: colgroup-ci ci-signoff ci-faults top-early
 
 FORCE:
@@ -32,6 +32,7 @@ FORCE:
 include flow/colgroup/colgroup.mk
 include tools/equiv.mk
 -include flow/top/top.mk
+-include flow/top/congestion.mk
 -include eco/eco1/eco1.mk
 include flow/checks.mk
 include tools/checks.mk
