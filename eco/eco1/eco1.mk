@@ -99,9 +99,10 @@ eco1-own-checks: $(ECO1_BUILD)/final.def $(ECO1_SRC)/design.json
 		--level top build/signoff/eoc_top_eco1/report.json 2.0
 
 # Capture mode, flat across both levels, on its own constraints
-eco1-flat-capture: $(addprefix eco1-flat-capture-,$(FLAT_CORNERS))
+ECO1_FLAT_CORNERS = ss_100C_1v60 ff_n40C_1v95
+eco1-flat-capture: $(addprefix eco1-flat-capture-,$(ECO1_FLAT_CORNERS))
 
-eco1-flat-capture-%: $(ECO1_BUILD)/final.v $(FLAT_COLGROUP_NETLIST)
+eco1-flat-capture-%: $(ECO1_BUILD)/final.v $(COLGROUP_BUILD)/final.v
 	mkdir -p $(FLAT_OUT)
 	$(call flat_session,$*,capture) FLAT_SDC=$(ECO1_CAPTURE_SDC) \
 		$(call flat_run,scripts/flat_timing.tcl,$(FLAT_OUT)/timing_capture-$*.log)
