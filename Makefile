@@ -72,9 +72,10 @@ own-checks-eco1: signoff-eco1
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# Deliberate faults of the project's own checks
+# Deliberate faults of the project's own checks, and ECO 1's chip-select assertion and mutants on its patched RTL
 ci-faults: colgroup-equiv-selftest $(COLGROUP_BUILD)/place.def
 	sh tests/cases/floorplan_fault.sh $(COLGROUP_BUILD)/place.def flow/colgroup/settings.tcl $(CELL_LEF) build/faults/floorplan
+	$(MAKE) eco1-select-fault eco1-rtl-mutants
 
 # The top's constraints held to its limits on its synthesized netlist, which CI does not place
 .PHONY: top-early

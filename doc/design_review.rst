@@ -3,9 +3,10 @@ Design review of driffield-eoc
 
 The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and
 each fault that they showed with a failing case was fixed in the plan (R1 to R11).
-Later changes to the architecture got the same review (S1 to S6).
+Later changes to the architecture got the same review (S1 to S6), and so did ECO 1 of release 1.1, reviewed from
+the specification and the change alone before its patch was written (E1 to E6).
 The bench, the project's own checks, the sign-off runs and the hand-off found further faults (F1 to F29), and
-the mutation check found mutants that no test killed (M1 to M5).
+the mutation check found mutants that no test killed (M1 to M6).
 
 A fault is serious when, left alone, it breaks the function, the timing or a sign-off check, and minor when it costs
 margin, reporting or the strength of a test.
@@ -99,7 +100,8 @@ Review of the plan
      - minor
      - Masks reach the partitions as byte writes, 20 fewer wires each, and the met5 straps leave signal tracks
        over the SRAM row. The band was planned at about 50 um and is 82.36 um as built (F6).
-     - top-route-1 (overflow at 52.4 um), top-route-2 (none at 82.36 um). No overflow map is committed.
+     - top-route-1 (overflow at 52.4 um), top-route-2 (none at 82.36 um). The congestion map of the release's
+       global route is committed (runs, ECO 1 and release 1.1), with no overflow on any layer.
    * - R11
      - After MX the write port's controls sit on the SRAM's left edge and the read port's address and ``csb1`` on
        its right and bottom edges, and the 60 um gaps carry vertical wires that were not budgeted.
@@ -170,6 +172,71 @@ Review of later changes
        top's registers is 7.24 ns at the slow corner (close-2), above the aim of about 4.5 ns, which the
        distances and the register slew limit put out of reach.
      - close-2: flat hold +0.106 ns at ff in every mode, setup +0.405 ns, SIGNOFF PASS at both levels
+
+Review of ECO 1
+---------------
+
+The change as reviewed: each SRAM wrapper forces both chip selects high while ``test_mode`` is 1, a capture mode
+is timed, and the gates are added on the routed top of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - A pattern shifts ones into a wrapper's ``read_sampled`` and word bit. In the capture cycle ``csb1`` is held
+       high, so no read happens, but the gated capture register still loads ``dout1``, which is unknown, and the
+       unload shows 32 unknown bits for each such wrapper. F29 stays open with the chip selects alone.
+     - serious
+     - Both read-capture loads also require ``test_mode`` at 0, so neither capture register loads in test mode.
+       ``scan_en`` still opens their clock gates for shift.
+     - Scan flush with ones loaded before four capture cycles, then an unload that must be known: 128 unknown bits
+       on the release netlist (eco1-flush-0), none on the ECO netlist (eco1-checks-1, close-4); ``eco1-capture-fault``
+   * - E2
+     - Half of the new gates placed beside their pins fall in the 60 um channels between SRAM pairs, and the new
+       ``test_mode`` loads span 3.3 mm from the port, about 1 pF of wire with no repair planned.
+     - serious
+     - ``csb0`` gates start in the band above the SRAM row and ``csb1`` gates in the band below, and the repair
+       buffers the new ``test_mode`` tree to the slew limit with a fifth in hand. Electrical and antenna checks
+       run on the ECO database.
+     - ``eco1-floorplan``, sign-off electrical and antenna (eco1-signoff-3, close-4)
+   * - E3
+     - With the OR gate at the macro pin only, ``read_sampled`` still samples the unforced ``csb1``. The netlist
+       then differs from the patched RTL, whose ``read_sampled`` takes the forced chip select.
+     - serious
+     - ``read_sampled``'s D input gets its own gate with the inverse of ``test_mode``, so the netlist matches the
+       patched RTL. Equivalence runs with ``test_mode`` free.
+     - sign-off equiv and rtl (eco1-signoff-3, close-4)
+   * - E4
+     - No run raises ``test_mode`` while the SRAMs are busy, so a mutant that drops ``test_mode`` from a chip
+       select survives.
+     - minor
+     - The ``bist_traffic`` run raises ``test_mode`` at a random point of saturated traffic, toggles ``scan_en``,
+       and returns through both resets. The SRAM model checks both chip selects at every macro clock edge in
+       test mode, in the bench and in the scan flush.
+     - ``+test=bist_traffic +test_mode_first``, ``eco1-select-fault``, ``eco1-rtl-mutants``
+   * - E5
+     - ``scan_en`` is held in every mode, shift at 1 and capture at 0, so its paths to the scan enables and the
+       clock gates' test pins are timed in no sign-off mode.
+     - minor
+     - None in ECO 1, since its capture mode holds ``scan_en`` at 0. The layout's own merged mode times
+       ``scan_en`` as a port with no input delay against the 12.5 ns core period, and its setup is met there (flow
+       report of eco1-layout-8), but no sign-off mode covers it.
+     - not covered
+   * - E6
+     - The integration notes still say that nothing holds the SRAMs in test mode and that capture has no mode, the
+       plan's mode table lacks capture, the hand-off has no capture SDC, and the interface does not say what test
+       mode does to the buffers or that ``test_mode`` may change only while ``rst_n`` is asserted.
+     - minor
+     - The interface's Scan section, the plan's modes and ECO section, the integration notes' Test section and
+       views, and the hand-off's capture SDC are written for release 1.1. BIST status still lives in scan flops
+       and is read before a scan test.
+     - handoff-2
 
 Found by runs and tests
 -----------------------
@@ -358,16 +425,18 @@ Found by runs and tests
        ``clk`` through its clock mux, and its paths to and from the core, which func treats as crossings, get no
        hold check there (found while writing the hand-off SDCs).
      - minor
-     - None in this release. A capture mode in the constraints and sign-off would time them, and the flow would
-       have to repair what it finds. Integration notes, Test, says so.
-     - not covered
+     - Release 1.1 adds the ``capture`` mode, timed by sign-off and flat across both levels at ss and ff. The
+       port side's clock is padded to the core's by the clock spine, so the mode met hold without a fix: +0.106
+       ns flat at ff on the release database and the same on the ECO database.
+     - eco1-signoff-3, eco1-checks-2, close-4
    * - F29
      - Nothing holds the SRAMs' chip selects in test mode, so a scan shift can write into the SRAMs, and the BIST
        status is kept in scan flops (found while writing the hand-off notes).
      - minor
-     - None in the frozen RTL. The integration notes ask for the BIST result to be read before a scan test and
-       for a reset after one.
-     - not covered
+     - ECO 1 (release 1.1) holds both chip selects of every macro high and keeps both read-capture registers from
+       loading while ``test_mode`` is 1 (E1). The BIST status still lives in scan flops, so it is read before a
+       scan test and a reset follows one.
+     - ``+test=bist_traffic +test_mode_first``, scan flush on the ECO netlist, eco1-signoff-3, close-4
 
 Mutants that survived
 ---------------------
@@ -418,3 +487,11 @@ check's own proof did not finish on them.
      - None. The flag is reloaded at every edge. Only a reset in test mode with the clock stopped leaves it stale
        for one cycle, and the one-cycle fall of ``STATUS.idle`` that follows is sampled by no register access.
      - mut-top-4 (survives)
+   * - M6
+     - Top mutant 96 of release 1.1 drops ``test_mode`` from the word-0 capture load of SRAM 1.
+     - minor
+     - None in the RTL bench. The load differs only in the first test-mode edge after a read, or in a capture
+       after scan has loaded the wrapper's flops, and a reset follows every scan test, so no port shows it. The
+       netlist does: the same fault planted in the ECO netlist gives 32 unknown bits in the unload after a
+       capture (``eco1-capture-fault``).
+     - eco1-signoff-3 (survives), eco1-checks-1 (netlist fault caught)

@@ -306,10 +306,23 @@ Scan
 
 In ``test_mode`` the register port's side runs on ``clk`` and the reset synchronizers are bypassed, so scan controls
 both resets.
+From release 1.1 the SRAMs are idle in ``test_mode``: both chip selects of every macro are held high, in shift and
+in capture, and neither read-capture register of a wrapper loads.
+A scan test therefore never writes or reads a macro, and the read data of a macro never reaches a scan flop.
+The buffers neither store nor return packets while ``test_mode`` is 1, so traffic must not run in test mode.
 With ``scan_en`` high, ``scan_in[k]`` shifts into chain ``k`` on each rising edge of ``clk``, and ``scan_out[k]``
 shows its last flop.
 The sixteen chains are within 10% of each other in length. Their lengths are given with the netlist.
 ``scan_out`` carries no function outside scan shift.
+
+A capture cycle is one or more rising edges of ``clk`` with ``test_mode`` at 1 and ``scan_en`` at 0, at the scan
+period of 50 ns.
+A scan test leaves every register in an arbitrary state, the BIST status included, since it is held in scan flops.
+The BIST result must be read before a scan test, and ``rst_n`` and ``reg_rst_n`` must be asserted for their
+minimum lengths after it, before traffic or a register access.
+A change of ``test_mode`` is not timed against ``clk``, so an SRAM access in the cycle where it changes may be lost or
+may write a corrupted word. Nothing depends on it: the reset after a scan test empties the buffers, and BIST writes
+every word before it reads it.
 
 
 Partition ports

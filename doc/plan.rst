@@ -255,15 +255,19 @@ Mode      test_mode    scan_en    clk period      Register port side
 func      0            0          12.5 ns         ``reg_clk``, 100 ns, asynchronous to clk
 bist      0            0          12.5 ns         ``reg_clk``, 100 ns, asynchronous to clk
 shift     1            1          50 ns           clk, through the clock mux
+capture   1            0          50 ns           clk, through the clock mux
 ========  ===========  =========  ==============  ===========================================
 
-In ``test_mode`` the clock mux puts the register port's side on clk, so scan shift has one clock.
+In ``test_mode`` the clock mux puts the register port's side on clk, so scan shift and capture have one clock.
+The capture mode comes with ECO 1 (see below) and is timed on the ECO's database. In capture the paths between the
+register port's side and the core are paths of one clock with a hold check, which func treats as crossings.
 The reset synchronizers pass their reset input straight through in ``test_mode``, so that scan controls both resets.
 The modes differ in the case analysis on ``test_mode`` and ``scan_en`` and in the false paths around the BIST mux
 (see BIST below).
 The BIST-select register gets no case analysis and is timed in all modes.
 The partition knows only func and shift, and its func constraints hold in the top's bist mode as well, because BIST
-does not reach into the partitions.
+does not reach into the partitions. Inside a partition a capture cycle differs from func only in the reset
+synchronizer's bypass, which shift already times, and the flat capture timing covers the partitions with the top.
 
 The register port crosses between reg_clk and clk as a four-phase handshake.
 The request level goes to the core through a two-flop synchronizer, and the acknowledge level comes back the same
@@ -732,3 +736,35 @@ eoc_top         14,080 x 650.08 um      t + Hp + upper band + SRAM + lower band 
 
 From here on an RTL change needs its reason from a report, a review or a failing test, and goes through the same
 review as the plan.
+
+
+ECO 1 and release 1.1
+---------------------
+
+Release 1.0 is commit 6a01410. Its RTL and scripts stay as they are, so ``make`` still builds its database, and
+ECO 1 is a change on that database for release 1.1.
+It closes two faults of release 1.0 (Design review, F28 and F29). In test mode each SRAM wrapper holds both chip
+selects of its macro high and keeps both read-capture registers from loading, so scan neither writes nor reads a
+macro and no unknown read data reaches a chain. A ``capture`` mode times the capture cycle.
+
+The change is a patch of the RTL and the tests, applied by make to a copy of the sources, and a layout script on the
+release's routed top. The partition is not touched. Per SRAM the script adds:
+
+=====================  ==========================  ================================================================
+Pin                    Gate                        Placed
+=====================  ==========================  ================================================================
+macro ``csb0``         OR with ``test_mode``       in the band above the SRAM row, by the macro's top left corner
+macro ``csb1``         OR with ``test_mode``       in the band below the SRAM row, by the macro's bottom right corner
+``read_sampled`` D     AND with ``!test_mode``     beside the register, in the central block
+two capture gates      AND with ``!test_mode``     beside each clock gate, in the central block
+=====================  ==========================  ================================================================
+
+``test_mode`` reaches the new gates from the port's input buffer through a buffer of its own, and the repair
+buffers its branches to the SRAM corners, which lie up to 1.7 mm from the port.
+The start cells keep their places. Fill under the new cells is taken out and the rest is put back, only the nets
+whose pins changed are routed again, and every other net is held while the router runs, apart from those with
+first-metal wiring over a new cell.
+The targets of the change, set from this plan, are 36 added cells at most (20 gates and up to 16 buffers), 100
+rerouted nets at most (two for each gate, the ``test_mode`` tree and one neighbour for each new cell), and no start
+cell moved, removed or resized. The sign-off configuration of the ECO holds them, with the same limits as the
+release and its placement, pins, outline and clock tree frozen.
