@@ -30,3 +30,20 @@ eoc_top,setup_slack_ns,0.525153
 eoc_top,synth_cells,12886
 eoc_top,timed_endpoints,37408
 eoc_top,wire_length_um,1.85783e+06
+eoc_top_eco1,bench_bist_cycles,5248
+eoc_top_eco1,bench_latency_cycles,14
+eoc_top_eco1,bench_payload_bits_per_cycle,63.92
+eoc_top_eco1,bench_payload_bits_three_groups,63.91
+eoc_top_eco1,cell_area_um2,260425
+eoc_top_eco1,core_area_um2,9.10211e+06
+eoc_top_eco1,die_area_um2,9.15313e+06
+eoc_top_eco1,excepted_endpoints,832
+eoc_top_eco1,exceptions,15
+eoc_top_eco1,hold_slack_ns,0.144557
+eoc_top_eco1,max_delays_ns,12.5
+eoc_top_eco1,period_ns,12.5
+eoc_top_eco1,power_mw,94.7839
+eoc_top_eco1,setup_slack_ns,0.525178
+eoc_top_eco1,synth_cells,12872
+eoc_top_eco1,timed_endpoints,48804
+eoc_top_eco1,wire_length_um,1.86351e+06
