@@ -10,7 +10,7 @@ ECO1_MODES = func bist shift capture
 
 .PHONY: eco1 eco1-src eco1-synth eco1-layout eco1-timing eco1-pictures
 all: eco1
-eco1: $(ECO1_BUILD)/final.gds eco1-timing eco1-pictures
+eco1: $(ECO1_SRC)/design.json $(ECO1_BUILD)/synth.v $(ECO1_BUILD)/final.gds eco1-timing eco1-pictures
 eco1-src: $(ECO1_SRC)/design.json
 eco1-synth: $(ECO1_BUILD)/synth.v
 eco1-layout: $(ECO1_BUILD)/final.def
