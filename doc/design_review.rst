@@ -196,7 +196,7 @@ is timed, and the gates are added on the routed top of release 1.0.
      - Both read-capture loads also require ``test_mode`` at 0, so neither capture register loads in test mode.
        ``scan_en`` still opens their clock gates for shift.
      - Scan flush with ones loaded before four capture cycles, then an unload that must be known: 128 unknown bits
-       on the release netlist (eco1-flush-0), none on the ECO netlist (eco1-checks-1, close-4); ``eco1-capture-fault``
+       on the release netlist (eco1-flush-0), none on the ECO netlist (eco1-checks-1, close-5); ``eco1-capture-fault``
    * - E2
      - Half of the new gates placed beside their pins fall in the 60 um channels between SRAM pairs, and the new
        ``test_mode`` loads span 3.3 mm from the port, about 1 pF of wire with no repair planned.
@@ -204,14 +204,14 @@ is timed, and the gates are added on the routed top of release 1.0.
      - ``csb0`` gates start in the band above the SRAM row and ``csb1`` gates in the band below, and the repair
        buffers the new ``test_mode`` tree to the slew limit with a fifth in hand. Electrical and antenna checks
        run on the ECO database.
-     - ``eco1-floorplan``, sign-off electrical and antenna (eco1-signoff-3, close-4)
+     - ``eco1-floorplan``, sign-off electrical and antenna (eco1-signoff-3, close-5)
    * - E3
      - With the OR gate at the macro pin only, ``read_sampled`` still samples the unforced ``csb1``. The netlist
        then differs from the patched RTL, whose ``read_sampled`` takes the forced chip select.
      - serious
      - ``read_sampled``'s D input gets its own gate with the inverse of ``test_mode``, so the netlist matches the
        patched RTL. Equivalence runs with ``test_mode`` free.
-     - sign-off equiv and rtl (eco1-signoff-3, close-4)
+     - sign-off equiv and rtl (eco1-signoff-3, close-5)
    * - E4
      - No run raises ``test_mode`` while the SRAMs are busy, so a mutant that drops ``test_mode`` from a chip
        select survives.
@@ -428,7 +428,7 @@ Found by runs and tests
      - Release 1.1 adds the ``capture`` mode, timed by sign-off and flat across both levels at ss and ff. The
        port side's clock is padded to the core's by the clock spine, so the mode met hold without a fix: +0.106
        ns flat at ff on the release database and the same on the ECO database.
-     - eco1-signoff-3, eco1-checks-2, close-4
+     - eco1-signoff-3, eco1-checks-2, close-5
    * - F29
      - Nothing holds the SRAMs' chip selects in test mode, so a scan shift can write into the SRAMs, and the BIST
        status is kept in scan flops (found while writing the hand-off notes).
@@ -436,7 +436,7 @@ Found by runs and tests
      - ECO 1 (release 1.1) holds both chip selects of every macro high and keeps both read-capture registers from
        loading while ``test_mode`` is 1 (E1). The BIST status still lives in scan flops, so it is read before a
        scan test and a reset follows one.
-     - ``+test=bist_traffic +test_mode_first``, scan flush on the ECO netlist, eco1-signoff-3, close-4
+     - ``+test=bist_traffic +test_mode_first``, scan flush on the ECO netlist, eco1-signoff-3, close-5
 
 Mutants that survived
 ---------------------

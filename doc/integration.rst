@@ -15,8 +15,22 @@ Views
 ``make handoff`` builds the views of both levels from the committed files into ``build/handoff/``, together with
 ``MANIFEST.txt``, which gives the commit, whether the tree had uncommitted changes, and the SHA-256 of every file.
 The partition's GDS and timing views are the ones that the top was built and timed with.
-The views of release 1.0 were written by run handoff-1 in a fresh checkout of commit 6a01410, after that
-checkout's closing run close-3, and their checksums are in that run's ``MANIFEST.txt``.
+The views of release 1.1 come from ECO 1 on the routed top of release 1.0 (Plan of driffield-eoc, ECO 1 and
+release 1.1). The partition's views are those of release 1.0, unchanged.
+They were written by run handoff-2 in a fresh checkout of commit 0ebc60b, after that checkout's closing run
+close-5, and their checksums are in that run's ``MANIFEST.txt``.
+``make handoff HANDOFF_TOP_BUILD=build/top`` writes release 1.0's top instead, whose views were written by run
+handoff-1 from commit 6a01410.
+
+For integration, release 1.1 differs from 1.0 only in test mode and at the SRAMs:
+
+- In test mode the SRAMs are idle, so a scan test neither writes nor reads them, and their read data never reaches
+  a chain (Test mode below).
+- A capture cycle has a timing mode, ``capture``, with its own SDC, and the test procedure below says how it fits
+  between shifts.
+- The top's netlist, layout, parasitics and timing views carry 31 more cells. Pins, outline, placement of the
+  release's cells and the clock tree are unchanged, so the floorplan, pin and supply tables below hold for both
+  releases.
 
 ===================================  ============  ============  ===================================================
 File                                 Level         Corner, mode  Content
@@ -35,6 +49,7 @@ File                                 Level         Corner, mode  Content
 ``eoc_top_func.sdc``                 top           func          constraints, traffic at 80 MHz
 ``eoc_top_bist.sdc``                 top           bist          constraints, BIST at 80 MHz
 ``eoc_top_shift.sdc``                top           shift         constraints, scan shift at 20 MHz
+``eoc_top_capture.sdc``              top           capture       constraints, scan capture at 20 MHz
 ``eoc_top_scan_chains.txt``          top                         the 16 chains in shift order, partition flops as
                                                                  ``INSTANCE/FLOP``
 ``eoc_top_clock_latency_<c>.txt``    top           ss, ff        clock latency at each partition's ``clk`` pin,
@@ -237,31 +252,40 @@ Test mode
 Scan and BIST are controlled from the ports and the register port.
 The table gives what the RTL does with ``test_mode`` and ``scan_en`` and how each mode's constraints hold them.
 
-===========================  ========================  ========================  ===================================
-Setting                      func                      bist                      shift
-===========================  ========================  ========================  ===================================
-``test_mode``                0                         0                         1
-``scan_en``                  0                         0                         1, and 0 for a capture cycle
-``clk``                      12.5 ns                   12.5 ns                   50 ns
-register port side           on ``reg_clk``            on ``reg_clk``            on ``clk``, through the clock mux
-                                                                                 in ``u_regport`` (``reg_clk`` is
-                                                                                 ignored)
-reset synchronizers          release on the second     release on the second     bypassed, so ``rst_n`` and
-                             edge of their clock       edge of their clock       ``reg_rst_n`` reach the registers
-                                                                                 directly and must stay high
-                                                                                 while shifting
-clock gates (``sdlclkp``)    opened by their enables   opened by their enables   forced open by ``scan_en``
-scan flops                   take D                    take D                    take SCD while ``scan_en`` is 1
-``scan_in``                  held at 0                 held at 0                 shift data
-SRAM ports                   buffer controllers        BIST engine               not held
-===========================  ========================  ========================  ===================================
+=================================  ======================  ======================  ==================================
+Setting                            func                    bist                    shift and capture
+=================================  ======================  ======================  ==================================
+``test_mode``                      0                       0                       1
+``scan_en``                        0                       0                       1 in shift, 0 in capture
+``clk``                            12.5 ns                 12.5 ns                 50 ns
+register port side                 on ``reg_clk``          on ``reg_clk``          on ``clk``, through the clock mux
+                                                                                   in ``u_regport`` (``reg_clk`` is
+                                                                                   ignored)
+reset synchronizers                release on the second   release on the second   bypassed, so ``rst_n`` and
+                                   edge of their clock     edge of their clock     ``reg_rst_n`` reach the registers
+                                                                                   directly and must stay high
+                                                                                   while shifting
+clock gates (``sdlclkp``)          opened by their         opened by their         forced open by ``scan_en`` in
+                                   enables                 enables                 shift
+scan flops                         take D                  take D                  take SCD while ``scan_en`` is 1
+``scan_in``                        held at 0               held at 0               shift data
+SRAM chip selects                  buffer controllers      BIST engine             held high (release 1.1)
+read-capture registers             load after each read    load after each read    hold (release 1.1)
+=================================  ======================  ======================  ==================================
 
-Nothing holds the SRAMs' chip selects in test mode, so shifting can write into them, and the BIST status is
-kept in scan flops.
-A BIST result must therefore be read out before a scan test, and the block reset with ``rst_n`` after one.
-The constraints time shift, with ``scan_en`` at 1.
-A capture cycle has no mode of its own, and inside the register port the paths between the ``reg_clk`` side and
-the core, which func treats as crossings without hold checks, are not checked for hold in capture.
+From release 1.1 the SRAMs are idle in test mode: both chip selects of every macro are held high and neither
+read-capture register loads, so a scan test never writes or reads a macro and no unknown read data reaches a
+chain. In release 1.0 nothing held them.
+The BIST status is kept in scan flops in both releases, so a BIST result must be read out before a scan test, and
+the block reset with ``rst_n`` and ``reg_rst_n`` after one, before traffic or a register access.
+
+A scan test goes as follows: raise ``test_mode``, shift a pattern in with ``scan_en`` at 1 (1,553 cycles), give one
+or more capture edges with ``scan_en`` at 0, shift out while the next pattern goes in, and after the last pattern
+lower ``test_mode`` and apply both resets.
+The constraints time shift with ``scan_en`` at 1 and capture (``eoc_top_capture.sdc``, release 1.1) with it at 0.
+In capture the register port's side and the core run on the same clock, and their paths are timed with hold
+checks, which func treats as crossings. The change of ``scan_en`` between shift and capture is timed in neither
+mode (Design review, E5), so the tester should leave a full scan period after each change of ``scan_en``.
 
 Scan chains
 ~~~~~~~~~~~
