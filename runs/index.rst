@@ -60,3 +60,25 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    handoff-1, 6a01410, both, make handoff in close-3's checkout, -, -, -, -, -, -, release-results
    ci-1, 6a01410, both, make ci in close-3's checkout, -, -, -, -, -, -, -
    mut-top-3 to mut-colgroup-4, 77dc3ef and 359d354, both, mutation check before and after the new tests, , , , , , , mutation-reading
+   eco1-capture-0, 6a01410, both, flat capture timing on release 1.0's database (PASS), "+11.114 ss (flat)", 0, "+0.106 ff (flat)", -, -, 14080 x 650.08, eco1
+   eco1-layout-1, not committed, top, ECO (failed: 31 slew and capacitance violations), -, -, -, -, -, 14080 x 650.08, eco1
+   eco1-layout-2, not committed, top, ECO (failed: 25 slew violations), -, -, -, -, -, 14080 x 650.08, eco1
+   eco1-layout-3, not committed, top, ECO (failed: fill moved by the repair), -, -, -, -, -, 14080 x 650.08, eco1
+   eco1-layout-4, not committed, top, ECO (258 nets rerouted), "+0.290", 0, "+0.145", 0, 0 (router), 14080 x 650.08, eco1
+   eco1-layout-5, not committed, top, ECO (failed: DRT-0073 with every other net held), -, -, -, -, -, 14080 x 650.08, eco1
+   eco1-layout-6 and -7, not committed, top, ECO (83 nets rerouted), "+0.290", 0, "+0.145", 0, 0 (router), 14080 x 650.08, eco1
+   eco1-layout-8, not committed, top, ECO (70 nets rerouted), "+0.290", 0, "+0.145", 0, 0 (router), 14080 x 650.08, eco1
+   eco1-layout-9, 3c105c7, top, ECO with the repair buffers named, "+0.290", 0, "+0.145", 0, 0 (router), 14080 x 650.08, eco1
+   eco1-signoff-1, not committed, top ECO, whole sign-off (FAIL: drc, lvs, exceptions, levels), +0.525, 0, +0.145, 0, not run, 14080 x 650.08, eco1
+   eco1-signoff-2, 6a563db, top ECO, whole sign-off with --record (FAIL: lvs and levels during the partition's run), +0.525, 0, +0.145, 0, 0, 14080 x 650.08, eco1
+   eco1-checks-1, 6a563db, both, own checks on the ECO (capture target empty), +0.404 (flat), 0, +0.106 (flat), -, -, -, eco1
+   eco1-checks-2, 6c6c19e, both, flat capture timing on the ECO, "+11.115 ss (flat)", 0, "+0.106 ff (flat)", -, -, -, eco1
+   eco1-bench-0, not committed, top, patched bench on release 1.0's RTL (FAIL as intended: chip selects low in test mode), -, -, -, -, -, -, eco1
+   cg-signoff-6, 8964373, colgroup, whole sign-off on the rebuilt partition GDS (PASS), +1.486, 0, +0.096, 0, 0, 3500 x 103.36, eco1
+   eco1-flush-0, 2ebb430, top, patched scan flush on release 1.0's netlist (FAIL as intended: 128 unknown bits after capture; chip selects low), -, -, -, -, -, -, eco1
+   eco1-signoff-3, e51ca70, top ECO, whole sign-off with --record (PASS), +0.525, 0, +0.145, 0, 0, 14080 x 650.08, eco1
+   close-4, 1c92895, all, make signoff from an empty build folder beside the lock (PASS at both release levels and their own checks; ECO failed: its patched sources were never built), "+1.486 colgroup, +0.525 top", 0, "+0.096 colgroup, +0.145 top", 0, 0, "3500 x 103.36, 14080 x 650.08", eco1
+   close-5, 0ebc60b, all, make signoff from an empty build folder beside the lock (PASS at eoc_colgroup, eoc_top and eoc_top_eco1; every own check passes on both databases), "+1.486 colgroup, +0.525 top and ECO", 0, "+0.096 colgroup, +0.145 top and ECO", 0, 0, "3500 x 103.36, 14080 x 650.08", eco1
+   release-3, 0ebc60b, top ECO, signoff run --release on the ECO in close-5's checkout (PASS, 32 checks), +0.525, 0, +0.145, 0, 0, 14080 x 650.08, signoff-excerpts
+   handoff-2, 0ebc60b, both, make handoff in close-5's checkout (release 1.1's views from the ECO's database), -, -, -, -, -, -, eco1
+   ci-2, 0ebc60b, both, make ci in the working copy with the release 1.1 documents uncommitted (PASS, 10 minutes), -, -, -, -, -, -, -

@@ -1,99 +1,143 @@
 Sign-off excerpts
 =================
 
-The closing run is close-3: ``make signoff`` in a fresh checkout of the release commit 6a01410 with an empty build
-folder, which built both levels from the committed files and ran the whole sign-off of each, then the project's
-own checks.
-Both levels give SIGNOFF PASS, the lock check among them.
+The closing run of release 1.1 is close-5: ``make signoff`` in a fresh checkout of commit 0ebc60b, beside the lock,
+with an empty build folder. It built both levels of release 1.0 and ECO 1 from the committed files, ran the whole
+sign-off of each, and then the project's own checks.
+All three configurations give SIGNOFF PASS, the lock check among them.
 The printed lines follow without the notes, and with the long list of figures cut to the main ones.
-The run before it, close-2 on commit a3b22ae, the last commit that changed the design or its checks, printed the
-same figures. It ran in a checkout without the lock folder beside it, where the lock check is N/A.
+Release 1.0's closing run close-3 on commit 6a01410 printed the same lines and figures for the two levels.
 
-Partition, ``signoff run signoff/eoc_colgroup.toml`` in close-3::
+``signoff run signoff/eoc_colgroup.toml`` in close-5::
 
-    signoff 1.6d: eoc_colgroup (block, sky130hd); logs in /var/cache/driffield-eoc/rel_build/signoff/eoc_colgroup
+    signoff 1.6d: eoc_colgroup (block, sky130hd); logs in /var/cache/driffield-eoc/rel5_build/signoff/eoc_colgroup
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
-    PASS  size         2 of 2 items passed, 2 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 4 s
     N/A   macros       the layout holds no macro
-    PASS  grid         7 of 7 items passed, 8 s
-    PASS  structure    6 of 6 items passed, 9 s
-    PASS  crossings    4 of 4 items passed, 24 s
-    PASS  antenna      1 of 1 items passed, 28 s
-    PASS  placement    4 of 4 items passed, 30 s
-    PASS  equiv        5 of 5 items passed, 32 s
-    PASS  parasitics   3 of 3 items passed, 35 s
-    PASS  bench        7 of 7 items passed, 35 s
-    PASS  corners      12 of 12 items passed, 36 s
-    PASS  electrical   13 of 13 items passed, 36 s
-    PASS  slack        39 of 39 items passed, 40 s
-    PASS  design       14 of 14 items passed, 43 s
-    PASS  coverage     3 of 3 items passed, 44 s
-    PASS  rtl          5 of 5 items passed, 76 s
-    PASS  gatesim      8 of 8 items passed, 100 s
-    PASS  routing      6 of 6 items passed, 104 s
-    PASS  mutants      2 of 2 items passed, 108 s
-    PASS  power        3 of 3 items passed, 113 s
-    PASS  ir           2 of 2 items passed, 119 s
-    PASS  exceptions   3 of 3 items passed, 152 s
-    PASS  constrained  19 of 19 items passed, 152 s
-    PASS  clocks       10 of 10 items passed, 152 s
-    PASS  sdc          22 of 22 items passed, 153 s
-    PASS  lvs          8 of 8 items passed, 169 s
-    PASS  drc          3 of 3 items passed, 351 s
+    PASS  structure    6 of 6 items passed, 10 s
+    PASS  grid         7 of 7 items passed, 15 s
+    PASS  crossings    4 of 4 items passed, 34 s
+    PASS  antenna      1 of 1 items passed, 41 s
+    PASS  equiv        5 of 5 items passed, 44 s
+    PASS  bench        7 of 7 items passed, 50 s
+    PASS  placement    4 of 4 items passed, 52 s
+    PASS  coverage     3 of 3 items passed, 53 s
+    PASS  parasitics   3 of 3 items passed, 74 s
+    PASS  corners      12 of 12 items passed, 74 s
+    PASS  electrical   13 of 13 items passed, 75 s
+    PASS  slack        39 of 39 items passed, 80 s
+    PASS  rtl          5 of 5 items passed, 85 s
+    PASS  routing      6 of 6 items passed, 156 s
+    PASS  gatesim      8 of 8 items passed, 158 s
+    PASS  mutants      2 of 2 items passed, 176 s
+    PASS  power        3 of 3 items passed, 188 s
+    PASS  ir           2 of 2 items passed, 198 s
+    PASS  clocks       10 of 10 items passed, 264 s
+    PASS  exceptions   3 of 3 items passed, 264 s
+    PASS  constrained  19 of 19 items passed, 264 s
+    PASS  sdc          22 of 22 items passed, 264 s
+    PASS  lvs          8 of 8 items passed, 282 s
+    PASS  drc          3 of 3 items passed, 489 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        4 of 4 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       16 of 16 items passed, 0 s
-    figures: ... synth_cells=9990 die_area_um2=3.6176e+05 power_mw=7.1223 period_ns=12.5 setup_slack_ns=1.4857 hold_slack_ns=0.096414 ...
+    figures: setup_slack_ns=1.4857 hold_slack_ns=0.096414 power_mw=7.1223 synth_cells=9990 die_area_um2=3.6176e+05 bench_payload_bits_per_cycle=63.92 ...
     SIGNOFF PASS eoc_colgroup: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
-Top, ``signoff run signoff/eoc_top.toml`` in close-3::
+``signoff run signoff/eoc_top.toml`` in close-5::
 
-    signoff 1.6d: eoc_top (block, sky130hd); logs in /var/cache/driffield-eoc/rel_build/signoff/eoc_top
+    signoff 1.6d: eoc_top (block, sky130hd); logs in /var/cache/driffield-eoc/rel5_build/signoff/eoc_top
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 3 s
-    PASS  design       14 of 14 items passed, 4 s
-    PASS  structure    6 of 6 items passed, 11 s
-    PASS  antenna      1 of 1 items passed, 50 s
-    PASS  equiv        6 of 6 items passed, 54 s
-    PASS  bench        16 of 16 items passed, 58 s
-    PASS  crossings    9 of 9 items passed, 66 s
-    PASS  parasitics   3 of 3 items passed, 67 s
-    PASS  grid         7 of 7 items passed, 70 s
-    PASS  slack        72 of 72 items passed, 73 s
-    PASS  electrical   28 of 28 items passed, 73 s
-    PASS  corners      15 of 15 items passed, 83 s
-    PASS  macros       11 of 11 items passed, 120 s
-    PASS  gatesim      24 of 24 items passed, 123 s
-    PASS  coverage     3 of 3 items passed, 129 s
-    PASS  power        4 of 4 items passed, 146 s
-    PASS  ir           2 of 2 items passed, 315 s
-    PASS  rtl          7 of 7 items passed, 321 s
-    PASS  placement    4 of 4 items passed, 336 s
-    PASS  mutants      2 of 2 items passed, 350 s
-    PASS  routing      6 of 6 items passed, 402 s
-    PASS  lvs          11 of 11 items passed, 634 s
-    PASS  exceptions   3 of 3 items passed, 1022 s
-    PASS  clocks       21 of 21 items passed, 1022 s
-    PASS  constrained  26 of 26 items passed, 1024 s
-    PASS  sdc          33 of 33 items passed, 1033 s
-    PASS  drc          3 of 3 items passed, 1223 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  structure    6 of 6 items passed, 16 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  antenna      1 of 1 items passed, 75 s
+    PASS  bench        16 of 16 items passed, 79 s
+    PASS  equiv        6 of 6 items passed, 80 s
+    PASS  crossings    9 of 9 items passed, 89 s
+    PASS  macros       11 of 11 items passed, 110 s
+    PASS  parasitics   3 of 3 items passed, 122 s
+    PASS  electrical   28 of 28 items passed, 130 s
+    PASS  slack        72 of 72 items passed, 139 s
+    PASS  gatesim      24 of 24 items passed, 155 s
+    PASS  corners      15 of 15 items passed, 156 s
+    PASS  coverage     3 of 3 items passed, 198 s
+    PASS  power        4 of 4 items passed, 216 s
+    PASS  rtl          7 of 7 items passed, 384 s
+    PASS  ir           2 of 2 items passed, 392 s
+    PASS  placement    4 of 4 items passed, 408 s
+    PASS  mutants      2 of 2 items passed, 414 s
+    PASS  routing      6 of 6 items passed, 480 s
+    PASS  lvs          11 of 11 items passed, 707 s
+    PASS  exceptions   3 of 3 items passed, 1069 s
+    PASS  clocks       21 of 21 items passed, 1069 s
+    PASS  constrained  26 of 26 items passed, 1070 s
+    PASS  sdc          33 of 33 items passed, 1078 s
+    PASS  drc          3 of 3 items passed, 1189 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        6 of 6 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       19 of 19 items passed, 0 s
-    figures: ... bench_latency_cycles=14 bench_bist_cycles=5248 synth_cells=12886 die_area_um2=9.1531e+06 power_mw=94.754 period_ns=12.5 setup_slack_ns=0.52515 hold_slack_ns=0.14457 ...
+    figures: setup_slack_ns=0.52515 hold_slack_ns=0.14457 power_mw=94.754 synth_cells=12886 die_area_um2=9.1531e+06 bench_payload_bits_per_cycle=63.92 bench_latency_cycles=14 bench_bist_cycles=5248 ...
     SIGNOFF PASS eoc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``signoff run signoff/eoc_top_eco1.toml`` in close-5::
+
+    signoff 1.6d: eoc_top_eco1 (block, sky130hd); logs in /var/cache/driffield-eoc/rel5_build/signoff/eoc_top_eco1
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  structure    6 of 6 items passed, 22 s
+    PASS  bench        16 of 16 items passed, 82 s
+    PASS  grid         7 of 7 items passed, 83 s
+    PASS  equiv        6 of 6 items passed, 95 s
+    PASS  crossings    11 of 11 items passed, 97 s
+    PASS  antenna      1 of 1 items passed, 98 s
+    PASS  parasitics   3 of 3 items passed, 105 s
+    PASS  electrical   37 of 37 items passed, 117 s
+    PASS  slack        96 of 96 items passed, 118 s
+    PASS  corners      18 of 18 items passed, 135 s
+    PASS  macros       11 of 11 items passed, 157 s
+    PASS  frozen       4 of 4 items passed, 168 s
+    PASS  gatesim      24 of 24 items passed, 185 s
+    PASS  coverage     3 of 3 items passed, 223 s
+    PASS  power        4 of 4 items passed, 240 s
+    PASS  rtl          7 of 7 items passed, 380 s
+    PASS  placement    4 of 4 items passed, 396 s
+    PASS  ir           2 of 2 items passed, 397 s
+    PASS  mutants      2 of 2 items passed, 426 s
+    PASS  routing      6 of 6 items passed, 467 s
+    PASS  lvs          11 of 11 items passed, 687 s
+    PASS  clocks       26 of 26 items passed, 961 s
+    PASS  exceptions   3 of 3 items passed, 961 s
+    PASS  constrained  33 of 33 items passed, 963 s
+    PASS  sdc          43 of 43 items passed, 971 s
+    PASS  drc          3 of 3 items passed, 1176 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        11 of 11 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    figures: setup_slack_ns=0.52518 hold_slack_ns=0.14456 power_mw=94.784 synth_cells=12872 die_area_um2=9.1531e+06 bench_payload_bits_per_cycle=63.92 bench_latency_cycles=14 bench_bist_cycles=5248 ...
+    SIGNOFF PASS eoc_top_eco1: 32 passed; not applicable: rebuilt, faults
 
 Release bars
 ------------
 
-``make release`` in the same checkout ran both whole sign-offs again with ``--release``, under which no item may
-stay open, and then the own checks (run release-2). The last lines::
+In close-5's checkout ``signoff run signoff/eoc_top_eco1.toml --release``, under which no item may stay open, ran
+the ECO's whole sign-off again (run release-3). Its last line::
+
+    SIGNOFF PASS eoc_top_eco1: 32 passed; not applicable: rebuilt, faults
+
+For release 1.0, ``make release`` in close-3's checkout ran both levels' whole sign-offs with ``--release`` and then
+the own checks (run release-2). The last lines::
 
     SIGNOFF PASS eoc_colgroup: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS eoc_top: 31 passed; not applicable: frozen, rebuilt, faults
