@@ -47,9 +47,11 @@ ci-signoff: $(ECO1_SRC)/design.json
 	signoff run signoff/eoc_colgroup.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_colgroup
 	signoff run signoff/eoc_top_eco1.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top_eco1
 
-# Whole sign-off of both levels and of ECO 1 from a clean build, then the project's own checks across them
-.PHONY: signoff signoff-colgroup signoff-top own-checks signoff-eco1 own-checks-eco1
-signoff: signoff-colgroup signoff-top own-checks signoff-eco1 own-checks-eco1
+# Whole sign-off of releases 1.0 and 1.1 from a clean build: both levels of release 1.0 and ECO 1, then the
+# project's own checks across them
+.PHONY: signoff signoff-releases-1 signoff-colgroup signoff-top own-checks signoff-eco1 own-checks-eco1
+signoff: signoff-releases-1
+signoff-releases-1: signoff-colgroup signoff-top own-checks signoff-eco1 own-checks-eco1
 
 signoff-colgroup: colgroup
 	signoff run signoff/eoc_colgroup.toml $(SIGNOFF_FLAGS)
