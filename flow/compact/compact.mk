@@ -1,0 +1,180 @@
+# eoc_top on the compact outline (release 2.0): the patched RTL of release 1.1 laid out again from synthesis
+#
+# Floorplan and settings are the compact top's own (flow/compact); every other stage runs the release 1.0 top's
+# scripts, which find the die, macros and bands by query, on this build folder. Each stage's key holds its
+# inputs' content, so a changed floorplan rebuilds from there.
+
+COMPACT_BUILD ?= build/compact
+COMPACT_PLAN ?=
+COMPACT_LAYOUT_SDC = constraints/compact_layout.sdc
+COMPACT_ENV = TOP_BUILD=$(COMPACT_BUILD) COMPACT_PLAN=$(COMPACT_PLAN) TOP_SDC=$(COMPACT_LAYOUT_SDC)
+COMPACT_MODES = func bist shift capture
+COMPACT_CAPTURE_SDC = constraints/capture.sdc
+# Every layout stage's key holds the layout's constraints and the sources that they read
+COMPACT_KEYED = $(COMPACT_LAYOUT_SDC) $(COMPACT_CAPTURE_SDC)
+COMPACT_SETTINGS = flow/compact/settings.tcl
+# Bands of a trial plan, which the floorplan reads from the environment when they are set
+COMPACT_BANDS = $(if $(COMPACT_UPPER_BAND),COMPACT_UPPER_BAND=$(COMPACT_UPPER_BAND)) \
+	$(if $(COMPACT_LOWER_BAND),COMPACT_LOWER_BAND=$(COMPACT_LOWER_BAND))
+# The centre of the die in the pictures: the four SRAMs, the bays and the central block
+COMPACT_CENTRE_AREA = 3900 0 10180 600
+
+.PHONY: compact compact-synth compact-floorplan compact-pdn compact-place compact-cts compact-global-route \
+	compact-route compact-final compact-gds compact-report compact-timing compact-pictures compact-congestion
+all: compact
+compact: $(COMPACT_BUILD)/final.gds compact-report compact-timing compact-pictures compact-congestion
+compact-synth: $(COMPACT_BUILD)/synth.v
+compact-floorplan: $(COMPACT_BUILD)/floorplan.def
+compact-pdn: $(COMPACT_BUILD)/pdn.def
+compact-place: $(COMPACT_BUILD)/place.def
+compact-report: $(foreach mode,$(TOP_MODES),$(COMPACT_BUILD)/reports/timing_$(mode).txt)
+compact-cts: $(COMPACT_BUILD)/cts.def
+compact-global-route: $(COMPACT_BUILD)/global_route.def
+compact-route: $(COMPACT_BUILD)/route.def
+compact-final: $(COMPACT_BUILD)/final.def
+compact-gds: $(COMPACT_BUILD)/final.gds
+compact-timing: $(foreach mode,$(COMPACT_MODES),$(COMPACT_BUILD)/reports/final_timing_$(mode).txt)
+compact-pictures: $(foreach picture,place place_centre final final_centre final_clock final_clock_centre,\
+	$(COMPACT_BUILD)/$(picture).png)
+compact-congestion: $(COMPACT_BUILD)/global_route_congestion.png $(COMPACT_BUILD)/global_route_congestion_centre.png
+
+# Synthesis: the patched RTL of release 1.1, synthesized once for both the ECO and this layout
+$(COMPACT_BUILD)/synth.key: $(ECO1_BUILD)/synth.key FORCE
+	@$(STAGE_KEY) $@ "" $<
+
+$(COMPACT_BUILD)/synth.v: $(COMPACT_BUILD)/synth.key $(ECO1_BUILD)/synth.v
+	cp $(ECO1_BUILD)/synth.v $@
+
+# Floorplan, scan twins, taps and pins
+$(COMPACT_BUILD)/floorplan.key: $(COMPACT_BUILD)/synth.key $(COLGROUP_LEF) $(COLGROUP_LIBS) FORCE
+	@$(STAGE_KEY) $@ "$(PNR) $(COMPACT_PLAN) $(COMPACT_BANDS)" $(COMPACT_BUILD)/synth.key $(COLGROUP_LEF) \
+		$(COLGROUP_LIBS) $(TOP_LAYOUT_INPUTS) $(COMPACT_KEYED) $(COMPACT_SETTINGS) flow/compact/floorplan.tcl flow/top/scan_swap.tcl \
+		flow/top/pins.tcl
+
+$(COMPACT_BUILD)/floorplan.def: $(COMPACT_BUILD)/floorplan.key $(COMPACT_BUILD)/synth.v
+	$(COMPACT_ENV) $(COMPACT_BANDS) $(PNR_RUN) -log $(COMPACT_BUILD)/floorplan.log flow/compact/floorplan.tcl \
+		> /dev/null || (tail -20 $(COMPACT_BUILD)/floorplan.log; exit 1)
+
+# Power grid and feed points
+$(COMPACT_BUILD)/pdn.key: $(COMPACT_BUILD)/floorplan.key FORCE
+	@$(STAGE_KEY) $@ "$(PNR)" $< $(TOP_LAYOUT_INPUTS) $(COMPACT_SETTINGS) flow/compact/pdn.tcl
+
+$(COMPACT_BUILD)/pdn.def: $(COMPACT_BUILD)/pdn.key $(COMPACT_BUILD)/floorplan.def
+	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/pdn.log flow/compact/pdn.tcl > /dev/null \
+		|| (tail -20 $(COMPACT_BUILD)/pdn.log; exit 1)
+
+# Global placement, scan stitching, repair and detailed placement
+$(COMPACT_BUILD)/place.key: $(COMPACT_BUILD)/pdn.key FORCE
+	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_LAYOUT_INPUTS) flow/compact/place.tcl flow/top/scan_stitch.tcl \
+		$(COLGROUP_BUILD)/scan_chains.txt
+
+$(COMPACT_BUILD)/place.def $(COMPACT_BUILD)/scan_chains.txt &: $(COMPACT_BUILD)/place.key $(COMPACT_BUILD)/pdn.def \
+		$(COLGROUP_BUILD)/scan_chains.txt
+	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/place.log flow/compact/place.tcl > /dev/null \
+		|| (tail -20 $(COMPACT_BUILD)/place.log; exit 1)
+
+# Placed timing, one session a mode
+$(COMPACT_BUILD)/report.key: $(COMPACT_BUILD)/place.key FORCE
+	@$(STAGE_KEY) $@ "$(PNR)" $< $(TOP_LAYOUT_INPUTS) flow/top/report.tcl
+
+$(COMPACT_BUILD)/reports/timing_%.txt: $(COMPACT_BUILD)/report.key $(COMPACT_BUILD)/place.def
+	$(COMPACT_ENV) SIGNOFF_MODE=$* $(PNR_RUN) -log $(COMPACT_BUILD)/report_$*.log flow/top/report.tcl > /dev/null \
+		|| (tail -20 $(COMPACT_BUILD)/report_$*.log; exit 1)
+
+# Clock spine, tree and repair at both corners
+$(COMPACT_BUILD)/cts.key: $(COMPACT_BUILD)/place.key FORCE
+	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/sram_clocks.tcl \
+		flow/clock_spine.tcl
+
+$(COMPACT_BUILD)/cts.def: $(COMPACT_BUILD)/cts.key $(COMPACT_BUILD)/place.def
+	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/cts.log flow/top/cts.tcl > /dev/null \
+		|| (tail -20 $(COMPACT_BUILD)/cts.log; exit 1)
+
+# Global route, repair on its wires and antenna diodes
+$(COMPACT_BUILD)/global_route.key: $(COMPACT_BUILD)/cts.key FORCE
+	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) flow/top/global_route.tcl \
+		flow/top/sram_clocks.tcl flow/clock_spine.tcl
+
+$(COMPACT_BUILD)/global_route.def: $(COMPACT_BUILD)/global_route.key $(COMPACT_BUILD)/cts.def
+	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/global_route.log flow/top/global_route.tcl > /dev/null \
+		|| (tail -20 $(COMPACT_BUILD)/global_route.log; exit 1)
+
+# Decap, fill and detailed route
+$(COMPACT_BUILD)/route.key: $(COMPACT_BUILD)/global_route.key FORCE
+	@$(STAGE_KEY) $@ "$(PNR)" $< $(TOP_LAYOUT_INPUTS) flow/top/route.tcl
+
+$(COMPACT_BUILD)/route.def: $(COMPACT_BUILD)/route.key $(COMPACT_BUILD)/global_route.def
+	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/route.log flow/top/route.tcl > /dev/null \
+		|| (tail -20 $(COMPACT_BUILD)/route.log; exit 1)
+
+# Closing ECO stage: electrical and timing repair on the extracted routes, the changed nets routed again
+$(COMPACT_BUILD)/eco.key: $(COMPACT_BUILD)/route.key FORCE
+	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) flow/top/eco.tcl
+
+$(COMPACT_BUILD)/eco.def: $(COMPACT_BUILD)/eco.key $(COMPACT_BUILD)/route.def
+	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/eco.log flow/top/eco.tcl > /dev/null \
+		|| (tail -20 $(COMPACT_BUILD)/eco.log; exit 1)
+
+# Final database, netlist and extracted parasitics
+$(COMPACT_BUILD)/finish.key: $(COMPACT_BUILD)/eco.key FORCE
+	@$(STAGE_KEY) $@ "$(PNR) $(TOP_MODES)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) flow/top/finish.tcl \
+		flow/top/sram_clocks.tcl flow/clock_spine.tcl
+
+$(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/final.v &: $(COMPACT_BUILD)/finish.key $(COMPACT_BUILD)/eco.def
+	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/finish.log flow/top/finish.tcl > /dev/null \
+		|| (tail -20 $(COMPACT_BUILD)/finish.log; exit 1)
+
+# Timing per mode at both corners; capture reads its own constraints
+$(COMPACT_BUILD)/reports/final_timing_%.txt: $(COMPACT_BUILD)/final.def flow/top/timing.tcl $(COMPACT_CAPTURE_SDC)
+	$(COMPACT_ENV) SIGNOFF_MODE=$* TIMING_STAGE=final TOP_SDC=$(if $(filter capture,$*),$(COMPACT_CAPTURE_SDC),$(TOP_SDC)) \
+		$(PNR_RUN) -log $(COMPACT_BUILD)/final_$*.log flow/top/timing.tcl > /dev/null \
+		|| (tail -20 $(COMPACT_BUILD)/final_$*.log; exit 1)
+
+# GDS from the kit's cells, the SRAM's layout and the partition's
+$(COMPACT_BUILD)/gds.key: $(COMPACT_BUILD)/finish.key FORCE
+	@$(STAGE_KEY) $@ "$(KLAYOUT)" $< $(CELL_GDS) $(SRAM_GDS) $(COLGROUP_GDS) $(PLATFORM_DIR)/sky130hd.lyt \
+		flow/top/gds.py
+
+$(COMPACT_BUILD)/final.gds: $(COMPACT_BUILD)/gds.key $(COMPACT_BUILD)/final.def
+	$(KLAYOUT) -zz -r flow/top/gds.py -rd def_file=$(COMPACT_BUILD)/final.def -rd gds_file=$@ \
+		> $(COMPACT_BUILD)/gds.log 2>&1 || (tail -20 $(COMPACT_BUILD)/gds.log; exit 1)
+
+# Pictures: the whole die, and the SRAMs with the bays and the central block
+# One rule per picture: the stage's DEF, the centre's area where its name says so, and the clock net alone
+define compact_picture
+$$(COMPACT_BUILD)/$(1).png: $$(COMPACT_BUILD)/$(2).def flow/top/picture.tcl
+	PICTURE_DEF=$$< PICTURE_PNG=$$@ $(3) $$(PICTURE_RUN) flow/top/picture.tcl > $$(COMPACT_BUILD)/picture_$(1).log 2>&1 \
+		&& test -s $$@ || (tail -20 $$(COMPACT_BUILD)/picture_$(1).log; exit 1)
+endef
+$(eval $(call compact_picture,place,place,))
+$(eval $(call compact_picture,place_centre,place,PICTURE_AREA="$(COMPACT_CENTRE_AREA)"))
+$(eval $(call compact_picture,final,final,))
+$(eval $(call compact_picture,final_centre,final,PICTURE_AREA="$(COMPACT_CENTRE_AREA)"))
+$(eval $(call compact_picture,final_clock,final,PICTURE_CLOCK=1))
+$(eval $(call compact_picture,final_clock_centre,final,PICTURE_CLOCK=1 PICTURE_AREA="$(COMPACT_CENTRE_AREA)"))
+$(eval $(call compact_picture,global_route,global_route,))
+
+# Congestion maps of the global route
+$(COMPACT_BUILD)/global_route_congestion.png: $(COMPACT_BUILD)/global_route.def $(CONGESTION_INPUTS)
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) flow/top/congestion.tcl > $(COMPACT_BUILD)/congestion.log 2>&1 \
+		&& test -s $@ || (tail -20 $(COMPACT_BUILD)/congestion.log; exit 1)
+
+$(COMPACT_BUILD)/global_route_congestion_centre.png: $(COMPACT_BUILD)/global_route.def $(CONGESTION_INPUTS)
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="$(COMPACT_CENTRE_AREA)" $(PICTURE_RUN) flow/top/congestion.tcl \
+		> $(COMPACT_BUILD)/congestion_centre.log 2>&1 && test -s $@ \
+		|| (tail -20 $(COMPACT_BUILD)/congestion_centre.log; exit 1)
+
+# Trial of a floorplan, judged before the flow's global route and its repair: the placed picture and the open
+# router's congestion map computed on the clock tree's database, which it draws even where the route overflows
+.PHONY: compact-trial
+compact-trial: $(COMPACT_BUILD)/place.png $(COMPACT_BUILD)/place_centre.png $(COMPACT_BUILD)/cts_congestion.png \
+	$(COMPACT_BUILD)/cts_congestion_centre.png $(COMPACT_BUILD)/reports/timing_func.txt
+
+$(COMPACT_BUILD)/cts_congestion.png: $(COMPACT_BUILD)/cts.def flow/compact/trial_congestion.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) flow/compact/trial_congestion.tcl > $(COMPACT_BUILD)/cts_congestion.log 2>&1 \
+		&& test -s $@ || (tail -20 $(COMPACT_BUILD)/cts_congestion.log; exit 1)
+
+$(COMPACT_BUILD)/cts_congestion_centre.png: $(COMPACT_BUILD)/cts.def flow/compact/trial_congestion.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="$(COMPACT_CENTRE_AREA)" $(PICTURE_RUN) flow/compact/trial_congestion.tcl \
+		> $(COMPACT_BUILD)/cts_congestion_centre.log 2>&1 && test -s $@ \
+		|| (tail -20 $(COMPACT_BUILD)/cts_congestion_centre.log; exit 1)
