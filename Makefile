@@ -25,7 +25,7 @@ export PDK_ROOT FLOW_HOME LIB_SLOW LIB_FAST LIB_TYPICAL TECH_LEF CELL_LEF PLATFO
 # Each level adds its own targets to all and its own checks to ci
 .PHONY: all ci FORCE
 all: colgroup top-congestion
-ci: colgroup-ci ci-signoff ci-faults top-early
+ci: colgroup-ci ci-signoff ci-faults top-early compact-early
 
 FORCE:
 
@@ -34,6 +34,8 @@ include tools/equiv.mk
 -include flow/top/top.mk
 -include flow/top/congestion.mk
 -include eco/eco1/eco1.mk
+-include flow/compact/compact.mk
+-include flow/compact/checks.mk
 include flow/checks.mk
 include tools/checks.mk
 include tools/sim.mk
@@ -46,11 +48,22 @@ ci-signoff: $(ECO1_SRC)/design.json
 	signoff run signoff/eoc_top.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top
 	signoff run signoff/eoc_colgroup.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_colgroup
 	signoff run signoff/eoc_top_eco1.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top_eco1
+	signoff run signoff/eoc_top_compact.toml --only lock --out build/signoff/ci_top_compact
+
+# Whole sign-off of release 2.0 from a clean build: the partition and the compact top, then the project's own
+# checks across them
+.PHONY: signoff signoff-compact own-checks-compact
+signoff: signoff-colgroup signoff-compact own-checks-compact
+
+signoff-compact: compact signoff-colgroup
+	signoff run signoff/eoc_top_compact.toml $(SIGNOFF_FLAGS)
+
+own-checks-compact: signoff-compact
+	$(MAKE) compact-own-checks
 
 # Whole sign-off of releases 1.0 and 1.1 from a clean build: both levels of release 1.0 and ECO 1, then the
 # project's own checks across them
-.PHONY: signoff signoff-releases-1 signoff-colgroup signoff-top own-checks signoff-eco1 own-checks-eco1
-signoff: signoff-releases-1
+.PHONY: signoff-releases-1 signoff-colgroup signoff-top own-checks signoff-eco1 own-checks-eco1
 signoff-releases-1: signoff-colgroup signoff-top own-checks signoff-eco1 own-checks-eco1
 
 signoff-colgroup: colgroup
@@ -77,12 +90,17 @@ release:
 # Deliberate faults of the project's own checks, and ECO 1's chip-select assertion and mutants on its patched RTL
 ci-faults: colgroup-equiv-selftest $(COLGROUP_BUILD)/place.def
 	sh tests/cases/floorplan_fault.sh $(COLGROUP_BUILD)/place.def flow/colgroup/settings.tcl $(CELL_LEF) build/faults/floorplan
-	$(MAKE) eco1-select-fault eco1-rtl-mutants
+	$(MAKE) eco1-select-fault eco1-rtl-mutants compact-floorplan-fault
 
 # The top's constraints held to its limits on its synthesized netlist, which CI does not place
 .PHONY: top-early
 top-early: $(TOP_BUILD)/synth.v
 	signoff run signoff/eoc_top.toml --early $<
+
+# The compact top's constraints and taps on its placed database, which CI builds from the routed partition
+.PHONY: compact-early
+compact-early: $(COMPACT_BUILD)/place.def
+	signoff run signoff/eoc_top_compact.toml --early $(COMPACT_BUILD)/place.odb
 
 # Hand-off views of both levels for chip integration
 # Every timing view, SPEF and SDC is written in a session of its own. The per-mode SDCs are plain files,
@@ -93,9 +111,12 @@ HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func bist shift
 HANDOFF_LEVELS = eoc_top eoc_colgroup
 
-# Release 1.1 hands over the top of ECO 1 with the unchanged partition. HANDOFF_TOP_BUILD=build/top gives release
-# 1.0's top.
-HANDOFF_TOP_BUILD ?= $(ECO1_BUILD)
+# Release 2.0 hands over the compact top with the unchanged partition. Release 1.1's views come from
+# HANDOFF_TOP_BUILD=build/eco1 HANDOFF_CHAINS=build/top/scan_chains.txt HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc,
+# and release 1.0's top from build/top.
+HANDOFF_TOP_BUILD ?= $(COMPACT_BUILD)
+HANDOFF_CHAINS ?= $(COMPACT_BUILD)/scan_chains.txt
+HANDOFF_CAPTURE_SDC ?= $(COMPACT_CAPTURE_SDC)
 
 HANDOFF_FLAT = FLAT_NETLISTS="$(HANDOFF_TOP_BUILD)/final.v $(FLAT_COLGROUP_NETLIST)" \
 	FLAT_SPEF=$(HANDOFF_TOP_BUILD)/final_slow.spef
@@ -104,7 +125,7 @@ HANDOFF_FLAT_FAST = FLAT_NETLISTS="$(HANDOFF_TOP_BUILD)/final.v $(FLAT_COLGROUP_
 
 .PHONY: handoff
 handoff: $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_TOP_BUILD)/final.v \
-		$(TOP_BUILD)/scan_chains.txt $(ECO1_CAPTURE_SDC) \
+		$(HANDOFF_CHAINS) $(HANDOFF_CAPTURE_SDC) \
 		$(COLGROUP_VIEW_FILES) $(COLGROUP_BUILD)/final.v $(COLGROUP_BUILD)/scan_chains.txt \
 		flow/top/handoff_views.tcl flow/handoff_sdc.tcl scripts/clock_latency.tcl
 	rm -rf $(HANDOFF_DIR)
@@ -122,7 +143,7 @@ handoff: $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF
 	done
 	cp $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF_DIR)/eoc_top.gds
 	cp $(HANDOFF_TOP_BUILD)/final.v $(HANDOFF_DIR)/eoc_top.v
-	cp $(TOP_BUILD)/scan_chains.txt $(HANDOFF_DIR)/eoc_top_scan_chains.txt
+	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/eoc_top_scan_chains.txt
 
 # Partition: the views that the top was built with
 	cp $(COLGROUP_VIEWS)/eoc_colgroup.gds $(COLGROUP_VIEWS)/eoc_colgroup.lef $(HANDOFF_DIR)/
@@ -141,7 +162,7 @@ handoff: $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds $(HANDOFF
 				|| { tail -20 $(HANDOFF_WORK)/$${level}_$$mode.log; exit 1; }; \
 		done; \
 	done
-	TOP_BUILD=$(HANDOFF_TOP_BUILD) TOP_SDC=$(ECO1_CAPTURE_SDC) HANDOFF_LEVEL=eoc_top HANDOFF_MODE=capture \
+	TOP_BUILD=$(HANDOFF_TOP_BUILD) TOP_SDC=$(HANDOFF_CAPTURE_SDC) HANDOFF_LEVEL=eoc_top HANDOFF_MODE=capture \
 		HANDOFF_SDC=$(HANDOFF_DIR)/eoc_top_capture.sdc $(PNR_RUN) flow/handoff_sdc.tcl \
 		> $(HANDOFF_WORK)/eoc_top_capture.log 2>&1 || { tail -20 $(HANDOFF_WORK)/eoc_top_capture.log; exit 1; }
 
