@@ -20,6 +20,14 @@ SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 BOTTOM_CENTRE_SPAN = 400.0
 BUS_RE = re.compile(r"^(\w+)\[(\d+)\]$")
 
+# Compact outline of release 2.0
+COMPACT_MAX_HEIGHT = 600.0
+PARTITION_TOP_MARGIN = 10.0
+COLGROUP_MASTER = "eoc_colgroup"
+# SRAM 0 and 1 in MX, SRAM 2 and 3 in R180, as DEF writes them
+COMPACT_SRAM_ORIENTS = ("FS", "FS", "S", "S")
+ORIENT_NAMES = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+
 
 class Failures:
     def __init__(self):
@@ -209,9 +217,191 @@ def check_top(args, failures):
                    f"max_routing_layer is {settings.get('max_routing_layer')}, not met5")
 
 
+def read_bottom_pin_span(paths, macro_name):
+    """Span in x of a block's signal pin shapes that touch its bottom edge, from its LEF."""
+    left = right = None
+    macro = pin = None
+    signal = True
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro != macro_name:
+                    continue
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    signal = not pin.startswith("col_")
+                elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                    signal = False
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "RECT" and pin and signal:
+                    numbers = [float(word) for word in words[1:] if word != "MASK"][-4:]
+                    if min(numbers[1], numbers[3]) == 0.0:
+                        low, high = min(numbers[0], numbers[2]), max(numbers[0], numbers[2])
+                        left = low if left is None else min(left, low)
+                        right = high if right is None else max(right, high)
+    return None if left is None else (left, right)
+
+
+def read_site_sizes(paths):
+    sites = {}
+    for path in paths:
+        site = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                # A site's own definition, not a macro's "SITE name ;" reference
+                if len(words) == 2 and words[0] == "SITE":
+                    site = words[1]
+                elif site and words and words[0] == "SIZE":
+                    sites[site] = (float(words[1]), float(words[3]))
+                elif site and words[:2] == ["END", site]:
+                    site = None
+    return sites
+
+
+def read_rows_and_blockages(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    rows = [(site, int(count_x) * int(count_y)) for site, count_x, count_y in
+            re.findall(r"\nROW\s+\S+\s+(\S+)\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)", text)]
+
+    blockages = []
+    section = re.search(r"\nBLOCKAGES \d+ ;(.*?)\nEND BLOCKAGES", text, re.S)
+    if section:
+        for entry in section.group(1).split(";"):
+            if not re.match(r"\s*-\s+PLACEMENT", entry):
+                continue
+            soft = re.search(r"\+\s+SOFT\b", entry) is not None
+            point = r"\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+            for corners in re.findall(r"RECT\s*" + point + r"\s*" + point, entry):
+                x0, y0, x1, y1 = (float(value) / units for value in corners)
+                blockages.append((soft, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return rows, blockages
+
+
+def check_compact(args, failures):
+    sizes, classes = read_lef_sizes(args.lef)
+    die, components, pins, _ = read_def(args.def_file)
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    centre = (die[0] + die[2]) / 2
+    failures.check(abs(width - TOP_WIDTH) < 0.01, f"width {width:.2f} um, not {TOP_WIDTH}")
+    failures.check(height <= COMPACT_MAX_HEIGHT + 0.005,
+                   f"die height {height:.2f} um, over {COMPACT_MAX_HEIGHT:.0f} um")
+    print(f"die {width:.2f} x {height:.2f} um")
+
+    for master in (COLGROUP_MASTER, SRAM_MASTER):
+        failures.check(master in sizes, f"no LEF size for {master}")
+    if COLGROUP_MASTER not in sizes or SRAM_MASTER not in sizes:
+        return
+    sram_width, sram_height = sizes[SRAM_MASTER]
+
+    # Partitions
+    partition_bottoms = {}
+    for group in range(4):
+        name = f"u_colgroup_{group}"
+        master, location = components.get(name, (None, None))
+        failures.check(location is not None, f"{name}: missing or not placed")
+        if location is None:
+            continue
+        x, y, orient, _ = location
+        failures.check(orient == "N", f"{name}: orientation {ORIENT_NAMES.get(orient, orient)}, not R0")
+        failures.check(abs(x - (PARTITION_X0 + PARTITION_PITCH * group)) < 0.01, f"{name}: x = {x}")
+        under = die[3] - (y + sizes[COLGROUP_MASTER][1])
+        failures.check(0 <= under <= PARTITION_TOP_MARGIN, f"{name}: top edge {under:.2f} um under the die's")
+        partition_bottoms[group] = y
+    if not partition_bottoms:
+        return
+    band_top = min(partition_bottoms.values())
+
+    span = read_bottom_pin_span(args.lef, COLGROUP_MASTER)
+    failures.check(span is not None, f"no bottom-edge pins of {COLGROUP_MASTER} in the LEFs")
+    if span is None:
+        return
+    print(f"partition bottom-edge pins from x = {span[0]:.2f} to {span[1]:.2f} um of the strip")
+
+    # SRAMs in group order from the left
+    srams = sorted((location[0], name) for name, (master, location) in components.items()
+                   if master == SRAM_MASTER and location is not None)
+    failures.check(len(srams) == 4, f"{len(srams)} placed SRAMs, not 4")
+    if len(srams) != 4:
+        return
+    for group, (x, name) in enumerate(srams):
+        found = re.search(r"u_sram_(\d)", name)
+        failures.check(found and int(found.group(1)) == group, f"{name} is SRAM {group} from the left")
+        orient = components[name][1][2]
+        expected = COMPACT_SRAM_ORIENTS[group]
+        failures.check(orient == expected,
+                       f"{name}: orientation {ORIENT_NAMES.get(orient, orient)}, not {ORIENT_NAMES[expected]}")
+    print("SRAMs at x = " + ", ".join(f"{x:.1f}" for x, _ in srams))
+
+    # Central block between SRAM 1 and SRAM 2, which are mirror images about the die's centre
+    inner_right = srams[1][0] + sram_width
+    inner_left = srams[2][0]
+    failures.check(inner_right < centre < inner_left,
+                   f"the centre x = {centre:.0f} is not between {srams[1][1]} and {srams[2][1]}")
+    failures.check(abs(inner_right + inner_left - 2 * centre) < 0.01,
+                   f"{srams[1][1]} ends at x = {inner_right:.2f} and {srams[2][1]} starts at x = {inner_left:.2f}, "
+                   f"not mirror images about x = {centre:.0f}")
+    print(f"central block {inner_left - inner_right:.1f} um wide, from x = {inner_right:.2f} to {inner_left:.2f}")
+    for name, (layer, location) in pins.items():
+        if name.startswith("col_") or location is None:
+            continue
+        failures.check(inner_right <= location[0] <= inner_left,
+                       f"{name}: x = {location[0]:.1f} not under the central block")
+
+    # Outer SRAMs clear of the inner partitions' bottom-edge pins
+    pins_1 = PARTITION_X0 + PARTITION_PITCH + span[0]
+    pins_2 = PARTITION_X0 + 2 * PARTITION_PITCH + span[1]
+    outer_right = srams[0][0] + sram_width
+    outer_left = srams[3][0]
+    failures.check(outer_right < pins_1,
+                   f"{srams[0][1]}: right edge x = {outer_right:.2f}, not short of partition 1's bottom-edge pins "
+                   f"from x = {pins_1:.2f}")
+    failures.check(outer_left > pins_2,
+                   f"{srams[3][1]}: left edge x = {outer_left:.2f}, not clear of partition 2's bottom-edge pins "
+                   f"up to x = {pins_2:.2f}")
+    print(f"outer SRAMs {pins_1 - outer_right:.1f} and {outer_left - pins_2:.1f} um from the inner partitions' pins")
+
+    # Upper band: SRAMs under the partitions, soft blockages over each SRAM
+    rows, blockages = read_rows_and_blockages(args.def_file)
+    for x, name in srams:
+        sram_top = components[name][1][1] + sram_height
+        failures.check(sram_top < band_top,
+                       f"{name}: top edge y = {sram_top:.2f} not under the partitions' bottom edge y = {band_top:.2f}")
+        covered = any(soft and x0 <= x + 0.005 and x1 >= x + sram_width - 0.005 and y0 <= sram_top + 0.005
+                      and y1 >= band_top - 0.005 for soft, x0, y0, x1, y1 in blockages)
+        failures.check(covered, f"{name}: no soft placement blockage over the band from y = {sram_top:.2f} "
+                                f"to {band_top:.2f}")
+    print(f"upper band {band_top - max(components[name][1][1] for _, name in srams) - sram_height:.2f} um")
+
+    check_column_pins(pins, die, failures, lambda group: PARTITION_X0 + PARTITION_PITCH * group, "partition")
+    check_bottom_pins(pins, die, failures)
+
+    settings = read_settings(args.settings)
+    failures.check(settings.get("max_routing_layer") == "met5",
+                   f"max_routing_layer is {settings.get('max_routing_layer')}, not met5")
+
+    # Standard cells over the rows' area, without fill, decap and macros
+    sites = read_site_sizes(args.lef)
+    missing = sorted({site for site, _ in rows if site not in sites})
+    failures.check(rows and not missing, f"rows missing or on sites without a LEF size: {missing}")
+    if rows and not missing:
+        row_area = sum(count * sites[site][0] * sites[site][1] for site, count in rows)
+        cell_area = sum(sizes[master][0] * sizes[master][1] for master, _ in components.values()
+                        if master in sizes and not classes.get(master, "").startswith(("BLOCK", "CORE SPACER")))
+        print(f"utilization {100.0 * cell_area / row_area:.1f}% of the rows")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("level", choices=["colgroup", "top"])
+    parser.add_argument("level", choices=["colgroup", "top", "compact"])
     parser.add_argument("def_file")
     parser.add_argument("settings")
     parser.add_argument("--lef", nargs="+", required=True)
@@ -221,8 +411,10 @@ def main():
     failures = Failures()
     if args.level == "colgroup":
         check_colgroup(args, failures)
-    else:
+    elif args.level == "top":
         check_top(args, failures)
+    else:
+        check_compact(args, failures)
 
     for item in failures.items:
         print(f"FAIL {item}")

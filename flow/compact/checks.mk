@@ -1,0 +1,57 @@
+# Project checks of the compact top with its partitions
+
+COMPACT_CHECKS = $(COMPACT_BUILD)/checks
+COMPACT_FLAT_CORNERS = ss_100C_1v60 ff_n40C_1v95
+COMPACT_FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(COLGROUP_LEF)
+
+# The shared checks run in a make of their own on the compact netlist, its parasitics and chain list, with
+# release 1.1's patched testbenches and SRAM model. Only the checks' inputs are overridden here, because a
+# variable that goes into a stage key would start the layout again.
+COMPACT_CHECK_VARS = CHECKS_BUILD=$(COMPACT_CHECKS) SIM_BUILD=$(COMPACT_BUILD)/sims \
+	FLAT_TOP_NETLIST=$(COMPACT_BUILD)/final.v FLAT_TOP_SPEF_ss_100C_1v60=$(COMPACT_BUILD)/final_slow.spef \
+	FLAT_TOP_SPEF_ff_n40C_1v95=$(COMPACT_BUILD)/final_fast.spef CHECK_TOP_NETLIST=$(COMPACT_BUILD)/final.v \
+	TOP_SIM_NETLIST=$(COMPACT_BUILD)/final.v TOP_CHAIN_LIST=$(COMPACT_BUILD)/scan_chains.txt \
+	SIM_SRAM_MODEL="$(ECO1_SIM_SRAM_MODEL)" TOP_SCAN_SOURCES="$(ECO1_SCAN_SOURCES)"
+
+.PHONY: compact-own-checks compact-flat-capture compact-floorplan-check compact-utilization compact-ir \
+	compact-floorplan-fault
+
+compact-own-checks: $(COMPACT_BUILD)/final.def $(ECO1_SRC)/design.json
+	$(MAKE) $(COMPACT_CHECK_VARS) check-flat-timing compact-flat-capture check-sram-slack check-skew \
+		check-scan-chains check-scan-top check-reset-top
+	$(MAKE) SIM_BUILD=$(COMPACT_BUILD)/sims check-scan-colgroup check-reset-colgroup compact-utilization \
+		compact-floorplan-check compact-floorplan-fault compact-ir
+
+# Capture mode, flat across both levels, on its own constraints
+# The netlist and parasitics are set for these targets as well, so that a run on its own times the compact top
+# and not the release 1.0 top.
+compact-flat-capture: $(addprefix compact-flat-capture-,$(COMPACT_FLAT_CORNERS))
+
+compact-flat-capture-%: CHECKS_BUILD = $(COMPACT_CHECKS)
+compact-flat-capture-%: FLAT_TOP_NETLIST = $(COMPACT_BUILD)/final.v
+compact-flat-capture-%: FLAT_TOP_SPEF_ss_100C_1v60 = $(COMPACT_BUILD)/final_slow.spef
+compact-flat-capture-%: FLAT_TOP_SPEF_ff_n40C_1v95 = $(COMPACT_BUILD)/final_fast.spef
+compact-flat-capture-%: $(COMPACT_BUILD)/final.v $(COLGROUP_BUILD)/final.v
+	mkdir -p $(FLAT_OUT)
+	$(call flat_session,$*,capture) FLAT_SDC=$(COMPACT_CAPTURE_SDC) \
+		$(call flat_run,scripts/flat_timing.tcl,$(FLAT_OUT)/timing_capture-$*.log)
+
+# Outline, partitions, SRAMs, blockages, pins and layers of the routed top
+compact-floorplan-check: $(COMPACT_BUILD)/final.def
+	python3 scripts/check_floorplan.py compact $< flow/top/settings.tcl --lef $(COMPACT_FLOORPLAN_LEFS)
+
+# The partition is held to its 54% as before. The compact top has no utilization target, and its final figure
+# over the rows is printed for the record.
+compact-utilization: check-utilization $(COMPACT_BUILD)/final.def
+	python3 scripts/check_floorplan.py compact $(COMPACT_BUILD)/final.def flow/top/settings.tcl \
+		--lef $(COMPACT_FLOORPLAN_LEFS) | grep '^utilization'
+
+# The 3% per rail is shared as 1% in the partition and 2% at the top
+compact-ir:
+	python3 scripts/ir_sum.py --level colgroup $(SIGNOFF_REPORTS)/eoc_colgroup/report.json 1.0 \
+		--level top $(SIGNOFF_REPORTS)/eoc_top_compact/report.json 2.0
+
+# Deliberate faults of the floorplan check, on edited copies of the placed top
+compact-floorplan-fault: $(COMPACT_BUILD)/place.def
+	sh tests/cases/compact_floorplan_fault.sh $< flow/top/settings.tcl $(COMPACT_CHECKS)/faults/floorplan \
+		$(COMPACT_FLOORPLAN_LEFS)
