@@ -6,16 +6,19 @@
 
 COMPACT_BUILD ?= build/compact
 COMPACT_PLAN ?=
-COMPACT_LAYOUT_SDC = constraints/compact_layout.sdc
-COMPACT_ENV = TOP_BUILD=$(COMPACT_BUILD) COMPACT_PLAN=$(COMPACT_PLAN) TOP_SDC=$(COMPACT_LAYOUT_SDC)
+COMPACT_ENV = TOP_BUILD=$(COMPACT_BUILD) COMPACT_PLAN=$(COMPACT_PLAN)
 COMPACT_MODES = func bist shift capture
 COMPACT_CAPTURE_SDC = constraints/capture.sdc
-# Every layout stage's key holds the layout's constraints and the sources that they read
-COMPACT_KEYED = $(COMPACT_LAYOUT_SDC) $(COMPACT_CAPTURE_SDC)
+# The floorplan's key holds the capture constraints, which the closing ECO stage reads
+COMPACT_KEYED = $(COMPACT_CAPTURE_SDC)
 COMPACT_SETTINGS = flow/compact/settings.tcl
 # Bands of a trial plan, which the floorplan reads from the environment when they are set
 COMPACT_BANDS = $(if $(COMPACT_UPPER_BAND),COMPACT_UPPER_BAND=$(COMPACT_UPPER_BAND)) \
-	$(if $(COMPACT_LOWER_BAND),COMPACT_LOWER_BAND=$(COMPACT_LOWER_BAND))
+	$(if $(COMPACT_LOWER_BAND),COMPACT_LOWER_BAND=$(COMPACT_LOWER_BAND)) \
+	$(if $(COMPACT_GROUP_REGIONS),COMPACT_GROUP_REGIONS=$(COMPACT_GROUP_REGIONS)) \
+	$(if $(COMPACT_OUTER_WRITE_SIDE),COMPACT_OUTER_WRITE_SIDE=$(COMPACT_OUTER_WRITE_SIDE)) \
+	$(if $(COMPACT_SIDE_KEEPOUT),COMPACT_SIDE_KEEPOUT=$(COMPACT_SIDE_KEEPOUT)) \
+	$(if $(COMPACT_CENTRAL_CHANNEL),COMPACT_CENTRAL_CHANNEL=$(COMPACT_CENTRAL_CHANNEL))
 # The centre of the die in the pictures: the four SRAMs, the bays and the central block
 COMPACT_CENTRE_AREA = 3900 0 10180 600
 
@@ -109,10 +112,12 @@ $(COMPACT_BUILD)/route.def: $(COMPACT_BUILD)/route.key $(COMPACT_BUILD)/global_r
 
 # Closing ECO stage: electrical and timing repair on the extracted routes, the changed nets routed again
 $(COMPACT_BUILD)/eco.key: $(COMPACT_BUILD)/route.key FORCE
-	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) flow/top/eco.tcl
+	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) $(COMPACT_SETTINGS) \
+		$(COMPACT_CAPTURE_SDC) flow/compact/eco.tcl
 
 $(COMPACT_BUILD)/eco.def: $(COMPACT_BUILD)/eco.key $(COMPACT_BUILD)/route.def
-	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/eco.log flow/top/eco.tcl > /dev/null \
+	$(COMPACT_ENV) CAPTURE_SDC=$(COMPACT_CAPTURE_SDC) $(PNR_RUN) -log $(COMPACT_BUILD)/eco.log flow/compact/eco.tcl \
+		> /dev/null \
 		|| (tail -20 $(COMPACT_BUILD)/eco.log; exit 1)
 
 # Final database, netlist and extracted parasitics

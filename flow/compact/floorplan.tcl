@@ -141,6 +141,10 @@ switch $compact_plan {
 set sram_x [list $outer_left $inner_left [expr {$die_width - $inner_left - $sram_width}] \
     [expr {$die_width - $outer_left - $sram_width}]]
 set sram_orient {MX MX R180 R180}
+# With the outer write ports towards the bays, SRAM 0 takes R180 and SRAM 3 MX
+if {$outer_write_side eq "bay"} {
+    set sram_orient {R180 MX R180 MX}
+}
 foreach inst $srams x $sram_x orient $sram_orient {
     set x [expr {0.005 * round($x / 0.005)}]
     place_macro -macro_name [$inst getName] -location [list $x $sram_bottom] -orientation $orient -exact
@@ -182,8 +186,8 @@ set core_box [$block getCoreArea]
 odb::dbBlockage_create $block [$core_box xMin] [$core_box yMin] $span_left $trimmed_top
 odb::dbBlockage_create $block $span_right [$core_box yMin] [$core_box xMax] $trimmed_top
 
-# Taps: the rows keep 2 um from the sides of each macro and 1 um above and below
-set macro_halo_x 2.0
+# Taps: the rows keep side_keepout from the sides of each macro and 1 um above and below
+set macro_halo_x $side_keepout
 set macro_halo_y 1.0
 tapcell -distance $tap_distance -tapcell_master $tap_master -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
@@ -240,13 +244,6 @@ foreach x $sram_x {
     $band setSoft
 }
 
-# Rows over the partitions
-# They hold the column port buffers, which come after global placement. A soft blockage keeps the logic out, which
-# in the third trial went there and reached the bands across the partitions, whose met1 to met4 are blocked.
-set over_partitions [odb::dbBlockage_create $block [$core_box xMin] [ord::microns_to_dbu $colgroup_top] \
-    [$core_box xMax] [$core_box yMax]]
-$over_partitions setSoft
-
 # Channels beside the central block
 # Soft blockages keep global placement out of them, since their tracks carry the wires into the block. Repair
 # may still put a buffer there.
@@ -259,15 +256,14 @@ foreach x0 [list [expr {$centre - $central_width / 2.0 - $central_channel}] [exp
 # Regions of the groups' logic
 # Left alone, the placer pulled group 0's stations and controller into bay 1 and SRAM 0's capture registers into
 # the central block, 2 mm from dout1 (first trial placement). Regions keep each group's logic beside its own
-# SRAM's write port, each SRAM's capture registers in the lower band under it, and the central units' logic in the
-# central block. The global placer keeps every cell that is not a member out of a region, so the gates between a
-# unit's registers join it too, over twelve rounds: a gate joins a group when that group is the only one among its
-# owned neighbours, so that the BIST multiplexers stand by their SRAM's write pins and take BIST's select across in
-# one wire (5.5 ns short at placement when they stood between the two), and the central block otherwise, since a
-# gate between two groups combines them for the central units (the idle flags, the shared injection bus). The capture registers take no gates and count as
-# no owner, so that the ECC checker's syndrome trees, whose inputs they are, stand whole in the central block:
-# split along the 2.4 mm from SRAM 0 or SRAM 3 they crossed it several times (6.2 ns short at placement). The
-# placement removes the regions again before legalization.
+# SRAM's write port and each SRAM's capture registers in the lower band under it. The global placer keeps every
+# cell that is not a member out of a region, so the gates between a group's registers join it too, over twelve
+# rounds: a gate joins a group when that group is the only one among its owned neighbours, so that the BIST
+# multiplexers stand by their SRAM's write pins and take BIST's select across in one wire (5.5 ns short at
+# placement when they stood between the two). Any other gate with an owner is the central units', which the
+# groups' regions then keep out, and so are the ECC checker's syndrome trees, since the capture registers take no
+# gates and count as no owner. A region of the central block's own crowded it (872 nets through its ends against
+# 739 tracks) and is not used. The placement removes the regions again before legalization.
 set owners [dict create]
 set seeds [list central {u_ecc* u_link* u_bist.* u_registers.* u_regport.* u_core_reset_sync.*}]
 foreach group {0 1 2 3} {
@@ -354,7 +350,9 @@ set sram_boxes [lmap inst $srams {$inst getBBox}]
 foreach group {0 1 2 3} box $sram_boxes {
     region_of capture_$group capture_$group [$box xMin] [$core_box yMin] [$box xMax] [$box yMin]
 }
-switch $compact_plan {
+switch [expr {$group_regions ? $compact_plan : "none"}] {
+    none {
+    }
     bays {
         # Windows outside the outer SRAMs, bays between each outer and inner SRAM
         region_of logic_0 logic_0 $span_left [$core_box yMin] [[lindex $sram_boxes 0] xMin] $colgroup_bottom_dbu
@@ -372,8 +370,17 @@ switch $compact_plan {
             $colgroup_bottom_dbu
     }
 }
-region_of central central [ord::microns_to_dbu [expr {$centre - $central_width / 2.0}]] [$core_box yMin] \
-    [ord::microns_to_dbu [expr {$centre + $central_width / 2.0}]] $colgroup_bottom_dbu
+# no central region
+# Rows over the partitions
+# They hold the column port buffers, which come after global placement. A region without members keeps global
+# placement's logic out of them, which in an earlier trial went there and reached the bands across the
+# partitions, whose met1 to met4 are blocked. A soft blockage did the same but also kept the detailed placer out,
+# and the port buffers then stood far from their pins.
+set over_partitions [odb::dbRegion_create $block over_partitions]
+$over_partitions setRegionType INCLUSIVE
+odb::dbBox_create $over_partitions [$core_box xMin] [ord::microns_to_dbu $colgroup_top] [$core_box xMax] \
+    [$core_box yMax]
+odb::dbGroup_create $over_partitions over_partitions
 set free [llength $cells]
 puts "regions: [dict size $owners] cells have an owner, $free gates stay free"
 

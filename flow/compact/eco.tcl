@@ -1,0 +1,155 @@
+# eoc_top on the compact outline: closing repair on the routed database
+
+set corners {slow fast}
+source flow/top/load.tcl
+source flow/compact/settings.tcl
+source flow/top/reports.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+# The stage reads the capture constraints, in which scan_en is free. The layout's earlier stages time the scan side
+# with scan_en held, so its hold from the scan_en port to the scan enables of the register port's side, clocked by
+# clk through the clock mux in test mode, is repaired here. Electrical limits are the same in every mode.
+read_sdc_strict $::env(CAPTURE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_routing_layer-$max_routing_layer
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+
+# Extracted parasitics
+proc extract_corners {stage} {
+    foreach {corner rules} [list slow $::rc_rules_max fast $::rc_rules_min] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $::build/${stage}_$corner.spef
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $::build/${stage}_$corner.spef
+    }
+}
+
+# Pins, masters and places of the cells on every signal net
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+extract_corners eco_before
+report_stage eco_before
+
+# Repair
+# Sign-off has read slews on extracted wires 9% above the router's own figure, so the repair keeps a fifth of
+# each limit in hand, as at global route.
+remove_fillers
+set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -hold -hold_margin $capture_hold_margin
+
+puts [format "eco: capture hold WNS %.3f ns at the slow corner, %.3f ns at the fast one" \
+    [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+
+# Legalize only new and resized cells
+# The padding of the earlier stages lives only in their sessions. It is set again so that no new cell takes the
+# free sites beside conb_1 and and2_0.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    }
+}
+puts "eco: $added cells added, $resized resized"
+
+# Reroute the changed nets
+# A net whose pins changed, or whose cells were resized or moved, loses its wires, so that the router routes it
+# again from its new global route.
+set after [net_signatures]
+set rerouted 0
+dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Detailed route
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
+repair_antennas $diode_master -jumper_only -ratio_margin $antenna_margin
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
+
+# Decap and fill
+# Each and2_0 gets a plain fill cell in the free site on either side first, since a decap cell against its npc
+# notch broke npc.2.
+set guards [place_fill_guards]
+puts "eco: $guards plain fill cells beside and2_0"
+filler_placement -prefix FILLER_ [concat $decap_masters $fill_masters]
+global_connect
+check_placement -verbose
+
+# Checks
+# The rules are checked once more with the fill in place, since the fill came after the wires.
+drt::check_drc -output_file $reports/eco_drc_filled.rpt
+foreach report [list $reports/eco_drc.rpt $reports/eco_drc_filled.rpt] {
+    if {[file size $report] > 0} {
+        error "router violations left after the ECO, see $report"
+    }
+}
+if {[check_antennas -report_file $reports/eco_antenna.txt] > 0} {
+    error "antenna violations left after the ECO"
+}
+check_supply_pins
+
+extract_corners eco
+report_stage eco
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$violations > 0} {
+    error "$violations slew or capacitance violations left after the ECO"
+}
+
+write_db $build/eco.odb
+write_def $build/eco.def
