@@ -4,7 +4,8 @@ Design review of driffield-eoc
 The plan was reviewed against the requirements before any design work, by reviewers who had no part in it, and
 each fault that they showed with a failing case was fixed in the plan (R1 to R11).
 Later changes to the architecture got the same review (S1 to S6), and so did ECO 1 of release 1.1, reviewed from
-the specification and the change alone before its patch was written (E1 to E6).
+the specification and the change alone before its patch was written (E1 to E6). The compact top of release 2.0
+was reviewed from the specification and its floorplan section alone before its first placement (C1 to C9).
 The bench, the project's own checks, the sign-off runs and the hand-off found further faults (F1 to F29), and
 the mutation check found mutants that no test killed (M1 to M6).
 
@@ -237,6 +238,89 @@ is timed, and the gates are added on the routed top of release 1.0.
        views, and the hand-off's capture SDC are written for release 1.1. BIST status still lives in scan flops
        and is read before a scan test.
      - handoff-2
+
+Review of the compact floorplan
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The die is 25 rows lower than release 1.1's, so the parity of the rows under the partitions flips, and the top
+       row of the upper band would put a VDD rail on the partition's VSS edge rail.
+     - serious
+     - None needed. The rows keep 1 um from every macro's top and bottom edge, so the row that would touch a
+       partition is dropped (checked on the compact floorplan's DEF: the nearest full row ends 2.72 um under the
+       partition, and only the 20 um channel segments reach its edge, 2 um from its sides).
+     - drc and lvs of the compact sign-off
+   * - C2
+     - An inner SRAM's own 65 captured bits must run under the macro to the central block, since the macro blocks
+       met1 to met4 down to its ``dout1`` pins, and the section did not count them. With SRAM 0's words too, about
+       130 wires would share about 70 tracks of a 23 um lower band.
+     - serious
+     - The lower band is sized for the inner SRAM's own words, its capture rows and the ``clk1`` and
+       ``addr1[1:0]`` feeds (30.04 um), and the outer SRAM's words are counted against met5 and the upper band.
+     - global route of the trials and the final layout
+   * - C3
+     - The cut over SRAM 1 left out group 1's buffer wires and SRAM 1's read address from bay 1, and the supply
+       pairs leave about 91 met5 tracks over the macro, not 107. The recount gives about 89% at the first aim and
+       110% at its lower alternative.
+     - serious
+     - The cut is recounted by band (about 150 wires for met5 and the upper band, 65 for the lower band), the upper
+       band is raised to 29.42 um, the aim becomes 590.24 um, and the lower trial is 576.64 um, not 565.76 um. The
+       router then found still more (240 to 260 nets against 230 to 246 tracks over an inner SRAM), and the built
+       column moves 6.9 um from the lower band to the upper one at the same 590.24 um.
+     - global route of compact-trial-1 to -12 and of the final layout
+   * - C4
+     - The pin sides left out that ``addr1[8:7]`` are read pins on the write port's top edge, that ``addr1[1:0]``
+       and ``clk1`` sit on the bottom edge, and that SRAM 0's ``csb1`` ends up 20 um above the macro's bottom, about
+       1 mm round the macro from its controller.
+     - minor
+     - Listed in the section, with the lower band's feeds.
+     - global route, SRAM slack check
+   * - C5
+     - The timing table left out the read credit from the link arbiter to buffer controller 0 (2.4 to 3.1 mm) and
+       the read address round SRAM 0. A register on either would make a lane's read loop seven cycles and three
+       busy groups 1.29 packets per cycle, below 1.33. It also named an ECC input register that does not exist.
+     - minor
+     - Both paths are budgeted in one cycle, the read address with the write side's 1.25 ns, and the table names
+       the syndrome and correction logic instead.
+     - flat timing at ss, SRAM slack check, ``+test=links``
+   * - C6
+     - Nothing was said to keep the read-capture registers clocked no later than ``clk1``, with the spine 440 um
+       above and the capture registers spread over 390 um.
+     - minor
+     - As in release 1.1: each capture gate gets a leaf buffer and ``clk1`` is padded after the tree until no
+       capture register is clocked after it at either corner, which the section now states.
+     - flat capture-clocking check at ss and ff
+   * - C7
+     - The t rows and the upper band are boxed in on met4 by the partitions and the SRAMs, and on the lower die no
+       met5 strap falls inside the upper band, so its rows would reach the grid only at the ends of their rails.
+     - serious
+     - The compact grid sets the met5 offset so that one supply pair lies in the middle of the upper band (VDD at
+       y = 462.31 um). The t rows are fed as in release 1.1, which passed its drop and LVS.
+     - ir and lvs of the compact sign-off
+   * - C8
+     - SRAM 1 and SRAM 2 abut the central block with no halo for their read pins, power ring and ``clk1`` feed.
+     - minor
+     - The trials found the block's ends short of tracks (872 nets through the two bands' ends against 739), so
+       SRAM 1 and SRAM 2 stand 60 um from the block, and the channels carry the wires into it along its height.
+       The rows keep 2 um from the macros' sides; 15 um at the side pins routed no better.
+     - global route of compact-trial-7 and later, drc of the compact sign-off
+   * - C9
+     - The central block's width keeps release 1.1's figure although it now also holds the ECC lanes and dispatch
+       logic that release 1.1 spread into the lower band.
+     - minor
+     - At 440 um the block was 60% full after placement once it held the ECC lanes, so it is sized at 25%, which
+       gives 520 um.
+     - utilization reports of the trials
+
 
 Found by runs and tests
 -----------------------

@@ -476,76 +476,265 @@ the partition's ports given under Partition budgets.
 Floorplan
 ---------
 
+Release 2.0 lays the top out again on a lower outline, with the function of release 1.1 and the partition of
+release 1.0 unchanged.
+The requirements make die cost drive the floorplan, since the periphery's height is dead area on every tiled sensor.
+Release 1.1's top is 650.08 um tall, and 30 um of that came from widening the upper band to clear an overflow over
+SRAM 1 (see Floorplan of releases 1.0 and 1.1 below).
+Its four SRAMs and the central block take about 3.3 mm of the 14.08 mm width, and beside them about 10.8 mm lie
+empty over the SRAMs' whole height, while the stations, buffer controllers, write multiplexers and through-routes
+are stacked in the band above the SRAMs.
+The compact top puts that logic beside the SRAMs and keeps in the bands only what must lie above or below a
+macro.
+
 Coordinates are in um from the lower-left corner of the top die.
-H is the die height, Hp the partition height, t the distance from the partition's top edge to the die's top edge
-(at most 10 um), and C the width of the central block.
+H is the die height, Hp = 103.36 um the partition height, t the distance from the partition's top edge to the die's
+top edge (at most 10 um), and C the width of the central block.
 The SRAM is 683.1 um wide and 416.54 um tall.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
+The column
+~~~~~~~~~~
 
-   * - Object
-     - Place
-   * - top die
-     - 14,080 um wide (256 pixels of 55 um), 650.08 um tall (set at RTL freeze, see Sizes and margins)
-   * - ``u_colgroup_g``
-     - 3,500 um wide at x = 10 + 3,520 g, top edge at H - t, orientation R0 (a mirror would reverse the column
-       order)
-   * - upper band
-     - 82.36 um under the partitions (planned at about 50 um): stations, buffer controllers with both pointers,
-       BIST mux of the write side, packet, configuration and scan routes
-   * - SRAM row
-     - one row from y = 39.66 to 456.20, orientation MX, SRAM g holding buffer g, the two SRAMs of each pair 60 um
-       apart and the central block between SRAM 1 and SRAM 2
-   * - central block
-     - x from 7,040 - C/2 to 7,040 + C/2, beside the SRAMs: ECC checker, link arbiter and encoders, BIST engine,
-       registers and register port
-   * - lower band
-     - 39.66 um at the bottom (planned at about 40 um): read capture, ECC lanes, link dispatch, bottom-edge pins
-   * - bottom-edge pins
-     - links, register port, clocks, resets and scan, within 200 um of x = 7,040
+The die height is the sum of the column from the top edge down.
+Each term is set by what must lie in it.
 
-=======  =====================  ===========================
-SRAM     Left edge x            As built, with C = 440 um
-=======  =====================  ===========================
-0        5,613.8 - C/2          5,393.8
-1        6,356.9 - C/2          6,136.9
-2        7,040 + C/2            7,260.0
-3        7,783.1 + C/2          8,003.1
-=======  =====================  ===========================
+======================  ==========  ===============================================================================
+Term                    Height      What sets it
+======================  ==========  ===============================================================================
+t                       8.16        Three rows above the partitions: the one next to a partition loses its rail to
+                                    the partition's own, and two hold the column port buffers (as in release 1.1).
+partition               103.36      Release 1.0's partition, not laid out again.
+upper band              36.32       With met5 over the macro, the wires that cross an inner SRAM (see The cut over
+                                    an inner SRAM), the routes to the SRAMs' top-edge pins, the clock spine and a
+                                    met5 supply pair. Rows for the spine's buffers and the repair buffers of the
+                                    long routes, but no logic over an SRAM.
+SRAM                    416.54      The macro.
+lower band              23.14       The read-capture registers by ``dout1`` with their clock gates and leaf
+                                    buffers, about 65 flops per SRAM in two rows, the feeds of ``clk1`` and
+                                    ``addr1[1:0]``, and under an inner SRAM its own 65 captured bits on their way
+                                    to the central block, which met5 cannot take since the macro blocks met1 to
+                                    met4 down to its pins.
+margin row              2.72        One row at the die's bottom edge, under the bottom-edge pins.
+======================  ==========  ===============================================================================
 
-No cells are placed in the two gaps.
+The SRAMs' top edge sits 0.8 um above a multiple of 6.9 um, where the router reached the top pins cleanly on this
+kit, and the partitions stand on whole rows, which rounds the bands up by a few um.
+The aim is H = 590.24 um, first planned as 8.16 + 103.36 + 29.42 + 416.54 + 30.04 + 2.72, and built as
+8.16 + 103.36 + 36.32 + 416.54 + 23.14 + 2.72 after the trial layouts (see below).
+The die is then 14,080 x 590.24 um, or 8.311 mm2, against 9.153 mm2 for release 1.1 (9.2% less) and the bar of
+8.448 mm2 (600 um).
 
-The partition's pins follow the matrix.
-Local column l has its 39 pins on met2 on the top edge, in column order, between x = 110 l and 110 l + 90 of the
-strip.
-This keeps them inside both the strip and the matrix's 110 um slot of that double column, since the strip starts
-10 um into the slot of its first column.
-The packet, configuration, clock, reset and scan pins lie on the bottom edge within 200 um of the strip's centre.
-Inside the strip each double column's receiver, decoder and FIFO sit under its pins, and the arbiter, mux
-segments and packer run along the bottom.
-With the bottom pins at the centre the partition's internal routes run at most 1.75 mm.
-The top's longest route, from partition 0 or 3 to its SRAM's write pins, is about 4 mm, and the first station sits
-about halfway along it.
+The lowest height that this design allows is set by the tracks at an inner SRAM, not by the cells.
+With every track of both bands in use (the lower band about 25 um for SRAM 1's own words and its capture rows, the
+upper band about 18 um for what met5 over the macro cannot take), the column gives about 575 um, which no router
+closes, since release 1.1's first global route overflowed at 101% of its tracks.
+The aim keeps both bands near 80% of their tracks.
+The trial layouts judged the aim and a lower column (bands of 22.72 and 23.14 um, 576.64 um) at global route.
+The lower column overflowed in every round, and at the aim the router found about 240 to 260 nets across the upper
+band over an inner SRAM, against the 150 of the estimate below, so the built column gives the upper band 6.9 um
+more and the lower band as much less (run record Compact top and release 2.0).
 
-After MX the SRAM's pins face the bands as follows.
+Where the SRAMs stand
+~~~~~~~~~~~~~~~~~~~~~
 
-================================  ==============================================================================
-Side after MX                     Pins
-================================  ==============================================================================
-top edge, to the upper band       ``din0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]`` (and the unused ``dout0``)
-bottom edge, to the lower band    ``dout1``, ``clk1``, ``addr1[1:0]``
-left edge, on met3                ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``, 40 to 185 um below the top
-right edge, on met3               ``addr1[6:2]`` 68 to 96 um below the top, ``csb1`` 21 um above the bottom
-================================  ==============================================================================
+Each partition's packet, configuration, clock, reset and scan pins lie on its bottom edge between x = 1,692.5 and
+1,807.2 um of the strip, that is x = 1,702, 5,222, 8,742 and 12,262 um at the top for groups 0 to 3.
+The central block stays at the die's centre above the bottom-edge pins.
 
-Each buffer controller keeps both pointers in the upper band.
-Its read address and ``csb1`` run down the gap beside its SRAM, and the write port's side pins are reached from the
-gap on the other side.
-The gap between SRAM 0 and SRAM 1 therefore carries SRAM 0's read port and SRAM 1's write port side pins, and the
-same holds for SRAM 2 and SRAM 3.
-SRAM 1's read port and SRAM 2's write port face the central block.
+=======  ===============  ===========  ==========================================================================
+SRAM     Left edge x      Orient       Beside it
+=======  ===============  ===========  ==========================================================================
+0        4,439.4          R180         right: bay 1 (914.4 um) with groups 0 and 1's stations, buffer controllers
+                                       and write multiplexers; left: a 300 um window of rows, left empty
+1        6,036.9          MX           left: bay 1; right: a 60 um channel, then the central block
+2        7,360.0          R180         left: a 60 um channel, then the central block; right: bay 2
+3        8,957.5          MX           left: bay 2 with groups 2 and 3's logic; right: a 300 um window
+=======  ===============  ===========  ==========================================================================
+
+SRAM 1 and SRAM 2 stand 60 um from the central block, x from 7,040 - C/2 to 7,040 + C/2 with C = 520 um from
+the synthesized registers of the central units at 25%.
+With the SRAMs against the block, as in release 1.1, the trials had 872 nets entering it through the two bands'
+ends against 739 tracks; the channels let them enter along its whole height.
+SRAM 0 ends 100 um short of partition 1's bottom-edge pins (x = 5,122.5), so that group 1's packet bus drops
+straight into bay 1, and SRAM 3 is its mirror image about x = 7,040.
+The placer puts group 0's logic in bay 1 beside group 1's, and group 3's in bay 2, since the central block pulls
+them as hard as their write pins (first trial): group 0's packet bus runs in the open area beside the row, where
+every layer is free, from the partition's pins to bay 1, about 3.4 mm with its first station's register at the
+bay.
+SRAM 0 and SRAM 3 therefore turn their write ports to the bays as well.
+The read side runs the other way: SRAM 0's and SRAM 3's captured words go to the ECC checker in the central block,
+about 2 mm, across bay 1 and over or under SRAM 1 (across bay 2 and SRAM 2 on the right).
+
+MX turns the write port's top-edge pins (``din0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``) up and ``dout1``,
+``clk1`` and ``addr1[1:0]`` down, and puts the write port's side pins (``clk0``, ``csb0``, ``web0``,
+``addr0[8:2]``) on the left edge and the read port's (``addr1[6:2]``, ``csb1``) on the right.
+R180 is its mirror image about the vertical axis.
+So every write port faces the bay with its group's logic, and SRAM 1's and SRAM 2's read ports face the central
+block.
+The read port's side pins of SRAM 0 and SRAM 3 face the empty windows; their read-address bits ``addr1[6:2]`` and
+``csb1`` (about 20 um above the macro's bottom) come from their controllers round the macro, about 1 mm.
+``addr1[8:7]`` are read-port pins on the write port's top edge, and ``addr1[1:0]`` and ``clk1`` are on the bottom
+edge with ``dout1``; each controller drives all three groups of read-address pins.
+
+Rows stand below the upper band from x = 4,139.4 to 9,940.6, which covers the two windows, the two bays, the
+channels, the central block and the lower band under the SRAMs.
+Hard blockages keep global placement out of the open area beyond, which carries only routes and the grid.
+The upper band has rows over the whole width, and soft blockages keep global placement out of it over each SRAM
+and out of the channels.
+Two kinds of placement region guide global placement only and are removed before legalization: each SRAM's
+capture registers stay in the lower band under it (left alone, SRAM 0's went to the central block, 2 mm from
+``dout1``), and the rows above the partitions, which are for the column port buffers, take no logic (left free,
+logic went there and its wires crossed the partitions, whose met1 to met4 are blocked).
+
+What goes beside the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer puts each unit by its connections, and the rows allow the following.
+
+=======================================  ===================================================================
+Unit                                     Place
+=======================================  ===================================================================
+stations ``u_station_g_*``               bay 1 for groups 0 and 1, bay 2 for groups 2 and 3
+buffer controller ``u_buffer_g``         in the same bay, near its SRAM's write port
+write multiplexer ``u_sram_g`` (BIST)    beside its SRAM's write port
+read capture in ``u_sram_g``             lower band, under its SRAM's ``dout1``
+ECC checker, link arbiter and encoders,  central block, as in release 1.1; the lower band no longer holds ECC
+BIST engine, registers, register port    lanes or dispatch logic
+ECO 1's gates                            synthesized with the rest: the chip-select ORs by each macro's pins,
+                                         the AND gates by the capture registers
+scan stitching                           by location after the first global placement, as in release 1.1
+repair buffers of the long routes        the upper band's rows, the bays and the channels
+=======================================  ===================================================================
+
+The cut over an inner SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst vertical cut is over SRAM 1, just right of its ``dout1`` pins (x = 6,700), and its mirror image over
+SRAM 2.
+Over the macro only met5 is free, while met1 to met4 are free in the two bands.
+
+=============================================================  =========  ==========================
+Wires across the cut over SRAM 1                                Count      Where
+=============================================================  =========  ==========================
+SRAM 0's captured words and their valid bit                     65         met5 or upper band
+BIST to the write multiplexers of SRAM 0 and SRAM 1 (select,    22         met5 or upper band
+two chip selects, two addresses, one data bit for all 32)
+error injection, shared by the buffers                          13         met5 or upper band
+dispatch, empty, done and clear of buffers 0 and 1              8          met5 or upper band
+SRAM 1's read address and chip select, from bay 1 to its        6          met5 or upper band
+right-edge pins
+configuration of groups 0 and 1 and the enable                  12         met5 or upper band
+scan chains of groups 0 and 1, scan enable and test mode        18         met5 or upper band
+idle flags and resets                                           5          met5 or upper band
+SRAM 1's captured words and their valid bit                     65         lower band only
+=============================================================  =========  ==========================
+
+That is about 150 wires for met5 and the upper band, and 65 for the lower band.
+Over the macro met5 has 122 tracks, of which the supply pairs at 54.4 um take four in 16, which leaves about 91.
+The upper band at the aim gives about 42 tracks on met3, about 45 on met1 between the rails of its rows and 4 on
+met5 beside the spine and the supply pair, about 91 together, so met5 and the band run at about 83%.
+The lower band gives about 44 tracks on met3 and about 55 on met1 beside two rows of capture registers, about 99,
+so SRAM 1's own words take about 66% of it.
+Release 1.1's count over the same SRAM was 383 nets, because its band held the stations and controllers and their
+local nets as well.
+The router counted more than this estimate: at the aim about 240 to 260 nets had to cross the upper band over an
+inner SRAM, against 230 to 246 tracks, since it routes little over the macros on met5 and brings the write pins'
+and the partitions' wires into the same band. The built column therefore moves 6.9 um from the lower band to the
+upper one, and the global route then has no overflow.
+
+Each bay is about 900 um wide and carries, beside two groups' logic, the routes between the bands on every layer and
+the met4 straps.
+
+Timing of the longer wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The distribution figures below (Clock distribution) give 0.45 to 0.6 ns per millimetre for a repeated wire at the
+slow corner.
+
+==========================================  ==========  ==========================================================
+Path                                        Length      Budget
+==========================================  ==========  ==========================================================
+partition 0's output register to the first  3.4 mm      one cycle of 12.5 ns, about 2 ns of wire
+station (bay 1)
+SRAM 0's capture registers through the      2.4 mm      one cycle, about 1.4 ns of wire ahead of the syndrome and
+ECC checker's syndrome and correction                   correction logic (edge 12)
+dispatch (the read credit) from the link    2.4 to      one cycle, about 1.8 ns of wire
+arbiter to buffer controller 0              3.1 mm
+buffer controller 0 to SRAM 0's read        about 1 mm  the SRAM's setup, held with the write side to 1.25 ns
+address and ``csb1`` around the macro
+BIST engine to SRAM 0's write pins          2.6 mm      one cycle through the multiplexer, less the macro's setup,
+                                                        held to 1.25 ns in bist
+SRAM 0's captured word to the BIST compare  2.4 mm      one cycle
+buffer controller to its write pins         < 0.5 mm    write-side slack of 1.25 ns, held locally
+``dout1`` to its capture register           < 0.1 mm    read-capture slack of 1.25 ns, clocked no later than clk1
+==========================================  ==========  ==========================================================
+
+No station is added to the RTL, and none of these paths needs one in this estimate.
+A register on the credit or the read address would lengthen each lane's read loop from six cycles to seven and cut
+three busy groups to 1.29 packets per cycle, below the 1.33 that the links need, so these paths must close in one
+cycle as they stand.
+The latency stays 14 cycles.
+
+Clock, power and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock spine runs along the middle of the upper band as in release 1.1, on met5 with three times the spacing,
+to the four partitions' clk pins, whose places are unchanged.
+The SRAMs' clock pins and the read-capture clock gates hang on its taps.
+As in release 1.1, each capture gate gets a leaf buffer of its own and each SRAM's ``clk1`` is padded after the
+tree so that no read-capture register is clocked later than its SRAM's ``clk1`` at either corner (Clocks and
+modes). The flat check of the capture clocking measures it on the final netlist.
+
+The grid keeps release 1.1's layers and pitches: met1 rails, met4 straps at 27.14 um rising from the bottom edge
+wherever no macro stands, and met5 pairs at 54.4 um over the whole width.
+The upper band is boxed in by the SRAMs and the partitions, whose met4 stops the core straps, so its rows reach the
+grid only through a met5 pair inside the band.
+The met5 offset therefore puts one VDD and VSS pair in the middle of the upper band (VDD at y = 458.86 um), and the
+lowest straps, which carry the feed points, lie at y = 23.66 um (VDD) and 11.90 um (VSS).
+The supply still enters only there, one feed point per rail every 440 um on the bottom edge.
+With the SRAMs apart, no stretch of the row is wider than one SRAM (683 um) without met4 straps from the bottom
+edge, against 1,426 um for an SRAM pair with its gap in release 1.1, and the partitions' straps are 60 um nearer
+the feed points. We expect less drop than release 1.1's 1.95%, and the top's share stays 2%.
+
+The rows keep 2 um from the sides of every macro and 1 um above and below, as in release 1.1.
+A 15 um keep-out beside the SRAMs' side pins was tried and routed no better.
+Rows within 1 um of a macro's edge are dropped, so no row rail of the top touches a partition's edge whatever the
+parity of the rows below it.
+C is 520 um, from the synthesized registers of the central units at 25%. Its rows now also hold the ECC lanes and
+the dispatch logic that release 1.1 spread into the lower band, and at 30% (C = 440 um) the block was 60% full
+after placement.
+
+The pins are release 1.1's: the column bus on the top edge above each partition's pins at the matrix's pitch, and
+links, register port, clocks, resets and scan on the bottom edge within 200 um of x = 7,040.
+
+Alternatives
+~~~~~~~~~~~~
+
+Two other floorplans were judged with it at placement and global route, with the same methods: release 1.1's row of
+four SRAMs 60 um apart on the same column with all groups' logic beside the row's outer ends ("row"), in which
+group 1's write port also crosses SRAM 0, and the bays plan on a lower column of 576.64 um. Both overflowed more
+than the bays plan at the aim in every round and were dropped (run record Compact top and release 2.0).
+
+
+Floorplan of releases 1.0 and 1.1
+---------------------------------
+
+Releases 1.0 and 1.1 use a taller top of 14,080 x 650.08 um, which ``make`` still builds.
+From the top edge down its column is t = 8.16 um, the partition, an upper band of 82.36 um, the SRAM row from
+y = 39.66 to 456.20 um and a lower band of 39.66 um with the margin row.
+The four SRAMs stand in one row in MX, SRAM 0 and SRAM 1 at x = 5,393.8 and 6,136.9 um, SRAM 2 and SRAM 3 at
+7,260.0 and 8,003.1 um, the two of each pair 60 um apart with no cells in the gap, and the central block of
+C = 440 um between SRAM 1 and SRAM 2.
+The upper band holds the stations, the buffer controllers with both pointers and the BIST multiplexers of the write
+side, with the packet, configuration and scan routes, and the lower band the read capture, the ECC lanes and the
+link dispatch.
+Rows stand below the upper band only under the SRAM row's span, and the open area beside it carries routes and the
+grid.
+Each controller's read address and ``csb1`` run down the gap beside its SRAM, and the write port's side pins are
+reached from the gap on the other side.
+The band was planned at about 50 um and widened to 82.36 um after the first global route overflowed over SRAM 1
+(383 nets against 377 tracks, run top-route-1).
+Pins, partitions and the grid's layers and pitches are those of the compact top.
 
 
 Layers and power
