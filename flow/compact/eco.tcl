@@ -122,6 +122,76 @@ repair_antennas $diode_master -jumper_only -ratio_margin $antenna_margin
 detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
 
+# Antenna diodes
+# The long met5 wires over the SRAMs left about 20 small gates over their side-area ratio after the jumpers, so
+# diodes go beside those gates and the router runs again, up to three rounds.
+for {set round 0} {$round < 3} {incr round} {
+    set violations [check_antennas]
+    puts "eco: antenna round $round, $violations nets over their ratio"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas $diode_master -iterations 3 -ratio_margin $antenna_margin
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
+}
+
+# Gates that the diode repair misses
+# Two repeaters of long met5 wires across an inner SRAM stand against the macro, and the repair placed no diode
+# beside them in three rounds; sizing them up did not help, because the wire was routed longer again. Each gets a
+# diode at its own place, which the legalizer moves to the nearest free site, and its net is routed again.
+if {[check_antennas -report_file $reports/eco_antenna_diodes.txt] > 0} {
+    set gates {}
+    set report [open $reports/eco_antenna_diodes.txt]
+    set gate {}
+    while {[gets $report line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> name pin]} {
+            set gate [list $name $pin]
+        } elseif {[string match *VIOLATED* $line] && $gate ne {} && $gate ni $gates} {
+            lappend gates $gate
+        }
+    }
+    close $report
+    set diode [[ord::get_db] findMaster $diode_master]
+    set diodes {}
+    set diode_nets {}
+    foreach gate $gates {
+        lassign $gate name pin
+        set inst [$block findInst $name]
+        set net [[$inst findITerm $pin] getNet]
+        set cell [odb::dbInst_create $block $diode eco_antenna_diode_[llength $diodes]]
+        [$cell findITerm DIODE] connect $net
+        $cell setOrient [$inst getOrient]
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
+        lappend diodes [$cell getName]
+        lappend diode_nets $net
+        puts "eco: diode [$cell getName] on [$net getName] at $name/$pin"
+    }
+    global_connect
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $diodes} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -start_incremental
+    foreach net $diode_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
+}
+
 # Decap and fill
 # Each and2_0 gets a plain fill cell in the free site on either side first, since a decap cell against its npc
 # notch broke npc.2.
