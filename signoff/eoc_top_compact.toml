@@ -91,8 +91,8 @@ reason = "in test_mode the reset synchronizers are bypassed so that scan control
 # Supply feed points on the lowest met5 straps at the bottom edge, one per rail every 440 um, as the grid stage
 # writes them
 [power]
-sources.VDD = [["met5", 220.0, 32.740], ["met5", 660.0, 32.740], ["met5", 1100.0, 32.740], ["met5", 1540.0, 32.740], ["met5", 1980.0, 32.740], ["met5", 2420.0, 32.740], ["met5", 2860.0, 32.740], ["met5", 3300.0, 32.740], ["met5", 3740.0, 32.740], ["met5", 4180.0, 32.740], ["met5", 4620.0, 32.740], ["met5", 5060.0, 32.740], ["met5", 5500.0, 32.740], ["met5", 5940.0, 32.740], ["met5", 6380.0, 32.740], ["met5", 6820.0, 32.740], ["met5", 7260.0, 32.740], ["met5", 7700.0, 32.740], ["met5", 8140.0, 32.740], ["met5", 8580.0, 32.740], ["met5", 9020.0, 32.740], ["met5", 9460.0, 32.740], ["met5", 9900.0, 32.740], ["met5", 10340.0, 32.740], ["met5", 10780.0, 32.740], ["met5", 11220.0, 32.740], ["met5", 11660.0, 32.740], ["met5", 12100.0, 32.740], ["met5", 12540.0, 32.740], ["met5", 12980.0, 32.740], ["met5", 13420.0, 32.740], ["met5", 13860.0, 32.740]]
-sources.VSS = [["met5", 220.0, 36.140], ["met5", 660.0, 36.140], ["met5", 1100.0, 36.140], ["met5", 1540.0, 36.140], ["met5", 1980.0, 36.140], ["met5", 2420.0, 36.140], ["met5", 2860.0, 36.140], ["met5", 3300.0, 36.140], ["met5", 3740.0, 36.140], ["met5", 4180.0, 36.140], ["met5", 4620.0, 36.140], ["met5", 5060.0, 36.140], ["met5", 5500.0, 36.140], ["met5", 5940.0, 36.140], ["met5", 6380.0, 36.140], ["met5", 6820.0, 36.140], ["met5", 7260.0, 36.140], ["met5", 7700.0, 36.140], ["met5", 8140.0, 36.140], ["met5", 8580.0, 36.140], ["met5", 9020.0, 36.140], ["met5", 9460.0, 36.140], ["met5", 9900.0, 36.140], ["met5", 10340.0, 36.140], ["met5", 10780.0, 36.140], ["met5", 11220.0, 36.140], ["met5", 11660.0, 36.140], ["met5", 12100.0, 36.140], ["met5", 12540.0, 36.140], ["met5", 12980.0, 36.140], ["met5", 13420.0, 36.140], ["met5", 13860.0, 36.140]]
+sources.VDD = [["met5", 220.0, 23.660], ["met5", 660.0, 23.660], ["met5", 1100.0, 23.660], ["met5", 1540.0, 23.660], ["met5", 1980.0, 23.660], ["met5", 2420.0, 23.660], ["met5", 2860.0, 23.660], ["met5", 3300.0, 23.660], ["met5", 3740.0, 23.660], ["met5", 4180.0, 23.660], ["met5", 4620.0, 23.660], ["met5", 5060.0, 23.660], ["met5", 5500.0, 23.660], ["met5", 5940.0, 23.660], ["met5", 6380.0, 23.660], ["met5", 6820.0, 23.660], ["met5", 7260.0, 23.660], ["met5", 7700.0, 23.660], ["met5", 8140.0, 23.660], ["met5", 8580.0, 23.660], ["met5", 9020.0, 23.660], ["met5", 9460.0, 23.660], ["met5", 9900.0, 23.660], ["met5", 10340.0, 23.660], ["met5", 10780.0, 23.660], ["met5", 11220.0, 23.660], ["met5", 11660.0, 23.660], ["met5", 12100.0, 23.660], ["met5", 12540.0, 23.660], ["met5", 12980.0, 23.660], ["met5", 13420.0, 23.660], ["met5", 13860.0, 23.660]]
+sources.VSS = [["met5", 220.0, 27.060], ["met5", 660.0, 27.060], ["met5", 1100.0, 27.060], ["met5", 1540.0, 27.060], ["met5", 1980.0, 27.060], ["met5", 2420.0, 27.060], ["met5", 2860.0, 27.060], ["met5", 3300.0, 27.060], ["met5", 3740.0, 27.060], ["met5", 4180.0, 27.060], ["met5", 4620.0, 27.060], ["met5", 5060.0, 27.060], ["met5", 5500.0, 27.060], ["met5", 5940.0, 27.060], ["met5", 6380.0, 27.060], ["met5", 6820.0, 27.060], ["met5", 7260.0, 27.060], ["met5", 7700.0, 27.060], ["met5", 8140.0, 27.060], ["met5", 8580.0, 27.060], ["met5", 9020.0, 27.060], ["met5", 9460.0, 27.060], ["met5", 9900.0, 27.060], ["met5", 10340.0, 27.060], ["met5", 10780.0, 27.060], ["met5", 11220.0, 27.060], ["met5", 11660.0, 27.060], ["met5", 12100.0, 27.060], ["met5", 12540.0, 27.060], ["met5", 12980.0, 27.060], ["met5", 13420.0, 27.060], ["met5", 13860.0, 27.060]]
 
 # Targets of the layout, from the plan's floorplan
 # The aim of 590.24 um of height on the 14,080 um width, and the cell area of release 1.1 with 5% for the repair

@@ -62,6 +62,47 @@ global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -hold -hold_margin $capture_hold_margin
 
+# Spine segments
+# The upper band over the SRAMs is crowded, and on the extracted wires the spine's first segment left of the trunk
+# reached 0.61 ns of slew at release 1.1's pitch. A segment over spine_split_slew gets a clkbuf_16 that takes its
+# farther half of loads, placed between them and the driver. Those loads' clock then comes about 0.15 ns later at
+# the slow corner, which the timing of the final database includes.
+foreach net [$block getNets] {
+    if {![string match clock_spine_*_net [$net getName]]} {
+        continue
+    }
+    set driver {}
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $pin]
+    }
+    if {$worst <= $spine_split_slew || $driver eq {} || [llength $loads] < 2} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set loads [lsort -real -index 0 [lmap load $loads {list [expr {abs([lindex $load 0] - $driver_x)}] {*}$load}]]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+    set location [list [ord::dbu_to_microns [expr {round(($driver_x + $far_x) / 2.0)}]] \
+        [ord::dbu_to_microns $driver_y]]
+    # The spine's cells are dont_touch since the tree was built; the loads are freed for the split alone
+    set far_cells [lmap load $far {get_cells -of_objects [lindex $load 3]}]
+    unset_dont_touch $far_cells
+    insert_buffer -buffer_cell $spine_buffer -load_pins [lmap load $far {lindex $load 3}] -location $location \
+        -buffer_name [$net getName]_split -net_name [$net getName]_split
+    set_dont_touch $far_cells
+    puts [format "eco: %s at %.3f ns, %d of its loads moved behind a new %s" [$net getName] $worst [llength $far] \
+        $spine_buffer]
+}
+
 puts [format "eco: capture hold WNS %.3f ns at the slow corner, %.3f ns at the fast one" \
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 
@@ -190,6 +231,60 @@ if {[check_antennas -report_file $reports/eco_antenna_diodes.txt] > 0} {
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
         -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
+}
+
+# Further electrical rounds
+# The nets that the first repair and the antenna repair changed were routed anew, and their new wires left a few
+# buffers over the slew limit (1.37 ns at most in the first complete run, 0.85 ns after one more round), so the
+# repair runs again on the extracted wires, up to three rounds, and the nets that it changes are routed again.
+for {set round 1} {$round <= 3} {incr round} {
+    extract_corners eco_round$round
+    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: round $round, $violations slew or capacitance violations on the rerouted wires"
+    if {$violations == 0} {
+        break
+    }
+    set before [net_signatures]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set after [net_signatures]
+    set rerouted 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+            continue
+        }
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    puts "eco: round $round, $rerouted nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
+    if {[check_antennas] > 0} {
+        repair_antennas $diode_master -iterations 3 -ratio_margin $antenna_margin
+        detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
+    }
 }
 
 # Decap and fill

@@ -32,10 +32,8 @@ add_pdn_stripe -grid core_grid -layer met4 -width $met4_width -pitch $met4_pitch
 
 # The upper band is boxed in by the SRAMs and the partitions, whose met4 stops the core straps, so its rows reach
 # the grid only through a met5 strap inside it. The pitch stays release 1.1's, and the offset puts one VDD and VSS
-# pair three quarters of the way up the band. That keeps the pair clear of the clock spine in the band's middle,
-# whose first segment left of the trunk reached 0.61 ns of slew after extraction with the pair beside it, and
-# keeps every met5 strap out of the lower band, whose tracks the inner SRAMs' captured words need: with a pair
-# there, the global route overflowed under SRAM 1's inner end.
+# pair in the middle of the band. A pair a quarter or three quarters of the way up moved the other pairs too, and
+# the global route then overflowed at the inner SRAMs' lower corners (165 and 100 tracks) where it had finished.
 set met5_width 1.6
 set met5_pitch 54.4
 set met5_spacing 1.8
@@ -50,7 +48,7 @@ foreach inst [$block getInsts] {
     }
 }
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-set vdd_centre [expr {$sram_top + 0.75 * ($colgroup_bottom - $sram_top) - ($met5_spacing + $met5_width) / 2.0}]
+set vdd_centre [expr {($sram_top + $colgroup_bottom) / 2.0 - ($met5_spacing + $met5_width) / 2.0}]
 set met5_offset [expr {fmod($vdd_centre - $core_bottom, $met5_pitch)}]
 set met5_offset [expr {0.01 * round(100 * $met5_offset)}]
 puts [format "grid: met5 pairs every %.1f um from %.2f um, one pair at %.2f um in the upper band" \

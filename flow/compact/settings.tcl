@@ -63,3 +63,5 @@ if {[info exists ::env(COMPACT_OUTER_WRITE_SIDE)]} {
     set outer_write_side $::env(COMPACT_OUTER_WRITE_SIDE)
 }
 
+# Clock spine segments over this slew at the slow corner on the extracted wires are split by the closing stage
+set spine_split_slew 0.45
