@@ -233,24 +233,12 @@ if {[check_antennas -report_file $reports/eco_antenna_diodes.txt] > 0} {
         -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
 }
 
-# Further electrical rounds
+# Second electrical round
 # The nets that the first repair and the antenna repair changed were routed anew, and their new wires left a few
-# buffers over the slew limit (1.37 ns at most in the first complete run, 0.85 ns after one more round), so the
-# repair runs again on the extracted wires, up to three rounds, and the nets that it changes are routed again.
-for {set round 1} {$round <= 3} {incr round} {
-    extract_corners eco_round$round
-    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "eco: round $round, $violations slew or capacitance violations on the rerouted wires"
-    if {$violations == 0} {
-        break
-    }
-    set before [net_signatures]
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    global_route -start_incremental
-    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+# buffers over the slew limit (1.37 ns at most in the first complete run), so the repair runs once more on the
+# extracted wires, and the nets that it changes are routed again.
+proc reroute_changed {before masters label} {
+    set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -264,9 +252,8 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set after [net_signatures]
     set rerouted 0
-    dict for {name pins} $after {
+    dict for {name pins} [net_signatures] {
         if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
             continue
         }
@@ -276,15 +263,81 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         incr rerouted
     }
-    puts "eco: round $round, $rerouted nets to route again"
+    puts "eco: $label, $rerouted nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
-    if {[check_antennas] > 0} {
-        repair_antennas $diode_master -iterations 3 -ratio_margin $antenna_margin
-        detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-            -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
+    detailed_route -output_drc $::reports/eco_drc.rpt -bottom_routing_layer $::min_routing_layer \
+        -top_routing_layer $::max_routing_layer -bridge_antennas -verbose 1
+}
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    return $masters
+}
+
+extract_corners eco_round1
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $violations slew or capacitance violations on the rerouted wires"
+if {$violations > 0} {
+    set before [net_signatures]
+    set masters [cell_masters]
+    global_route -start_incremental
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+    reroute_changed $before $masters "second round"
+}
+
+# Last violations
+# A third full round left two shorts that the router could not open, so what remains is mended by sizing alone: the
+# driver of each pin still over the slew or capacitance limit takes the next larger size of its cell, and only its
+# nets are routed again.
+extract_corners eco_round2
+set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $violations slew or capacitance violations after the second round"
+if {$violations > 0} {
+    set report_file $reports/eco_round2_electrical.txt
+    report_check_types -max_slew -max_capacitance -violators > $report_file
+    set drivers {}
+    set report [open $report_file]
+    while {[gets $report line] >= 0} {
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set net [[$inst findITerm $pin] getNet]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ni $drivers} {
+                lappend drivers [[$iterm getInst] getName]
+            }
+        }
+    }
+    close $report
+    set before [net_signatures]
+    set masters [cell_masters]
+    global_route -start_incremental
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+            error "eco: no size family for $name ($master)"
+        }
+        set larger {}
+        foreach candidate {2 4 6 8 12 16} {
+            if {$candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL"} {
+                set larger ${family}_$candidate
+                break
+            }
+        }
+        if {$larger eq {}} {
+            error "eco: $name ($master) drives a violation and has no larger size"
+        }
+        replace_cell $inst $larger
+        puts "eco: $name from $master to $larger"
+    }
+    reroute_changed $before $masters "sizing"
 }
 
 # Decap and fill
