@@ -2,12 +2,21 @@ Layout pictures
 ===============
 
 These pictures are generated files. Each was drawn by the picture script of its level (``flow/picture.tcl`` for
-the partition, ``flow/top/picture.tcl`` for the top) from the final DEF of the run named below, and copied here by
-hand.
+the partition, ``flow/top/picture.tcl`` for the top and the compact top, ``flow/top/congestion.tcl`` and
+``flow/compact/trial_congestion.tcl`` for the congestion maps) from the DEF of the run named below, and copied here
+by hand.
 
 ==============================  ==================================================  ===================================
 Picture                         Content                                             Made by
 ==============================  ==================================================  ===================================
+``compact_final.png``           the whole routed compact top die (release 2.0)      ``make signoff``, {CLOSE_RUN}
+``compact_final_centre.png``    the centre of the compact top: SRAMs, bays,          ``make signoff``, {CLOSE_RUN}
+                                channels, central block and the thin bands
+``compact_final_clock.png``     the clock spine of the compact top                  ``make signoff``, {CLOSE_RUN}
+``compact_global_route_``       the open router's congestion on the compact top's   ``make signoff``, {CLOSE_RUN}
+``congestion_centre.png``       global-routed DEF, centre
+``compact_trial_row_*.png``     placement and congestion of the dropped row plan    compact-trial-11, by hand
+``compact_trial_low_*.png``     the same for the dropped 576.64 um column           compact-trial-11, by hand
 ``top_final_centre.png``        the centre of the routed top: SRAMs, central        ``make signoff``, close-2
                                 block, bands and the inner ends of partitions 1
                                 and 2
