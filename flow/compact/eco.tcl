@@ -97,10 +97,16 @@ foreach net $spine_nets {
     $clone_net setSigType CLOCK
     [$clone findITerm A] connect $input_net
     [$clone findITerm X] connect $clone_net
+    # The spine's cells are dont_touch since the tree was built; each load is freed for its move alone
     foreach iterm $far {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $clone_net
+        $load setDoNotTouch $kept
     }
+    $clone setDoNotTouch 1
     $clone setOrient [$driver getOrient]
     $clone setLocation $driver_x $driver_y
     $clone setPlacementStatus PLACED
