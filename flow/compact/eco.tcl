@@ -63,57 +63,45 @@ repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -hold -hold_margin $capture_hold_margin
 
 # Spine segments
-# The upper band over the SRAMs is crowded, and on the extracted wires the spine's first segments reached up to
-# 0.61 ns of slew at release 1.1's pitch. A segment over spine_split_slew gets a second clkbuf_16 beside its own
-# driver, on the same input, which takes over its farther half of loads. Both drive half the load at the same
-# stage, so the spine keeps its balance; a buffer in series had made the far loads 0.5 ns later and cost 0.19 ns
-# of setup at SRAM 3's read capture.
-set spine_master [[ord::get_db] findMaster $spine_buffer]
-set spine_nets [lmap net [$block getNets] {expr {[string match clock_spine_*_net [$net getName]] ? $net : [continue]}}]
-foreach net $spine_nets {
+# The upper band over the SRAMs is crowded, and on the extracted wires the spine's first segment left of the trunk
+# reached 0.61 ns of slew at release 1.1's pitch. A segment over spine_split_slew gets a clkbuf_16 that takes its
+# farther half of loads, placed between them and the driver. Those loads' clock then comes about 0.15 ns later at
+# the slow corner, which the timing of the final database includes.
+foreach net [$block getNets] {
+    if {![string match clock_spine_*_net [$net getName]]} {
+        continue
+    }
     set driver {}
     set loads {}
     set worst 0.0
     foreach iterm [$net getITerms] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
             continue
         }
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set worst [expr {max($worst, [get_property $pin slew_max])}]
-        lappend loads $iterm
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $pin]
     }
     if {$worst <= $spine_split_slew || $driver eq {} || [llength $loads] < 2} {
         continue
     }
     lassign [$driver getLocation] driver_x driver_y
-    set ranked [lsort -integer -index 0 [lmap iterm $loads {
-        list [expr {abs([lindex [[$iterm getInst] getLocation] 0] - $driver_x)}] $iterm
-    }]]
-    set far [lmap item [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $item 1}]
-    set input_net [[$driver findITerm A] getNet]
-    set clone [odb::dbInst_create $block $spine_master [$driver getName]_twin]
-    set clone_net [odb::dbNet_create $block [$net getName]_twin]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect $input_net
-    [$clone findITerm X] connect $clone_net
-    # The spine's cells are dont_touch since the tree was built; each load is freed for its move alone
-    foreach iterm $far {
-        set load [$iterm getInst]
-        set kept [$load isDoNotTouch]
-        $load setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $clone_net
-        $load setDoNotTouch $kept
-    }
-    $clone setDoNotTouch 1
-    $clone setOrient [$driver getOrient]
-    $clone setLocation $driver_x $driver_y
-    $clone setPlacementStatus PLACED
-    puts [format "eco: %s at %.3f ns, %d of its %d loads moved to %s" [$net getName] $worst [llength $far] \
-        [llength $loads] [$clone getName]]
+    set loads [lsort -real -index 0 [lmap load $loads {list [expr {abs([lindex $load 0] - $driver_x)}] {*}$load}]]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+    set location [list [ord::dbu_to_microns [expr {round(($driver_x + $far_x) / 2.0)}]] \
+        [ord::dbu_to_microns $driver_y]]
+    # The spine's cells are dont_touch since the tree was built; the loads are freed for the split alone
+    set far_cells [lmap load $far {get_cells -of_objects [lindex $load 3]}]
+    unset_dont_touch $far_cells
+    insert_buffer -buffer_cell $spine_buffer -load_pins [lmap load $far {lindex $load 3}] -location $location \
+        -buffer_name [$net getName]_split -net_name [$net getName]_split
+    set_dont_touch $far_cells
+    puts [format "eco: %s at %.3f ns, %d of its loads moved behind a new %s" [$net getName] $worst [llength $far] \
+        $spine_buffer]
 }
-global_connect
 
 puts [format "eco: capture hold WNS %.3f ns at the slow corner, %.3f ns at the fast one" \
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
