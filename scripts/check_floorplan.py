@@ -24,8 +24,8 @@ BUS_RE = re.compile(r"^(\w+)\[(\d+)\]$")
 COMPACT_MAX_HEIGHT = 600.0
 PARTITION_TOP_MARGIN = 10.0
 COLGROUP_MASTER = "eoc_colgroup"
-# SRAM 0 and 1 in MX, SRAM 2 and 3 in R180, as DEF writes them
-COMPACT_SRAM_ORIENTS = ("FS", "FS", "S", "S")
+# Every write port faces the bay of its side: SRAM 0 and 2 in R180, SRAM 1 and 3 in MX, as DEF writes them
+COMPACT_SRAM_ORIENTS = ("S", "FS", "S", "FS")
 ORIENT_NAMES = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 
 
