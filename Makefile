@@ -100,7 +100,7 @@ top-early: $(TOP_BUILD)/synth.v
 # The compact top's constraints and taps on its placed database, which CI builds from the routed partition
 .PHONY: compact-early
 compact-early: $(COMPACT_BUILD)/place.def
-	signoff run signoff/eoc_top_compact.toml --early $(COMPACT_BUILD)/place.odb
+	signoff run signoff/eoc_top_compact.toml --early $<
 
 # Hand-off views of both levels for chip integration
 # Every timing view, SPEF and SDC is written in a session of its own. The per-mode SDCs are plain files,
