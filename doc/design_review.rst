@@ -225,10 +225,12 @@ is timed, and the gates are added on the routed top of release 1.0.
      - ``scan_en`` is held in every mode, shift at 1 and capture at 0, so its paths to the scan enables and the
        clock gates' test pins are timed in no sign-off mode.
      - minor
-     - None in ECO 1, since its capture mode holds ``scan_en`` at 0. The layout's own merged mode times
-       ``scan_en`` as a port with no input delay against the 12.5 ns core period, and its setup is met there (flow
-       report of eco1-layout-8), but no sign-off mode covers it.
-     - not covered
+     - None in ECO 1, since its capture mode holds ``scan_en`` at 0. Fixed in release 2.0: the compact top's capture
+       mode leaves ``scan_en`` free with the shift budget, so its paths to every scan enable are timed. On release
+       1.0's netlist that mode read -0.554 ns of hold (ss) from ``scan_en`` into the register port's side, which the
+       flow's merged mode clocks by ``reg_clk``; the compact top's closing stage repairs it on the capture
+       constraints.
+     - capture mode of the compact sign-off, flat capture timing
    * - E6
      - The integration notes still say that nothing holds the SRAMs in test mode and that capture has no mode, the
        plan's mode table lacks capture, the hand-off has no capture SDC, and the interface does not say what test

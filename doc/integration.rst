@@ -15,14 +15,30 @@ Views
 ``make handoff`` builds the views of both levels from the committed files into ``build/handoff/``, together with
 ``MANIFEST.txt``, which gives the commit, whether the tree had uncommitted changes, and the SHA-256 of every file.
 The partition's GDS and timing views are the ones that the top was built and timed with.
-The views of release 1.1 come from ECO 1 on the routed top of release 1.0 (Plan of driffield-eoc, ECO 1 and
-release 1.1). The partition's views are those of release 1.0, unchanged.
-They were written by run handoff-2 in a fresh checkout of commit 0ebc60b, after that checkout's closing run
-close-5, and their checksums are in that run's ``MANIFEST.txt``.
-``make handoff HANDOFF_TOP_BUILD=build/top`` writes release 1.0's top instead, whose views were written by run
-handoff-1 from commit 6a01410.
+The views of release 2.0 come from the compact top, laid out again from release 1.1's patched RTL on a lower
+outline (Plan of driffield-eoc, Floorplan). The partition's views are those of release 1.0, unchanged.
+They were written by run handoff-3 in the working copy at commit 79c4d2f, after its layout run compact-7 (no closing run from a clean checkout
+completed), and their checksums are in that run's ``MANIFEST.txt``.
+``make handoff HANDOFF_TOP_BUILD=build/eco1 HANDOFF_CHAINS=build/top/scan_chains.txt
+HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc`` writes release 1.1's top instead (run handoff-2, commit 0ebc60b), and
+``HANDOFF_TOP_BUILD=build/top`` with the same chain list writes release 1.0's (run handoff-1, commit 6a01410).
 
-For integration, release 1.1 differs from 1.0 only in test mode and at the SRAMs:
+For integration, release 2.0 differs from 1.1 in its layout and in one timing mode, and a chip team must redo
+whatever it placed or timed against release 1.1's block:
+
+- The block is 590.24 um tall instead of 650.08 um, and its width is unchanged. The column bus pins stay at the
+  same x positions and move down with the top edge; the bottom-edge pins keep their places.
+- The partitions stand 59.84 um lower, with their lower left corners at (10 + 3,520 g, 478.72) um.
+- The feed points stay at x = 220 + 440 i on the bottom edge, but the lowest full-width met5 straps that carry
+  them are now at y = 23.66 um (VDD) and 27.06 um (VSS), and the drop figures below are the new layout's.
+- The SRAMs stand apart, SRAM 0 and SRAM 3 in bays beside the inner partitions' pins, so the block's obstructions
+  and its GDS differ everywhere below the partitions. The LEF abstract, Liberty views, netlist and SPEF are new,
+  with new cell names for every repair buffer.
+- The capture SDC times ``scan_en`` as an input with the shift budget (no case analysis on it), so its change
+  between the last shift edge and the first capture edge is checked, and the clock latencies at the partitions'
+  pins are the new layout's.
+
+Release 1.1 differed from 1.0 only in test mode and at the SRAMs:
 
 - In test mode the SRAMs are idle, so a scan test neither writes nor reads them, and their read data never reaches
   a chain (Test mode below).
@@ -96,10 +112,11 @@ Their exceptions name cells of the final netlists, so they belong with ``eoc_top
 Placement and pins
 ------------------
 
-The block is 14,080 um wide, the width of the matrix's 256 pixels of 55 um, and 650.08 um tall.
+The block is 14,080 um wide, the width of the matrix's 256 pixels of 55 um, and 590.24 um tall.
 It is placed in R0 with its top edge against the matrix.
 Every signal pin is a met2 shape 0.14 um wide and 0.49 um deep at the die edge.
-The positions below are pin centres in the block's coordinates, on the layout of run top-signoff-7.
+The positions below are pin centres in the block's coordinates, on the layout of run compact-7; the column pins
+lie on the top edge at y = 590.24 um.
 
 .. csv-table::
    :header: "Pins, in order from left to right", Edge, x (um), Pitch (um)
@@ -121,7 +138,7 @@ is 2.30 um inside a partition and varies from 1.84 to 2.76 um at the top's edge.
 Double column 5, for example, has ``col_valid[5]`` at x = 561.43 um, ``col_data[185]`` at 563.27 um,
 ``col_data[221]`` at 646.53 um and ``col_ready[5]`` at 648.83 um.
 
-The partition ``u_colgroup_g`` is placed in R0 with its lower left corner at (10 + 3,520 g, 538.56) um, so the
+The partition ``u_colgroup_g`` is placed in R0 with its lower left corner at (10 + 3,520 g, 478.72) um, so the
 four strips of 3,500 x 103.36 um keep 20 um channels and their top edges lie 8.16 um under the block's top edge.
 Its own pins, in its own coordinates:
 
@@ -148,8 +165,8 @@ The drop figures assume exactly these points.
 ======  ======  ====================  ======================  ======
 Rail    Layer   Strap centre y (um)   Feed points x (um)      Points
 ======  ======  ====================  ======================  ======
-VDD     met5    6.12                  220 + 440 i, i = 0..31  32
-VSS     met5    9.52                  220 + 440 i, i = 0..31  32
+VDD     met5    23.66                 220 + 440 i, i = 0..31  32
+VSS     met5    27.06                 220 + 440 i, i = 0..31  32
 ======  ======  ====================  ======================  ======
 
 The limit of 3% per rail is shared between the levels, because their drops add.

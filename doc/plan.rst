@@ -689,8 +689,13 @@ The grid keeps release 1.1's layers and pitches: met1 rails, met4 straps at 27.1
 wherever no macro stands, and met5 pairs at 54.4 um over the whole width.
 The upper band is boxed in by the SRAMs and the partitions, whose met4 stops the core straps, so its rows reach the
 grid only through a met5 pair inside the band.
-The met5 offset therefore puts one VDD and VSS pair in the middle of the upper band (VDD at y = 458.86 um), and the
-lowest straps, which carry the feed points, lie at y = 23.66 um (VDD) and 11.90 um (VSS).
+The met5 offset therefore puts one VDD and VSS pair in the middle of the upper band (VDD at y = 458.86 um), beside
+the clock spine. The lowest full-width pair, which carries the feed points, lies at y = 23.66 um (VDD) and
+27.06 um (VSS). A pair placed a quarter or three quarters of the way up the band moved the other pairs too, and the
+global route then overflowed at the inner SRAMs' lower corners, as did a spine with 900 um segments.
+In the crowded band the spine's first segments reach more than 0.5 ns of slew on the extracted wires at release
+1.1's pitch of 1,200 um, so the closing stage splits every segment over 0.45 ns with one more ``clkbuf_16`` for its
+farther loads, whose clock then comes about 0.15 ns later.
 The supply still enters only there, one feed point per rail every 440 um on the bottom edge.
 With the SRAMs apart, no stretch of the row is wider than one SRAM (683 um) without met4 straps from the bottom
 edge, against 1,426 um for an SRAM pair with its gap in release 1.1, and the partitions' straps are 60 um nearer

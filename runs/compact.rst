@@ -126,3 +126,39 @@ compact-6              a clkbuf_16 in series on each overloaded segment delayed 
 compact-6              12 and then 4 slew violations on rerouted nets, and a third full repair round left two
                        shorts that the extraction refused: one more repair round, then sizing the last drivers
 =====================  =====================================================================================
+
+Result against release 1.1
+--------------------------
+
+The compact top reached GDS in run compact-7 (working copy of commit 79c4d2f) and its whole sign-off ran once
+(compact-signoff-1). It is not signed off. Lines from that run's report::
+
+    FAIL  antenna      0 of 1 items passed
+    FAIL  electrical   33 of 37 items passed
+    FAIL  slack        94 of 96 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  goals        8 of 9 items passed
+    SIGNOFF FAIL eoc_top_compact (not signed off): 26 passed; failed: antenna, slack, electrical, goals, record
+
+==============================  ==========================  ==========================
+Figure                          Release 1.1 (close-5)       Compact top (compact-signoff-1)
+==============================  ==========================  ==========================
+die height, area                650.08 um, 9.153 mm2        590.24 um, 8.311 mm2
+setup at ss, func               +0.525 ns                   -0.231 ns
+hold at ff                      +0.145 ns                   +0.033 ns
+capture setup / hold            +10.777 / +0.156 ns         +10.654 / +0.034 ns
+flat setup, func at ss          +0.404 ns                   -0.187 ns (other modes not run)
+SRAM write side (flow report)   +2.113 ns                   +1.040 ns
+IR drop, top, worse rail        1.95% (with partition)      1.88% (top alone)
+power at the workload           94.78 mW                    96.04 mW
+clock arrival at ss, spread     7.24 ns, 1.46 ns            7.30 ns, 1.29 ns
+wire length                     1.864 m                     2.202 m
+cell area                       260,425 um2                 288,825 um2
+DRC, antenna                    0, 0                        0, 3 nets
+==============================  ==========================  ==========================
+
+What limits it: the series clkbuf_16 that the closing stage puts on the overloaded spine segments makes SRAM 3's
+capture clock later, which costs the setup and the SRAM write side; twin drivers that keep the balance changed the
+routing enough to leave shorts. The longer read and BIST routes cost wire, cells and 1.3 mW. Not run on the compact
+database: a clean-checkout ``make signoff``, ``signoff run --release``, and the own checks after flat timing.

@@ -82,3 +82,27 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    release-3, 0ebc60b, top ECO, signoff run --release on the ECO in close-5's checkout (PASS, 32 checks), +0.525, 0, +0.145, 0, 0, 14080 x 650.08, signoff-excerpts
    handoff-2, 0ebc60b, both, make handoff in close-5's checkout (release 1.1's views from the ECO's database), -, -, -, -, -, -, eco1
    ci-2, 0ebc60b, both, make ci in the working copy with the release 1.1 documents uncommitted (PASS, 10 minutes), -, -, -, -, -, -, -
+   releases-1, 14a5621, all, make signoff-releases-1 from an empty build folder beside the lock (PASS at eoc_colgroup, eoc_top and eoc_top_eco1; every own check passes on both tops), "+1.486 colgroup, +0.525 top and ECO", 0, "+0.096 colgroup, +0.145 top and ECO", 0, 0, "3500 x 103.36, 14080 x 650.08", compact
+   compact-trial-0, not committed, top, floorplan only before the review; a placement started then was stopped at the clock tree and deleted unread, -, -, -, -, -, 14080 x 582.08, compact
+   compact-trial-1, not committed, top, global route of bays / row / low (failed: overflow), "-0.17 bays", not recorded, not recorded, "165 / 28,706 / 1,405", not run, "14080 x 590.24, 576.64", compact
+   compact-trial-2, not committed, top, clock tree (failed: taps kept out of the regions), -, -, -, not run, not run, 14080 x 590.24, compact
+   compact-trial-3 to -5, not committed, top, placement (stopped: -7.45 / -6.22 / -5.52 ns placed), "-7.45 to -5.52", not recorded, not recorded, not run, not run, 14080 x 590.24, compact
+   compact-trial-6, not committed, top, global route of bays / row / low (failed: overflow), -1.37, -1.93, +0.27, "4,004 / 4,235 / 5,171", not run, "14080 x 590.24, 576.64", compact
+   compact-trial-7, not committed, top, global route with channels (failed: overflow over the partitions), -1.08, not recorded, not recorded, "3,234 / 4,767 / 6,468", not run, "14080 x 590.24, 576.64", compact
+   compact-trial-8 to -10, not committed, top, clock tree (stopped: 147170 repair buffers for port buffers kept out of their rows), -1.87, -55.41, +0.06, not run, not run, 14080 x 590.24, compact
+   compact-trial-11, not committed, top, global route of bays / row / low / free (failed: overflow), "-1.89 / -1.74 / -3.89 / -0.72", not recorded, not recorded, "749 / 1,272 / 2,604 / 322", not run, "14080 x 590.24, 576.64", compact
+   compact-trial-12, not committed, top, global route of F1 to F4 (F4 finished), "-2.38 to -0.79", not recorded, "+0.147 (F4, ff)", "97 / 149 / 226 / none", not run, "14080 x 598.40, 590.24", compact
+   compact-trial-13, not committed, top, global route of six variants of F4 (failed: overflow), "-1.97 to -0.18", not recorded, not recorded, "71 to 952", not run, "14080 x 590.24 to 603.84", compact
+   compact-trial-14, not committed, top, global route of F4 and wider channels (F4 finished again), "-2.15 / -1.61 / -0.80", not recorded, not recorded, "none / 212 / 1,117", not run, 14080 x 590.24, compact
+   compact-1, 35a2189, top, closing stage (failed: 20 nets over their antenna ratio), +0.624 (global route), 0, +0.147 (global route), 0, not run, 14080 x 590.24, compact
+   compact-2, 19ba0f4, top, closing stage (failed: 2 antenna nets; then 0.61 ns spine slew and 41 slew violations), -, -, -, 0, not run, 14080 x 590.24, compact
+   compact-3 and -4, f1d2cc0, top, global route with the supply pair moved (failed: overflow 100 and 165), -, -, -, "100 / 165", not run, 14080 x 590.24, compact
+   compact-5, not committed, top, global route with 900 um spine segments (failed: overflow 184), -, -, -, 184, not run, 14080 x 590.24, compact
+   compact-6, not committed, top, closing stage with the spine split (failed: 12 slew violations on rerouted nets), -, -, "+0.088 capture (ff)", 0, not run, 14080 x 590.24, compact
+   compact-7, 79c4d2f, top, whole compact flow to GDS (series spine split; 4 slew violations mended by sizing), -0.187 (flow), -0.187, +0.089 (flow, ff), 0, 0 (router), 14080 x 590.24, compact
+   compact-signoff-1, 79c4d2f, top compact, whole sign-off in the working copy (FAIL: slack, electrical, antenna, goals, record; 26 checks pass), -0.231, -0.231, +0.033, 0, 0, 14080 x 590.24, compact
+   compact-checks-1, 79c4d2f, both, own checks on the compact top (FAIL at the first: flat func at ss -0.187 ns; the rest not run), -0.187 (flat), -, -, -, -, -, compact
+   compact-8, e69fdb2 and 19fbdc8, top, closing stage with twin spine drivers (failed: 3 shorts and 57 antenna nets), -, -, -, 0, 3, 14080 x 590.24, compact
+   close-7 to close-9, 6b8b575 to 19fbdc8, all, make signoff from an empty build folder (stopped each time for a change of the closing stage), -, -, -, -, -, -, compact
+   handoff-3, 79c4d2f, both, make handoff in the working copy (release 2.0's views from compact-7), -, -, -, -, -, -, compact
+   ci-3 and ci-4, 79c4d2f and 2b29f68, both, make ci in a checkout (failed: compact floorplan check's orientations, then the early run read the database; both fixed), -, -, -, -, -, -, -

@@ -9,12 +9,10 @@ by hand.
 ==============================  ==================================================  ===================================
 Picture                         Content                                             Made by
 ==============================  ==================================================  ===================================
-``compact_final.png``           the whole routed compact top die (release 2.0)      ``make signoff``, {CLOSE_RUN}
-``compact_final_centre.png``    the centre of the compact top: SRAMs, bays,          ``make signoff``, {CLOSE_RUN}
+``compact_final.png``           the whole routed compact top die (release 2.0)      ``make compact``, compact-7
+``compact_final_centre.png``    the centre of the compact top: SRAMs, bays,          ``make compact``, compact-7
                                 channels, central block and the thin bands
-``compact_final_clock.png``     the clock spine of the compact top                  ``make signoff``, {CLOSE_RUN}
-``compact_global_route_``       the open router's congestion on the compact top's   ``make signoff``, {CLOSE_RUN}
-``congestion_centre.png``       global-routed DEF, centre
+``compact_final_clock.png``     the clock spine of the compact top                  ``make compact``, compact-7
 ``compact_trial_row_*.png``     placement and congestion of the dropped row plan    compact-trial-11, by hand
 ``compact_trial_low_*.png``     the same for the dropped 576.64 um column           compact-trial-11, by hand
 ``top_final_centre.png``        the centre of the routed top: SRAMs, central        ``make signoff``, close-2
