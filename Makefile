@@ -52,13 +52,26 @@ ci-signoff: $(ECO1_SRC)/design.json
 
 # Whole sign-off of release 2.0 from a clean build: the partition and the compact top, then the project's own
 # checks across them
-.PHONY: signoff signoff-compact own-checks-compact
-signoff: signoff-colgroup signoff-compact own-checks-compact
+# Each level's sign-off and the own checks run in turn whatever the one before gave, so that a failing run still
+# reports every check, and the target fails at the end if any of them failed.
+.PHONY: signoff signoff-compact signoff-compact-only own-checks-compact
+signoff:
+	@mkdir -p $(CHECKS_BUILD); status=0; rm -f $(CHECKS_BUILD)/signoff_steps.txt.new; \
+	for step in signoff-colgroup signoff-compact-only own-checks-compact; do \
+		if $(MAKE) $$step; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$result $$step" >> $(CHECKS_BUILD)/signoff_steps.txt.new; \
+	done; \
+	echo "make signoff:"; cat $(CHECKS_BUILD)/signoff_steps.txt.new; \
+	mv $(CHECKS_BUILD)/signoff_steps.txt.new $(CHECKS_BUILD)/signoff_steps.txt; exit $$status
 
 signoff-compact: compact signoff-colgroup
 	signoff run signoff/eoc_top_compact.toml $(SIGNOFF_FLAGS)
 
-own-checks-compact: signoff-compact
+# The top's sign-off alone, after the partition's in the same build folder
+signoff-compact-only: compact
+	signoff run signoff/eoc_top_compact.toml $(SIGNOFF_FLAGS)
+
+own-checks-compact: compact
 	$(MAKE) compact-own-checks
 
 # Whole sign-off of releases 1.0 and 1.1 from a clean build: both levels of release 1.0 and ECO 1, then the

@@ -16,11 +16,25 @@ COMPACT_CHECK_VARS = CHECKS_BUILD=$(COMPACT_CHECKS) SIM_BUILD=$(COMPACT_BUILD)/s
 .PHONY: compact-own-checks compact-flat-capture compact-floorplan-check compact-utilization compact-ir \
 	compact-floorplan-fault
 
+# Every check runs on a failing database too, so that the record shows them all. The target fails at the end if
+# any of them failed, and the summary lists each one's result.
+COMPACT_TOP_CHECKS = check-flat-timing compact-flat-capture check-sram-slack check-skew check-scan-chains \
+	check-scan-top check-reset-top
+COMPACT_LEVEL_CHECKS = check-scan-colgroup check-reset-colgroup compact-utilization compact-floorplan-check \
+	compact-floorplan-fault compact-ir
+
 compact-own-checks: $(COMPACT_BUILD)/final.def $(ECO1_SRC)/design.json
-	$(MAKE) $(COMPACT_CHECK_VARS) check-flat-timing compact-flat-capture check-sram-slack check-skew \
-		check-scan-chains check-scan-top check-reset-top
-	$(MAKE) SIM_BUILD=$(COMPACT_BUILD)/sims check-scan-colgroup check-reset-colgroup compact-utilization \
-		compact-floorplan-check compact-floorplan-fault compact-ir
+	@mkdir -p $(COMPACT_CHECKS)
+	@status=0; : > $(COMPACT_CHECKS)/summary.txt; \
+	for check in $(COMPACT_TOP_CHECKS); do \
+		if $(MAKE) $(COMPACT_CHECK_VARS) $$check; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$result $$check" >> $(COMPACT_CHECKS)/summary.txt; \
+	done; \
+	for check in $(COMPACT_LEVEL_CHECKS); do \
+		if $(MAKE) SIM_BUILD=$(COMPACT_BUILD)/sims $$check; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$result $$check" >> $(COMPACT_CHECKS)/summary.txt; \
+	done; \
+	echo "own checks of the compact top:"; cat $(COMPACT_CHECKS)/summary.txt; exit $$status
 
 # Capture mode, flat across both levels, on its own constraints
 # The netlist and parasitics are set for these targets as well, so that a run on its own times the compact top
