@@ -18,7 +18,11 @@ COMPACT_BANDS = $(if $(COMPACT_UPPER_BAND),COMPACT_UPPER_BAND=$(COMPACT_UPPER_BA
 	$(if $(COMPACT_GROUP_REGIONS),COMPACT_GROUP_REGIONS=$(COMPACT_GROUP_REGIONS)) \
 	$(if $(COMPACT_OUTER_WRITE_SIDE),COMPACT_OUTER_WRITE_SIDE=$(COMPACT_OUTER_WRITE_SIDE)) \
 	$(if $(COMPACT_SIDE_KEEPOUT),COMPACT_SIDE_KEEPOUT=$(COMPACT_SIDE_KEEPOUT)) \
-	$(if $(COMPACT_CENTRAL_CHANNEL),COMPACT_CENTRAL_CHANNEL=$(COMPACT_CENTRAL_CHANNEL))
+	$(if $(COMPACT_CENTRAL_CHANNEL),COMPACT_CENTRAL_CHANNEL=$(COMPACT_CENTRAL_CHANNEL)) \
+	$(if $(COMPACT_ANTENNA_GUARD),COMPACT_ANTENNA_GUARD=$(COMPACT_ANTENNA_GUARD)) \
+	$(if $(COMPACT_SPINE_PLAN),COMPACT_SPINE_PLAN=$(COMPACT_SPINE_PLAN))
+# Clock stage: release 1.0's script for the even spine, the compact top's own for the floorplan's
+COMPACT_CTS_SCRIPT = $(if $(filter floorplan,$(COMPACT_SPINE_PLAN)),flow/compact/cts.tcl,flow/top/cts.tcl)
 # The centre of the die in the pictures: the four SRAMs, the bays and the central block
 COMPACT_CENTRE_AREA = 3900 0 10180 600
 
@@ -86,11 +90,11 @@ $(COMPACT_BUILD)/reports/timing_%.txt: $(COMPACT_BUILD)/report.key $(COMPACT_BUI
 
 # Clock spine, tree and repair at both corners
 $(COMPACT_BUILD)/cts.key: $(COMPACT_BUILD)/place.key FORCE
-	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) flow/top/cts.tcl flow/top/sram_clocks.tcl \
-		flow/clock_spine.tcl
+	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(COMPACT_SETTINGS) $(COMPACT_CTS_SCRIPT) \
+		flow/compact/spine.tcl flow/top/sram_clocks.tcl flow/clock_spine.tcl
 
 $(COMPACT_BUILD)/cts.def: $(COMPACT_BUILD)/cts.key $(COMPACT_BUILD)/place.def
-	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/cts.log flow/top/cts.tcl > /dev/null \
+	$(COMPACT_ENV) $(COMPACT_BANDS) $(PNR_RUN) -log $(COMPACT_BUILD)/cts.log $(COMPACT_CTS_SCRIPT) > /dev/null \
 		|| (tail -20 $(COMPACT_BUILD)/cts.log; exit 1)
 
 # Global route, repair on its wires and antenna diodes
@@ -113,10 +117,10 @@ $(COMPACT_BUILD)/route.def: $(COMPACT_BUILD)/route.key $(COMPACT_BUILD)/global_r
 # Closing ECO stage: electrical and timing repair on the extracted routes, the changed nets routed again
 $(COMPACT_BUILD)/eco.key: $(COMPACT_BUILD)/route.key FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) $(COMPACT_SETTINGS) \
-		$(COMPACT_CAPTURE_SDC) flow/compact/eco.tcl
+		$(COMPACT_CAPTURE_SDC) flow/compact/eco.tcl flow/compact/spine.tcl flow/clock_spine.tcl
 
 $(COMPACT_BUILD)/eco.def: $(COMPACT_BUILD)/eco.key $(COMPACT_BUILD)/route.def
-	$(COMPACT_ENV) CAPTURE_SDC=$(COMPACT_CAPTURE_SDC) $(PNR_RUN) -log $(COMPACT_BUILD)/eco.log flow/compact/eco.tcl \
+	$(COMPACT_ENV) $(COMPACT_BANDS) CAPTURE_SDC=$(COMPACT_CAPTURE_SDC) $(PNR_RUN) -log $(COMPACT_BUILD)/eco.log flow/compact/eco.tcl \
 		> /dev/null \
 		|| (tail -20 $(COMPACT_BUILD)/eco.log; exit 1)
 

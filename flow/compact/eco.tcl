@@ -4,6 +4,8 @@ set corners {slow fast}
 source flow/top/load.tcl
 source flow/compact/settings.tcl
 source flow/top/reports.tcl
+source flow/clock_spine.tcl
+source flow/compact/spine.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
 # The stage reads the capture constraints, in which scan_en is free. The layout's earlier stages time the scan side
@@ -62,45 +64,60 @@ global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -hold -hold_margin $capture_hold_margin
 
-# Spine segments
+# Spine segments of the even plan
 # The upper band over the SRAMs is crowded, and on the extracted wires the spine's first segment left of the trunk
 # reached 0.61 ns of slew at release 1.1's pitch. A segment over spine_split_slew gets a clkbuf_16 that takes its
 # farther half of loads, placed between them and the driver. Those loads' clock then comes about 0.15 ns later at
 # the slow corner, which the timing of the final database includes.
-foreach net [$block getNets] {
-    if {![string match clock_spine_*_net [$net getName]]} {
-        continue
-    }
-    set driver {}
-    set loads {}
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+if {$spine_plan eq "even"} {
+    foreach net [$block getNets] {
+        if {![string match clock_spine_*_net [$net getName]]} {
             continue
         }
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list $x $y $pin]
+        set driver {}
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $pin]
+        }
+        if {$worst <= $spine_split_slew || $driver eq {} || [llength $loads] < 2} {
+            continue
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        set loads [lsort -real -index 0 [lmap load $loads {list [expr {abs([lindex $load 0] - $driver_x)}] {*}$load}]]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
+        set location [list [ord::dbu_to_microns [expr {round(($driver_x + $far_x) / 2.0)}]] \
+            [ord::dbu_to_microns $driver_y]]
+        # The spine's cells are dont_touch since the tree was built; the loads are freed for the split alone
+        set far_cells [lmap load $far {get_cells -of_objects [lindex $load 3]}]
+        unset_dont_touch $far_cells
+        insert_buffer -buffer_cell $spine_buffer -load_pins [lmap load $far {lindex $load 3}] -location $location \
+            -buffer_name [$net getName]_split -net_name [$net getName]_split
+        set_dont_touch $far_cells
+        puts [format "eco: %s at %.3f ns, %d of its loads moved behind a new %s" [$net getName] $worst [llength $far] \
+            $spine_buffer]
     }
-    if {$worst <= $spine_split_slew || $driver eq {} || [llength $loads] < 2} {
-        continue
+}
+
+# Antenna guard on the repaired nets
+if {$antenna_guard} {
+    set sram_spans [compact_sram_spans $spine_sram_clearance]
+    set met5_thickness [ord::dbu_to_microns [lindex [[[[ord::get_db] getTech] findLayer met5] getThickness] 1]]
+    set guards [compact_antenna_guard eco_antenna_guard [lrange $sram_spans 1 2] $met5_thickness \
+        $antenna_guard_ratio $antenna_guard_buffer]
+    foreach inst $guards {
+        set_dont_touch [sta::db_to_sta_inst $inst]
     }
-    lassign [$driver getLocation] driver_x driver_y
-    set loads [lsort -real -index 0 [lmap load $loads {list [expr {abs([lindex $load 0] - $driver_x)}] {*}$load}]]
-    set far [lrange $loads [expr {[llength $loads] / 2}] end]
-    set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far])}]
-    set location [list [ord::dbu_to_microns [expr {round(($driver_x + $far_x) / 2.0)}]] \
-        [ord::dbu_to_microns $driver_y]]
-    # The spine's cells are dont_touch since the tree was built; the loads are freed for the split alone
-    set far_cells [lmap load $far {get_cells -of_objects [lindex $load 3]}]
-    unset_dont_touch $far_cells
-    insert_buffer -buffer_cell $spine_buffer -load_pins [lmap load $far {lindex $load 3}] -location $location \
-        -buffer_name [$net getName]_split -net_name [$net getName]_split
-    set_dont_touch $far_cells
-    puts [format "eco: %s at %.3f ns, %d of its loads moved behind a new %s" [$net getName] $worst [llength $far] \
-        $spine_buffer]
+    global_connect
+    puts "eco: [llength $guards] antenna guards on the repaired nets"
 }
 
 puts [format "eco: capture hold WNS %.3f ns at the slow corner, %.3f ns at the fast one" \

@@ -32,8 +32,9 @@ add_pdn_stripe -grid core_grid -layer met4 -width $met4_width -pitch $met4_pitch
 
 # The upper band is boxed in by the SRAMs and the partitions, whose met4 stops the core straps, so its rows reach
 # the grid only through a met5 strap inside it. The pitch stays release 1.1's, and the offset puts one VDD and VSS
-# pair in the middle of the band. A pair a quarter or three quarters of the way up moved the other pairs too, and
-# the global route then overflowed at the inner SRAMs' lower corners (165 and 100 tracks) where it had finished.
+# pair in the band at a fixed height above the SRAMs, the middle of the 36.32 um band. A pair a quarter or three
+# quarters of the way up moved the other pairs too, and the global route then overflowed at the inner SRAMs' lower
+# corners (165 and 100 tracks) where it had finished, so a taller band keeps the pairs where they were.
 set met5_width 1.6
 set met5_pitch 54.4
 set met5_spacing 1.8
@@ -48,7 +49,7 @@ foreach inst [$block getInsts] {
     }
 }
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-set vdd_centre [expr {($sram_top + $colgroup_bottom) / 2.0 - ($met5_spacing + $met5_width) / 2.0}]
+set vdd_centre [expr {$sram_top + $met5_pair_above_srams}]
 set met5_offset [expr {fmod($vdd_centre - $core_bottom, $met5_pitch)}]
 set met5_offset [expr {0.01 * round(100 * $met5_offset)}]
 puts [format "grid: met5 pairs every %.1f um from %.2f um, one pair at %.2f um in the upper band" \

@@ -19,6 +19,8 @@ set lower_band 23.0
 # an inner SRAM, and it holds the routes to the top-edge pins, the clock spine and a met5 supply pair. No logic is
 # placed over the SRAMs. The trials overflowed over the inner SRAMs with 29.42 um here and 30.04 um below.
 set upper_band 36.0
+# The grid's met5 VDD strap of the band stands this far above the SRAMs' top edge
+set met5_pair_above_srams 16.46
 if {[info exists ::env(COMPACT_UPPER_BAND)]} {
     set upper_band $::env(COMPACT_UPPER_BAND)
 }
@@ -63,5 +65,37 @@ if {[info exists ::env(COMPACT_OUTER_WRITE_SIDE)]} {
     set outer_write_side $::env(COMPACT_OUTER_WRITE_SIDE)
 }
 
-# Clock spine segments over this slew at the slow corner on the extracted wires are split by the closing stage
+# Clock spine
+# "even" keeps release 1.1's even pitch, with the closing stage splitting every segment over spine_split_slew;
+# "floorplan" sets the repeaters out from the floorplan in the compact clock stage (Clock, power and pins in the
+# plan). The floorplan plan's layouts have not passed global route yet, so the even one stays the default.
+set spine_plan even
+if {[info exists ::env(COMPACT_SPINE_PLAN)] && $::env(COMPACT_SPINE_PLAN) ne ""} {
+    set spine_plan $::env(COMPACT_SPINE_PLAN)
+}
 set spine_split_slew 0.45
+# Segments are at most this long, which kept the slowest on the placement estimate near 0.36 ns at the slow corner
+# (about 0.44 ns extracted), and their repeaters stand this far clear of the SRAMs' sides.
+set spine_segment_max 1150.0
+set spine_sram_clearance 10.0
+set spine_site_step 10.0
+# A tap farther than this from the spine gets a branch buffer on the spine, so that the segment carries no stub
+# down the bays and channels
+set spine_branch_distance 40.0
+# The stage stops if a segment's slew on the placement estimate passes this figure, the 0.5 ns limit less the
+# fifth that the plan keeps for extraction
+set spine_estimate_limit 0.40
+# The end segments come down to the far partitions' pins on the lower layers, whose estimate reads high: 0.386 and
+# 0.393 ns placed against 0.340 and 0.353 ns extracted in the last layout at release 1.1's pitch
+set spine_end_estimate_limit 0.45
+
+# Antenna guard
+# A net that crosses an inner SRAM lands its met5 on the gates beyond it. Its gates must hold the side area of
+# that met5 at the ratio that one diode allows (2,774 at diode_2's 0.4347 um2 of diffusion, taken as 2,400), or a
+# buf_8 takes its loads beyond the SRAM.
+set antenna_guard 0
+if {[info exists ::env(COMPACT_ANTENNA_GUARD)] && $::env(COMPACT_ANTENNA_GUARD) ne ""} {
+    set antenna_guard $::env(COMPACT_ANTENNA_GUARD)
+}
+set antenna_guard_ratio 2400.0
+set antenna_guard_buffer sky130_fd_sc_hd__buf_8
