@@ -16,8 +16,8 @@ COMPACT_CHECK_VARS = CHECKS_BUILD=$(COMPACT_CHECKS) SIM_BUILD=$(COMPACT_BUILD)/s
 .PHONY: compact-own-checks compact-flat-capture compact-floorplan-check compact-utilization compact-ir \
 	compact-floorplan-fault
 
-# Every check runs on a failing database too, so that the record shows them all. The target fails at the end if
-# any of them failed, and the summary lists each one's result.
+# Every check runs on a failing database too, each of its modes and corners as well (-k), so that the record
+# shows them all. The target fails at the end if any of them failed, and the summary lists each one's result.
 COMPACT_TOP_CHECKS = check-flat-timing compact-flat-capture check-sram-slack check-skew check-scan-chains \
 	check-scan-top check-reset-top
 COMPACT_LEVEL_CHECKS = check-scan-colgroup check-reset-colgroup compact-utilization compact-floorplan-check \
@@ -27,11 +27,11 @@ compact-own-checks: $(COMPACT_BUILD)/final.def $(ECO1_SRC)/design.json
 	@mkdir -p $(COMPACT_CHECKS)
 	@status=0; : > $(COMPACT_CHECKS)/summary.txt; \
 	for check in $(COMPACT_TOP_CHECKS); do \
-		if $(MAKE) $(COMPACT_CHECK_VARS) $$check; then result=pass; else result=FAIL; status=1; fi; \
+		if $(MAKE) -k $(COMPACT_CHECK_VARS) $$check; then result=pass; else result=FAIL; status=1; fi; \
 		echo "$$result $$check" >> $(COMPACT_CHECKS)/summary.txt; \
 	done; \
 	for check in $(COMPACT_LEVEL_CHECKS); do \
-		if $(MAKE) SIM_BUILD=$(COMPACT_BUILD)/sims $$check; then result=pass; else result=FAIL; status=1; fi; \
+		if $(MAKE) -k SIM_BUILD=$(COMPACT_BUILD)/sims $$check; then result=pass; else result=FAIL; status=1; fi; \
 		echo "$$result $$check" >> $(COMPACT_CHECKS)/summary.txt; \
 	done; \
 	echo "own checks of the compact top:"; cat $(COMPACT_CHECKS)/summary.txt; exit $$status

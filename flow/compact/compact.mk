@@ -164,12 +164,14 @@ $(eval $(call compact_picture,final_clock_centre,final,PICTURE_CLOCK=1 PICTURE_A
 $(eval $(call compact_picture,global_route,global_route,))
 
 # Congestion maps of the global route
-$(COMPACT_BUILD)/global_route_congestion.png: $(COMPACT_BUILD)/global_route.def $(CONGESTION_INPUTS)
-	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) flow/top/congestion.tcl > $(COMPACT_BUILD)/congestion.log 2>&1 \
+# They are drawn with ten rounds of the open router's rip-up, as for the trials: with fifty, the map of the whole
+# die did not finish within the picture's ten minutes (compact-9).
+$(COMPACT_BUILD)/global_route_congestion.png: $(COMPACT_BUILD)/global_route.def flow/compact/trial_congestion.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) flow/compact/trial_congestion.tcl > $(COMPACT_BUILD)/congestion.log 2>&1 \
 		&& test -s $@ || (tail -20 $(COMPACT_BUILD)/congestion.log; exit 1)
 
-$(COMPACT_BUILD)/global_route_congestion_centre.png: $(COMPACT_BUILD)/global_route.def $(CONGESTION_INPUTS)
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="$(COMPACT_CENTRE_AREA)" $(PICTURE_RUN) flow/top/congestion.tcl \
+$(COMPACT_BUILD)/global_route_congestion_centre.png: $(COMPACT_BUILD)/global_route.def flow/compact/trial_congestion.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="$(COMPACT_CENTRE_AREA)" $(PICTURE_RUN) flow/compact/trial_congestion.tcl \
 		> $(COMPACT_BUILD)/congestion_centre.log 2>&1 && test -s $@ \
 		|| (tail -20 $(COMPACT_BUILD)/congestion_centre.log; exit 1)
 

@@ -383,7 +383,8 @@ extract_corners eco
 report_stage eco
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$violations > 0} {
-    error "$violations slew or capacitance violations left after the ECO"
+    report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical_left.txt
+    error "$violations slew or capacitance violations left after the ECO, see $reports/eco_electrical_left.txt"
 }
 
 write_db $build/eco.odb

@@ -1,4 +1,4 @@
-# Congestion map of a trial floorplan of the compact top, drawn by OpenROAD's viewer
+# Congestion map of the compact top, drawn by OpenROAD's viewer
 
 # The picture runs global routing on the clock tree's DEF with the flow's layers and adjustment, ahead of the
 # flow's own global route and its repair, so that a floorplan whose route overflows is drawn too. The open router
@@ -55,9 +55,9 @@ proc draw {} {
     set caption_height [expr {0.12 * ($top - $bottom)}]
     add_label -position [list [expr {$left + 0.01 * ($right - $left)}] [expr {$bottom - 0.5 * $caption_height}]] \
         -anchor "left center" -color white -size 14 \
-        "eoc_top trial [file tail [file dirname $::env(PICTURE_DEF)]]: global-route congestion computed on\
-        [file tail $::env(PICTURE_DEF)], usage over capacity per $gcell um GCell in the worse direction, blocked\
-        tracks counted as used"
+        "eoc_top [file tail [file dirname $::env(PICTURE_DEF)]]: global-route congestion recomputed by the open\
+        router on [file tail $::env(PICTURE_DEF)], usage over capacity per $gcell um GCell in the worse direction,\
+        blocked tracks counted as used"
 
     save_image -area [list $left [expr {$bottom - $caption_height}] $right $top] -width $width $::env(PICTURE_PNG)
     if {![file exists $::env(PICTURE_PNG)] || [file size $::env(PICTURE_PNG)] == 0} {
