@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before any design work, by review
 each fault that they showed with a failing case was fixed in the plan (R1 to R11).
 Later changes to the architecture got the same review (S1 to S6), and so did ECO 1 of release 1.1, reviewed from
 the specification and the change alone before its patch was written (E1 to E6). The compact top of release 2.0
-was reviewed from the specification and its floorplan section alone before its first placement (C1 to C9).
+was reviewed from the specification and its floorplan section alone before its first placement (C1 to C9), and
+its first sign-off led to the findings A to G.
 The bench, the project's own checks, the sign-off runs and the hand-off found further faults (F1 to F29), and
 the mutation check found mutants that no test killed (M1 to M6).
 
@@ -228,8 +229,9 @@ is timed, and the gates are added on the routed top of release 1.0.
      - None in ECO 1, since its capture mode holds ``scan_en`` at 0. Fixed in release 2.0: the compact top's capture
        mode leaves ``scan_en`` free with the shift budget, so its paths to every scan enable are timed. On release
        1.0's netlist that mode read -0.554 ns of hold (ss) from ``scan_en`` into the register port's side, which the
-       flow's merged mode clocks by ``reg_clk``; the compact top's closing stage repairs it on the capture
-       constraints.
+       flow's merged mode clocks by ``reg_clk``. The compact top's closing stage repairs hold on the capture
+       constraints. Its 77 buffers sit on ``col_ready`` outputs and other nets, none on ``scan_en``, and capture
+       hold passed at +0.034 ns in compact-signoff-1.
      - capture mode of the compact sign-off, flat capture timing
    * - E6
      - The integration notes still say that nothing holds the SRAMs in test mode and that capture has no mode, the
@@ -322,6 +324,80 @@ Review of the compact floorplan
      - At 440 um the block was 60% full after placement once it held the ECC lanes, so it is sized at 25%, which
        gives 520 um.
      - utilization reports of the trials
+
+
+Findings on the compact top after its first sign-off
+----------------------------------------------------
+
+Compact-7's floorplan, scripts, pictures and run record were read again after its first whole sign-off
+(compact-signoff-1), and its final database was measured by class and by band (run record "Compact top and
+release 2.0", section "Closing release 2.0, first round"). Rows A to G are what that reading found. No reviewer
+outside the layout has yet read the changed spine section of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - A
+     - The spine kept release 1.1's even pitch, which put repeaters over SRAM 0 and SRAM 3 and hung the lower
+       band's read-capture taps on the segments, with stubs of 450 um and more. Two segments reached 0.61 and
+       0.57 ns extracted, and the closing stage's series split made SRAM 3's read capture 0.5 ns later (setup
+       -0.231 ns) and clocked the read capture of SRAM 0 and SRAM 3 up to 0.499 ns after their ``clk1``.
+     - serious
+     - Open. The compact clock stage sets out the spine from the floorplan (repeaters off the SRAMs, segments of
+       at most 1,150 um, branch buffers for the lower band's taps) and reads 0.31 to 0.42 ns on the estimate.
+       On the 590.24 um outline its layouts stopped at global route with one track too few at the inner SRAMs'
+       lower corners, so it is an option and not yet the default.
+     - compact-s1 to compact-s3, compact-b3, compact-checks-3
+   * - B
+     - The upper band was thought to be at its last track over the inner SRAMs. Counted on the routed
+       database it is at about 70%, and the lower band at the same cut at 78 to 80%, where the global route's
+       last over-full edges lie. Met5 over an SRAM is half used, since a net can use it only when both its ends
+       lie beyond the macro.
+     - serious
+     - Open. A taller upper band (44.48 um, 598.40 um die) routed with the new spine; a lower band one SRAM grid
+       step taller moved the grid's pairs and overflowed. The die-area goal stays at the 590.24 um aim until a
+       taller outline is signed off.
+     - compact-b1 to compact-b3, track use of compact-7
+   * - C
+     - Three nets land about 700 um of met5 across an inner SRAM on one small gate, over the side-area ratio,
+       which one diode cannot lift far enough. The router's own antenna check passes them, so the closing stage
+       never saw them.
+     - serious
+     - Open. A guard at the clock stage (a ``buf_8`` beyond the SRAM for 67 nets, 30 lone buffers sized up)
+       either crowded the SRAMs' corners or, among the loads, cost 1.2 ns of setup. It is an option, not the
+       default.
+     - compact-s1, compact-s2, antenna of compact-signoff-1
+   * - D
+     - Nine pins up to 0.615 ns of slew, all on nets that the closing stage rerouted after the spine split.
+     - minor
+     - Open, with A: the floorplan spine needs no split and no reroute of its loads.
+     - electrical of compact-signoff-1
+   * - E
+     - Cell area 288,825 um2 against the goal of 273,446. By class, the column bus's hold repair at ff grew by
+       18,203 um2 (2,298 input buffers resized to delay cells, against 18 failing endpoints in release 1.0's global
+       route), and all repair buffers by 15,367 um2.
+     - minor
+     - Open. The goal is not corrected: the largest class is an unexplained repair, not one that the plan's
+       estimate left out. Its cause at ff is the next thing to find.
+     - cell area by class of compact-7
+   * - F
+     - The own checks stopped at the first failure, so a failing database left the rest unreported.
+     - minor
+     - Fixed. Each check runs and is listed as pass or FAIL, and the target fails at the end. ``make signoff``
+       runs both sign-offs and the own checks in turn in the same way.
+     - compact-checks-3
+   * - G
+     - The global route's congestion map of the kept floorplan was not among the committed pictures.
+     - minor
+     - Fixed: the maps of compact-7's global route, of the whole die and of its centre, are among the committed
+       pictures.
+     - compact-7 rebuilt in this round
 
 
 Found by runs and tests

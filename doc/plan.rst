@@ -696,6 +696,41 @@ global route then overflowed at the inner SRAMs' lower corners, as did a spine w
 In the crowded band the spine's first segments reach more than 0.5 ns of slew on the extracted wires at release
 1.1's pitch of 1,200 um, so the closing stage splits every segment over 0.45 ns with one more ``clkbuf_16`` for its
 farther loads, whose clock then comes about 0.15 ns later.
+
+That even pitch put repeaters over SRAM 0 and SRAM 3, and hung the read-capture taps of the lower band on the
+spine's segments, so a segment carried stubs of 450 um or more down the bays.
+In run compact-7 the segments with such stubs reached 0.53 ns on the placement estimate and 0.61 ns extracted, and
+the split made SRAM 3's read capture 0.5 ns later, which cost 0.23 ns of setup.
+The compact top's own clock stage therefore can set the spine out from the floorplan instead
+(``COMPACT_SPINE_PLAN=floorplan``), which is still an option because none of its layouts has been signed off.
+Each repeater then stands over a bay, a channel, the central block or the open area, at least 10 um clear of
+every SRAM's side, and each segment is at most 1,150 um long.
+Of the repeater plans that meet both rules, the stage takes the one with the fewest segments and then the shortest
+longest segment.
+A tap in the lower band gets a branch buffer on the spine above the nearest bay or channel, and is padded there.
+The estimate of each segment must stay under 0.40 ns, a fifth under the limit, and 0.45 ns for the two end segments,
+whose lower layers read high on the estimate (0.386 ns placed against 0.340 ns extracted in compact-7).
+
+The segments as placed in run compact-s1 (slow corner, placement estimate):
+
+=========================  ==================  =========  =====  =======  =======  ========
+Segment                    From, to (x, um)    Length um  Loads  Pin pF   Wire pF  Slew ns
+=========================  ==================  =========  =====  =======  =======  ========
+trunk (``clock_root``)     6,590 to 7,055      924        8      0.04     0.17     0.323
+left 0                     6,963 to 6,020      946        2      0.01     0.18     0.308
+left 1                     6,020 to 5,135      910        8      0.04     0.18     0.338
+left 2                     5,139 to 4,000      1,144      4      0.02     0.22     0.376
+left 3                     4,000 to 2,858      1,144      2      0.01     0.22     0.365
+left 4 (to partition 0)    2,858 to 1,732      1,145      2      0.03     0.20     0.416
+right 0                    6,972 to 8,061      1,095      4      0.02     0.21     0.362
+right 1                    8,060 to 8,939      923        8      0.04     0.18     0.341
+right 2                    8,936 to 10,063     1,132      4      0.02     0.22     0.372
+right 3                    10,058 to 11,184    1,126      2      0.01     0.22     0.358
+right 4 (to partition 3)   11,179 to 12,293    1,132      2      0.03     0.19     0.410
+=========================  ==================  =========  =====  =======  =======  ========
+
+Length is the half perimeter of the segment's pins. The extracted figures of the routed trial are in the run
+record "Compact top and release 2.0", section "Closing release 2.0, first round".
 The supply still enters only there, one feed point per rail every 440 um on the bottom edge.
 With the SRAMs apart, no stretch of the row is wider than one SRAM (683 um) without met4 straps from the bottom
 edge, against 1,426 um for an SRAM pair with its gap in release 1.1, and the partitions' straps are 60 um nearer

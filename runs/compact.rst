@@ -104,9 +104,12 @@ Closing stage
 -------------
 
 ``flow/compact/eco.tcl`` runs on the routed database with the capture constraints, in which ``scan_en`` is free.
-It repairs slew and capacitance on the extracted wires, and repairs the hold from the ``scan_en`` port to the scan
-enables of the register port's side, which the flow's merged mode clocks by ``reg_clk`` and so never repaired:
+It repairs slew and capacitance on the extracted wires, and repairs hold on the capture constraints:
 77 hold buffers, capture hold then +0.406 ns at ss and +0.088 ns at ff on the router's extraction.
+This record first said that those buffers mend the hold from the ``scan_en`` port. A count of the final database
+by net (``flow/compact/area_classes.tcl``, below) found none on ``scan_en``: 58 are on ``col_ready`` outputs of
+groups 0 and 3 and one of group 2, 14 on packet-bus and write-side nets, 2 on the read side, 2 on scan chains and
+1 on a reset. Capture mode's output budgets are the ones the flow's merged mode does not repair.
 The first complete runs showed, in turn:
 
 =====================  =====================================================================================
@@ -162,3 +165,121 @@ What limits it: the series clkbuf_16 that the closing stage puts on the overload
 capture clock later, which costs the setup and the SRAM write side; twin drivers that keep the balance changed the
 routing enough to leave shorts. The longer read and BIST routes cost wire, cells and 1.3 mW. Not run on the compact
 database: a clean-checkout ``make signoff``, ``signoff run --release``, and the own checks after flat timing.
+
+Closing release 2.0, first round
+--------------------------------
+
+Compact-7 was read before any new layout, with two report scripts run on its final database: the cell area by
+class (``flow/compact/area_classes.tcl``, which matches sign-off's 288,824.5 um2 exactly by counting every core
+cell and antenna cell) and the routed wires across each band (``flow/compact/track_use.tcl``).
+
+===================================================  ============  ============  ==========
+Cell area by class (um2)                              Release 1.1   Compact-7     Change
+===================================================  ============  ============  ==========
+synthesized units, scan twins, resizing, remapping    161,539       157,554       -3,985
+port buffers resized to delay cells (column bus)      344           15,031        +14,687
+hold buffers, column bus                              5,151         8,667         +3,516
+hold buffers, other groups                            9,024         6,162         -2,862
+repair buffers, read side                             6,585         14,853        +8,268
+repair buffers, buffers' local nets, credits, BIST,   10,200        19,594        +9,394
+error injection
+repair buffers, packet buses and write side           22,756        18,864        -3,892
+repair buffers, other groups                          17,672        19,268        +1,596
+port buffers, other                                   20,313        20,009        -304
+clock spine, padding, leaves                          6,510         7,347         +837
+antenna diodes, repeaters and load gates              332           1,475         +1,143
+total                                                 260,425       288,825       +28,400
+===================================================  ============  ============  ==========
+
+The largest growth is hold on the column bus at ff (+18,203 um2): the global route's hold repair found 2,469
+failing endpoints (worst -0.146 ns at ``u_colgroup_3/col_data[616]``), where release 1.0's found 18, and resized
+2,298 column-bus input buffers to delay cells. Its cause is not yet known. The repair buffers of the longer read,
+BIST, credit and error-injection routes and the buffers' local nets grew by 17,662 um2 and those of the packet
+buses fell by 3,891 um2, so all repair buffers together grew by 15,367 um2, a little over the 13,021 um2 (5%) that
+the plan allowed them. The cell-area goal is not corrected, since the largest class is an unexplained repair and not a class
+that the estimate left out.
+
+Track use at the final route, nets across the cut against free horizontal tracks on met1, met3 and met5:
+
+===========================  ==================  =====================  ==================
+Cut                          Lower band          Over the SRAM (met5)   Upper band
+===========================  ==================  =====================  ==================
+SRAM 1 (x = 6,378)           69 of 89 (78%)      49 of 100              98 of 143 (69%)
+SRAM 2 (x = 7,702)           71 of 89 (80%)      52 of 100              101 of 143 (71%)
+bays, channels, central      28 to 71            4 to 29                35 to 89
+===========================  ==================  =====================  ==================
+
+So the upper band is no longer the tight one: the global route's last over-full edges (5, one track each) lie in the
+lower band at the inner SRAMs' inner lower corners, where the captured words turn into the channels. Met5 over the
+macro is half used. It has 122 tracks over an SRAM, of which the grid's pairs block 22, and a net can only use it
+when both its ends lie beyond the macro, since the SRAM obstructs met1 to met4 over its whole area and has its pins
+on met4 at its sides.
+
+The router's own antenna check passes compact-7's final database, where sign-off's finds three met5 nets over the
+side-area ratio. Each lands about 700 um of met5 across an inner SRAM on one small gate (a ``dlygate4sd3_1``
+repeater of the router's antenna repair, a ``clkbuf_1`` and a ``buf_2``), and one diode cannot lift the allowed
+ratio that far (2,774 at most). The flow's check therefore cannot stand for sign-off's on these nets.
+
+Trials of this round, all from the same placement (identical to compact-7's), to global route:
+
+=============  ===============================================================  =========  ===================
+Run            What changed                                                     CTS WNS    Global route
+=============  ===============================================================  =========  ===================
+compact-s1     floorplan spine (below), antenna guard beside the SRAMs          +0.760     stopped, 5 edges
+compact-s2     as s1, guard among the far loads                                 -1.195     stopped
+compact-s3     floorplan spine alone                                            +0.342     stopped, 6 edges
+compact-b1     as s1 on an upper band of 44.48 um (598.40 um die)               +0.762     -1.229 after repair
+compact-b2     as s2 on a lower band of 30.04 um (598.40 um die)                +0.676     stopped, 24 edges
+compact-b3     floorplan spine alone on an upper band of 44.48 um              +0.760     none, +0.622 / +0.109
+=============  ===============================================================  =========  ===================
+
+The floorplan spine (Clock, power and pins in the plan) sets its repeaters over bays, channels and the central block
+and gives the lower band's read-capture taps branch buffers on the spine. Its segments read 0.308 to 0.376 ns on the
+placement estimate, and 0.410 and 0.416 ns for the two end segments, against 0.53 ns for compact-7's worst; the far
+partitions' pins come 0.13 to 0.31 ns earlier than in compact-7. Every layout with it stopped at global route on the
+590.24 um outline, with one track too few on 5 or 6 edges at the inner SRAMs' lower corners, which compact-7's route
+had passed with the same 5 edges. The antenna guard (a ``buf_8`` taking the loads beyond an inner SRAM for the 67
+nets whose gates are too small for its met5, and 30 lone buffers sized up) added pins at those corners (s1), or cost
+1.2 ns of setup where it stood among the loads (s2). In b1 the taller upper band routed, but a net from SRAM 1's
+lower corner to the ECC checker detoured through 0.46 pF and missed setup by 1.229 ns, which points at the lower
+band again. The lower band grown by one SRAM grid step (b2) moved the grid's met5 pairs with the SRAMs, and the
+route then overflowed in the upper band at the partitions' gap.
+
+Compact-b3 is the first layout with the floorplan spine that routes: no overflow at global route, setup +0.622 ns
+at ss and hold +0.109 ns at ff after repair, on a 598.40 um die. The router left 3 met2 spacing faults and 43
+antenna nets for the closing stage, which cleared the faults and brought the antennas to 6 after its diode rounds,
+then ended with one slew or capacitance violation on the extraction after fill and stopped without a final
+database (the stage now writes the violators to a report before it stops). Its global route's congestion map is
+among the pictures of this round.
+
+The default flow was run again from the floorplan (compact-9) and gave compact-7's layout exactly: the same
+placement checksum, final setup -0.187 ns at ss and 29,634 cells. The own checks then ran on it in full for the
+first time (compact-checks-3). Ten of thirteen pass, among them flat capture timing, the scan chains (16 chains of
+1,552 to 1,553 flops), the scan flush and the four-state reset on both netlists, the floorplan check with its seven
+faults and the IR sum. Three fail:
+
+.. code-block:: text
+
+   FAIL flat timing func_ss_100C_1v60: setup WNS -0.187 ns, hold WNS 0.401 ns
+   FAIL flat timing bist_ss_100C_1v60: setup WNS -0.187 ns, hold WNS 0.401 ns
+   FAIL SRAM slack under 1.25 ns: SRAM 3 write side 1.040 ns
+   FAIL ss_100C_1v60: SRAM 0 capture clock 0.499 ns after clk1, SRAM 3 capture clock 0.383 ns after clk1
+   FAIL ff_n40C_1v95: SRAM 0 capture clock 0.177 ns after clk1, SRAM 3 capture clock 0.136 ns after clk1
+
+The last two show what the series split of the spine costs beyond setup: the read capture of the outer SRAMs now
+trails their ``clk1``. The first run of the checks (compact-checks-2) stopped flat timing at its first mode, so
+each check's modes and corners now run to the end as well.
+
+Pictures of this round, each the open router's global route recomputed on the flow's global-route DEF with ten
+rounds of rip-up (``flow/compact/trial_congestion.tcl``, which ``make compact`` now uses for these maps, since
+with fifty rounds the whole die's map did not finish within ten minutes in compact-9):
+
+- ``doc/images/compact_global_route_congestion.png`` and ``compact_global_route_congestion_centre.png``: the kept
+  floorplan's global route (compact-9, the same as compact-7's).
+- ``doc/images/compact_trial_b3_congestion_centre.png``: compact-b3's global route with the floorplan spine on the
+  taller upper band.
+
+What is open after this round: the floorplan spine is kept as an option (``COMPACT_SPINE_PLAN=floorplan``) and the
+guard as another (``COMPACT_ANTENNA_GUARD=1``); the default flow is compact-7's, which the rebuild of this round
+repeated (below). The next attempt is compact-b3 carried through the closing stage, whose last violation needs its
+report, and then the cause of the column-bus hold at ff.

@@ -106,3 +106,12 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    close-7 to close-9, 6b8b575 to 19fbdc8, all, make signoff from an empty build folder (stopped each time for a change of the closing stage), -, -, -, -, -, -, compact
    handoff-3, 79c4d2f, both, make handoff in the working copy (release 2.0's views from compact-7), -, -, -, -, -, -, compact
    ci-3 and ci-4, 79c4d2f and 2b29f68, both, make ci in a checkout (failed: compact floorplan check's orientations, then the early run read the database; both fixed), -, -, -, -, -, -, -
+   compact-s1, a675b67 (working copy), top, global route (failed: 5 edges one track short; floorplan spine and antenna guard beside the SRAMs), +0.760 (CTS), 0, +0.107 (CTS), 5, not run, 14080 x 590.24, compact
+   compact-s2, a675b67 (working copy), top, global route (failed: guard among the loads; -1.195 ns at the clock tree), -1.195 (CTS), -1.726, +0.103 (CTS), stopped, not run, 14080 x 590.24, compact
+   compact-s3, a675b67, top, global route (failed: 6 edges one track short at the inner SRAMs' lower corners; floorplan spine alone), +0.342 (CTS), 0, +0.101 (CTS), 6, not run, 14080 x 590.24, compact
+   compact-b1, a675b67 (working copy), top, global route (upper band 44.48 um; a detour at SRAM 1's lower corner), -1.229, -7.118, +0.100, 0, not run, 14080 x 598.40, compact
+   compact-b2, a675b67 (working copy), top, global route repair (failed: lower band 30.04 um moved the grid's pairs; 24 edges at the partitions' gap), +0.676 (CTS), 0, +0.112 (CTS), 24, not run, 14080 x 598.40, compact
+   compact-b3, a675b67, top, closing stage (stopped on one slew or capacitance violation after fill; floorplan spine on an upper band of 44.48 um), +0.622 (GR), 0, +0.109 (GR), 0, 3 before the closing stage, 14080 x 598.40, compact
+   compact-9, a675b67, top, whole compact flow to GDS again (compact-7 repeated: final func -0.187 ns at ss, 29,634 cells), -0.187 (flow), -0.187, +0.089 (flow, ff), 0, 0 (router), 14080 x 590.24, compact
+   compact-checks-2, 6664ffb (working copy), both, own checks on compact-9 in turn (10 of 13 pass; flat timing stopped at its first mode, fixed by running each mode), -0.187 (flat), -, +0.401 (ss), -, -, -, compact
+   compact-checks-3, 6664ffb (working copy), both, own checks on compact-9 with every mode and corner (10 of 13 pass; flat func and bist at ss -0.187 ns, SRAM 3 write side 1.040 ns, SRAM 0 and 3 capture clocked up to 0.499 ns after clk1), -0.187 (flat), -0.187, +0.089 (flat, ff), -, -, -, compact
