@@ -115,3 +115,4 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    compact-9, a675b67, top, whole compact flow to GDS again (compact-7 repeated: final func -0.187 ns at ss, 29,634 cells), -0.187 (flow), -0.187, +0.089 (flow, ff), 0, 0 (router), 14080 x 590.24, compact
    compact-checks-2, 6664ffb (working copy), both, own checks on compact-9 in turn (10 of 13 pass; flat timing stopped at its first mode, fixed by running each mode), -0.187 (flat), -, +0.401 (ss), -, -, -, compact
    compact-checks-3, 6664ffb (working copy), both, own checks on compact-9 with every mode and corner (10 of 13 pass; flat func and bist at ss -0.187 ns, SRAM 3 write side 1.040 ns, SRAM 0 and 3 capture clocked up to 0.499 ns after clk1), -0.187 (flat), -0.187, +0.089 (flat, ff), -, -, -, compact
+   ci-5, 87144cd, both, make ci through .ci/run in a fresh clone with an empty HOME (passed in 12.5 minutes at four threads), -, -, -, -, -, -, -
