@@ -95,11 +95,11 @@ sources.VDD = [["met5", 220.0, 23.660], ["met5", 660.0, 23.660], ["met5", 1100.0
 sources.VSS = [["met5", 220.0, 27.060], ["met5", 660.0, 27.060], ["met5", 1100.0, 27.060], ["met5", 1540.0, 27.060], ["met5", 1980.0, 27.060], ["met5", 2420.0, 27.060], ["met5", 2860.0, 27.060], ["met5", 3300.0, 27.060], ["met5", 3740.0, 27.060], ["met5", 4180.0, 27.060], ["met5", 4620.0, 27.060], ["met5", 5060.0, 27.060], ["met5", 5500.0, 27.060], ["met5", 5940.0, 27.060], ["met5", 6380.0, 27.060], ["met5", 6820.0, 27.060], ["met5", 7260.0, 27.060], ["met5", 7700.0, 27.060], ["met5", 8140.0, 27.060], ["met5", 8580.0, 27.060], ["met5", 9020.0, 27.060], ["met5", 9460.0, 27.060], ["met5", 9900.0, 27.060], ["met5", 10340.0, 27.060], ["met5", 10780.0, 27.060], ["met5", 11220.0, 27.060], ["met5", 11660.0, 27.060], ["met5", 12100.0, 27.060], ["met5", 12540.0, 27.060], ["met5", 12980.0, 27.060], ["met5", 13420.0, 27.060], ["met5", 13860.0, 27.060]]
 
 # Targets of the layout, from the plan's floorplan
-# The aim of 590.24 um of height on the 14,080 um width, and the cell area of release 1.1 with 5% for the repair
+# The aim of 598.40 um of height on the 14,080 um width, and the cell area of release 1.1 with 5% for the repair
 # buffers of the longer read and BIST routes
 [[goal]]
 figure = "die_area_um2"
-max = 8310580.0
+max = 8425472.0
 
 [[goal]]
 figure = "cell_area_um2"

@@ -6,7 +6,12 @@
 
 COMPACT_BUILD ?= build/compact
 COMPACT_PLAN ?=
-COMPACT_ENV = TOP_BUILD=$(COMPACT_BUILD) COMPACT_PLAN=$(COMPACT_PLAN)
+# The router's antenna check and repair read the kit's diode_2 with the gate area that its LEF gives the diode pin,
+# which lifted a small gate's ratio fourfold where sign-off's check counts the diode as diffusion alone, and three
+# met5 nets passed the flow and failed sign-off (compact-7). The compact top's layout reads a copy of the cells'
+# LEF without that line, made here from the kit's.
+COMPACT_CELL_LEF = $(COMPACT_BUILD)/views/sky130_fd_sc_hd.lef
+COMPACT_ENV = TOP_BUILD=$(COMPACT_BUILD) COMPACT_PLAN=$(COMPACT_PLAN) CELL_LEF=$(COMPACT_CELL_LEF)
 COMPACT_MODES = func bist shift capture
 COMPACT_CAPTURE_SDC = constraints/capture.sdc
 # The floorplan's key holds the capture constraints, which the closing ECO stage reads
@@ -21,8 +26,8 @@ COMPACT_BANDS = $(if $(COMPACT_UPPER_BAND),COMPACT_UPPER_BAND=$(COMPACT_UPPER_BA
 	$(if $(COMPACT_CENTRAL_CHANNEL),COMPACT_CENTRAL_CHANNEL=$(COMPACT_CENTRAL_CHANNEL)) \
 	$(if $(COMPACT_ANTENNA_GUARD),COMPACT_ANTENNA_GUARD=$(COMPACT_ANTENNA_GUARD)) \
 	$(if $(COMPACT_SPINE_PLAN),COMPACT_SPINE_PLAN=$(COMPACT_SPINE_PLAN))
-# Clock stage: release 1.0's script for the even spine, the compact top's own for the floorplan's
-COMPACT_CTS_SCRIPT = $(if $(filter floorplan,$(COMPACT_SPINE_PLAN)),flow/compact/cts.tcl,flow/top/cts.tcl)
+# Clock stage: the compact top's own for the floorplan's spine, release 1.0's script for the even one
+COMPACT_CTS_SCRIPT = $(if $(filter even,$(COMPACT_SPINE_PLAN)),flow/top/cts.tcl,flow/compact/cts.tcl)
 # The centre of the die in the pictures: the four SRAMs, the bays and the central block
 COMPACT_CENTRE_AREA = 3900 0 10180 600
 
@@ -52,11 +57,18 @@ $(COMPACT_BUILD)/synth.key: $(ECO1_BUILD)/synth.key FORCE
 $(COMPACT_BUILD)/synth.v: $(COMPACT_BUILD)/synth.key $(ECO1_BUILD)/synth.v
 	cp $(ECO1_BUILD)/synth.v $@
 
+# Cells' LEF without the diode's gate area
+$(COMPACT_CELL_LEF): $(CELL_LEF)
+	mkdir -p $(@D)
+	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/ { diode = 1 } /^END sky130_fd_sc_hd__diode_2$$/ { diode = 0 } \
+		!(diode && /ANTENNAGATEAREA/)' $< > $@
+	test $$(grep -c ANTENNAGATEAREA $<) -eq $$(($$(grep -c ANTENNAGATEAREA $@) + 1))
+
 # Floorplan, scan twins, taps and pins
-$(COMPACT_BUILD)/floorplan.key: $(COMPACT_BUILD)/synth.key $(COLGROUP_LEF) $(COLGROUP_LIBS) FORCE
+$(COMPACT_BUILD)/floorplan.key: $(COMPACT_BUILD)/synth.key $(COLGROUP_LEF) $(COLGROUP_LIBS) $(COMPACT_CELL_LEF) FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(COMPACT_PLAN) $(COMPACT_BANDS)" $(COMPACT_BUILD)/synth.key $(COLGROUP_LEF) \
 		$(COLGROUP_LIBS) $(TOP_LAYOUT_INPUTS) $(COMPACT_KEYED) $(COMPACT_SETTINGS) flow/compact/floorplan.tcl flow/top/scan_swap.tcl \
-		flow/top/pins.tcl
+		flow/top/pins.tcl $(COMPACT_CELL_LEF)
 
 $(COMPACT_BUILD)/floorplan.def: $(COMPACT_BUILD)/floorplan.key $(COMPACT_BUILD)/synth.v
 	$(COMPACT_ENV) $(COMPACT_BANDS) $(PNR_RUN) -log $(COMPACT_BUILD)/floorplan.log flow/compact/floorplan.tcl \
@@ -97,14 +109,14 @@ $(COMPACT_BUILD)/cts.def: $(COMPACT_BUILD)/cts.key $(COMPACT_BUILD)/place.def
 	$(COMPACT_ENV) $(COMPACT_BANDS) $(PNR_RUN) -log $(COMPACT_BUILD)/cts.log $(COMPACT_CTS_SCRIPT) > /dev/null \
 		|| (tail -20 $(COMPACT_BUILD)/cts.log; exit 1)
 
-# Global route, repair on its wires and antenna diodes
+# Global route, clock balance on its wires, repair and antenna diodes
 $(COMPACT_BUILD)/global_route.key: $(COMPACT_BUILD)/cts.key FORCE
-	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) flow/top/global_route.tcl \
-		flow/top/sram_clocks.tcl flow/clock_spine.tcl
+	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(COMPACT_SETTINGS) $(COLGROUP_LIB_FAST) \
+		flow/compact/global_route.tcl flow/compact/spine.tcl flow/top/sram_clocks.tcl flow/clock_spine.tcl
 
 $(COMPACT_BUILD)/global_route.def: $(COMPACT_BUILD)/global_route.key $(COMPACT_BUILD)/cts.def
-	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/global_route.log flow/top/global_route.tcl > /dev/null \
-		|| (tail -20 $(COMPACT_BUILD)/global_route.log; exit 1)
+	$(COMPACT_ENV) $(COMPACT_BANDS) $(PNR_RUN) -log $(COMPACT_BUILD)/global_route.log flow/compact/global_route.tcl \
+		> /dev/null || (tail -20 $(COMPACT_BUILD)/global_route.log; exit 1)
 
 # Decap, fill and detailed route
 $(COMPACT_BUILD)/route.key: $(COMPACT_BUILD)/global_route.key FORCE

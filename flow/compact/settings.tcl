@@ -17,8 +17,9 @@ if {[info exists ::env(COMPACT_PLAN)] && $::env(COMPACT_PLAN) ne ""} {
 set lower_band 23.0
 # Upper band: from the SRAMs' top edge to the partitions. With met5 over the SRAMs it carries the wires that cross
 # an inner SRAM, and it holds the routes to the top-edge pins, the clock spine and a met5 supply pair. No logic is
-# placed over the SRAMs. The trials overflowed over the inner SRAMs with 29.42 um here and 30.04 um below.
-set upper_band 36.0
+# placed over the SRAMs. The trials overflowed over the inner SRAMs with 29.42 um here and 30.04 um below, and
+# with the floorplan's spine at the inner SRAMs' lower corners with 36.32 um here (590.24 um die).
+set upper_band 44.48
 # The grid's met5 VDD strap of the band stands this far above the SRAMs' top edge
 set met5_pair_above_srams 16.46
 if {[info exists ::env(COMPACT_UPPER_BAND)]} {
@@ -57,6 +58,9 @@ if {[info exists ::env(COMPACT_GROUP_REGIONS)]} {
 # Closing repair
 # Hold margin of the capture mode's repair, which sign-off checks with 0.05 ns of uncertainty on top
 set capture_hold_margin 0.05
+# The SDC's slew limit, and how far below it, in percent, the last sizing aims
+set max_slew_limit 0.5
+set sizing_margin 5.0
 
 # The side that the outer SRAMs' write ports face: "window", away from the central block, or "bay", towards it. The
 # placer puts group 0's and group 3's logic in the bays with group 1's and group 2's, so their write ports face it.
@@ -66,10 +70,10 @@ if {[info exists ::env(COMPACT_OUTER_WRITE_SIDE)]} {
 }
 
 # Clock spine
-# "even" keeps release 1.1's even pitch, with the closing stage splitting every segment over spine_split_slew;
 # "floorplan" sets the repeaters out from the floorplan in the compact clock stage (Clock, power and pins in the
-# plan). The floorplan plan's layouts have not passed global route yet, so the even one stays the default.
-set spine_plan even
+# plan); "even" keeps release 1.1's even pitch, with the closing stage splitting every segment over
+# spine_split_slew, as in the first layouts of release 2.0.
+set spine_plan floorplan
 if {[info exists ::env(COMPACT_SPINE_PLAN)] && $::env(COMPACT_SPINE_PLAN) ne ""} {
     set spine_plan $::env(COMPACT_SPINE_PLAN)
 }
@@ -88,6 +92,14 @@ set spine_estimate_limit 0.40
 # The end segments come down to the far partitions' pins on the lower layers, whose estimate reads high: 0.386 and
 # 0.393 ns placed against 0.340 and 0.353 ns extracted in the last layout at release 1.1's pitch
 set spine_end_estimate_limit 0.45
+
+# Clock balance on the global route
+# The top's taps are padded until their registers' fast arrival lies within this tolerance of the column bus's
+# need, counted from the partitions' clk pins with the hold uncertainty of the SDC. One clkbuf_4 pad is about
+# 0.07 ns at the fast corner.
+set column_input_pattern {^col_(valid|data)\[}
+set hold_uncertainty 0.05
+set balance_tolerance 0.03
 
 # Antenna guard
 # A net that crosses an inner SRAM lands its met5 on the gates beyond it. Its gates must hold the side area of

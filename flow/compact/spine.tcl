@@ -231,3 +231,106 @@ proc compact_antenna_guard {prefix inner_spans thickness ratio master} {
     }
     return $guards
 }
+
+# Largest hold constraint of a hardened block's input pins whose names match the pattern, from its timing view,
+# over every table entry, in ns
+proc compact_view_input_hold {liberty pattern} {
+    set handle [open $liberty]
+    set text [read $handle]
+    close $handle
+    set worst -inf
+    set pins 0
+    foreach range [regexp -all -inline -indices {pin\("[^"]+"\) \{} $text] {
+        lassign $range start end
+        if {![regexp -start $start {pin\("([^"]+)"\)} $text -> name] || ![regexp $pattern $name]} {
+            continue
+        }
+        incr pins
+        set next [string first "pin(\"" $text [expr {$end + 1}]]
+        if {$next < 0} {
+            set next [string length $text]
+        }
+        set block [string range $text $start $next]
+        set at [string first "timing_type : hold_rising;" $block]
+        if {$at < 0} {
+            error "view hold: no hold check at $name in $liberty"
+        }
+        set arc_end [string first "timing()" $block [expr {$at + 1}]]
+        if {$arc_end < 0} {
+            set arc_end end
+        }
+        set arc [string range $block $at $arc_end]
+        foreach values [regexp -all -inline {values\(([^;]+)\);} $arc] {
+            if {[string match values* $values]} {
+                continue
+            }
+            foreach value [regexp -all -inline {[-0-9.]+} $values] {
+                set worst [expr {max($worst, $value)}]
+            }
+        }
+    }
+    if {$pins == 0} {
+        error "view hold: no pin matches $pattern in $liberty"
+    }
+    return $worst
+}
+
+# Mean early or late rising clock arrival at pins in one corner, in ns
+proc compact_arrival {iterms kind corner} {
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        with_output_to_variable text {report_arrival -scene $corner [sta::db_to_sta_pin $iterm]}
+        if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            set sum [expr {$sum + ($kind eq "early" ? $early : $late)}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "clock balance: no clock arrival at [llength $iterms] pins in $corner"
+    }
+    expr {$sum / $count}
+}
+
+# Top taps evened out on the global route
+# Each entry of taps is {instance figure}, where the command figure gives the tap's registers' arrival at the
+# fast corner, and target is the arrival that every tap must reach, less the tolerance. Pads go in between incremental global routes, so that each round is
+# timed on routed wires. Returns the number of padding buffers.
+proc compact_balance_routed {taps target tolerance cell max_rounds} {
+    set pads 0
+    for {set round 0} {$round <= $max_rounds} {incr round} {
+        set short {}
+        foreach tap $taps {
+            lassign $tap inst figure
+            set fast [{*}$figure]
+            if {$target - $fast > $tolerance} {
+                lappend short [list $inst [expr {$target - $fast}]]
+            }
+        }
+        if {[llength $short] == 0} {
+            return $pads
+        }
+        if {$round == $max_rounds} {
+            lassign [lindex $short 0] inst gap
+            error [format "clock balance: %s still %.3f ns early at the fast corner after %d rounds" \
+                [$inst getName] $gap $max_rounds]
+        }
+        global_route -start_incremental
+        foreach item $short {
+            # The spine's cells and nets are dont_touch since the tree was built, and are freed for the pad alone
+            set inst [lindex $item 0]
+            set net [[$inst findITerm A] getNet]
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
+            set pad [spine_pad $inst $cell]
+            $inst setDoNotTouch 1
+            $net setDoNotTouch 1
+            $pad setDoNotTouch 1
+            [[$pad findITerm X] getNet] setDoNotTouch 1
+            incr pads
+        }
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+}
