@@ -14,7 +14,7 @@ COMPACT_CHECK_VARS = CHECKS_BUILD=$(COMPACT_CHECKS) SIM_BUILD=$(COMPACT_BUILD)/s
 	SIM_SRAM_MODEL="$(ECO1_SIM_SRAM_MODEL)" TOP_SCAN_SOURCES="$(ECO1_SCAN_SOURCES)"
 
 .PHONY: compact-own-checks compact-flat-capture compact-floorplan-check compact-utilization compact-ir \
-	compact-floorplan-fault
+	compact-floorplan-fault compact-clock-arrivals $(addprefix compact-clock-arrivals-,$(COMPACT_FLAT_CORNERS))
 
 # Every check runs on a failing database too, each of its modes and corners as well (-k), so that the record
 # shows them all. The target fails at the end if any of them failed, and the summary lists each one's result.
@@ -49,6 +49,23 @@ compact-flat-capture-%: $(COMPACT_BUILD)/final.v $(COLGROUP_BUILD)/final.v
 	mkdir -p $(FLAT_OUT)
 	$(call flat_session,$*,capture) FLAT_SDC=$(COMPACT_CAPTURE_SDC) \
 		$(call flat_run,scripts/flat_timing.tcl,$(FLAT_OUT)/timing_capture-$*.log)
+
+# Clock arrivals behind the column bus's hold, flat in func at both corners
+# No layout file is a prerequisite, since make would start the layout of a missing one. The session fails on a
+# missing file instead. A layout without a final database is measured with the netlist, its parasitics and
+# CHECKS_BUILD set on the command line.
+COMPACT_ARRIVALS = $(addprefix compact-clock-arrivals-,$(COMPACT_FLAT_CORNERS))
+
+compact-clock-arrivals: $(COMPACT_ARRIVALS)
+
+$(COMPACT_ARRIVALS): CHECKS_BUILD = $(COMPACT_CHECKS)
+$(COMPACT_ARRIVALS): FLAT_TOP_NETLIST = $(COMPACT_BUILD)/final.v
+$(COMPACT_ARRIVALS): FLAT_TOP_SPEF_ss_100C_1v60 = $(COMPACT_BUILD)/final_slow.spef
+$(COMPACT_ARRIVALS): FLAT_TOP_SPEF_ff_n40C_1v95 = $(COMPACT_BUILD)/final_fast.spef
+$(COMPACT_ARRIVALS): compact-clock-arrivals-%:
+	mkdir -p $(FLAT_OUT)
+	$(call flat_session,$*,func) CLOCK_ARRIVALS_FILE=$(FLAT_OUT)/clock_arrivals_$*.txt \
+		$(call flat_run,scripts/clock_arrivals.tcl,$(FLAT_OUT)/clock_arrivals_$*.log)
 
 # Outline, partitions, SRAMs, blockages, pins and layers of the routed top
 compact-floorplan-check: $(COMPACT_BUILD)/final.def
