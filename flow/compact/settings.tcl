@@ -58,9 +58,10 @@ if {[info exists ::env(COMPACT_GROUP_REGIONS)]} {
 # Closing repair
 # Hold margin of the capture mode's repair, which sign-off checks with 0.05 ns of uncertainty on top
 set capture_hold_margin 0.05
-# The SDC's slew limit, and how far below it, in percent, the last sizing aims
+# The SDC's slew limit, and how far below it, in percent, the last sizing aims. Sign-off read three pins at 0.508 to
+# 0.516 ns that the closing stage had left under 0.475 ns (compact-12), so the margin covers sign-off's 9% more.
 set max_slew_limit 0.5
-set sizing_margin 5.0
+set sizing_margin 10.0
 
 # The side that the outer SRAMs' write ports face: "window", away from the central block, or "bay", towards it. The
 # placer puts group 0's and group 3's logic in the bays with group 1's and group 2's, so their write ports face it.
