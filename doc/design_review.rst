@@ -331,8 +331,8 @@ Findings on the compact top after its first sign-off
 
 Compact-7's floorplan, scripts, pictures and run record were read again after its first whole sign-off
 (compact-signoff-1), and its final database was measured by class and by band (run record "Compact top and
-release 2.0", section "Closing release 2.0, first round"). Rows A to G are what that reading found. No reviewer
-outside the layout has yet read the changed spine section of the plan.
+release 2.0", section "Closing release 2.0, first round"). Rows A to G are what that reading found, with their
+state after the second round.
 
 .. list-table::
    :header-rows: 1
@@ -349,43 +349,48 @@ outside the layout has yet read the changed spine section of the plan.
        0.57 ns extracted, and the closing stage's series split made SRAM 3's read capture 0.5 ns later (setup
        -0.231 ns) and clocked the read capture of SRAM 0 and SRAM 3 up to 0.499 ns after their ``clk1``.
      - serious
-     - Open. The compact clock stage sets out the spine from the floorplan (repeaters off the SRAMs, segments of
-       at most 1,150 um, branch buffers for the lower band's taps) and reads 0.31 to 0.42 ns on the estimate.
-       On the 590.24 um outline its layouts stopped at global route with one track too few at the inner SRAMs'
-       lower corners, so it is an option and not yet the default.
-     - compact-s1 to compact-s3, compact-b3, compact-checks-3
+     - Fixed. The compact clock stage sets out the spine from the floorplan (repeaters off the SRAMs, segments
+       of at most 1,150 um, branch buffers for the lower band's taps), with no split in the closing stage, and is
+       the default on the 598.40 um column. In compact-12 setup passes at ss (+0.359 ns), and every SRAM's read
+       capture is clocked no later than its ``clk1`` at both corners.
+     - compact-s1 to compact-s3, compact-b3, compact-signoff-2, compact-checks-4
    * - B
      - The upper band was thought to be at its last track over the inner SRAMs. Counted on the routed
        database it is at about 70%, and the lower band at the same cut at 78 to 80%, where the global route's
        last over-full edges lie. Met5 over an SRAM is half used, since a net can use it only when both its ends
        lie beyond the macro.
      - serious
-     - Open. A taller upper band (44.48 um, 598.40 um die) routed with the new spine; a lower band one SRAM grid
-       step taller moved the grid's pairs and overflowed. The die-area goal stays at the 590.24 um aim until a
-       taller outline is signed off.
-     - compact-b1 to compact-b3, track use of compact-7
+     - Fixed. The upper band is 44.48 um (598.40 um die), which routes with the new spine, and the die-area goal
+       follows it (8,425,472 um2). A lower band one SRAM grid step taller moved the grid's pairs and overflowed.
+     - compact-b1 to compact-b3, compact-12, goals of compact-signoff-2
    * - C
      - Three nets land about 700 um of met5 across an inner SRAM on one small gate, over the side-area ratio,
        which one diode cannot lift far enough. The router's own antenna check passes them, so the closing stage
        never saw them.
      - serious
-     - Open. A guard at the clock stage (a ``buf_8`` beyond the SRAM for 67 nets, 30 lone buffers sized up)
-       either crowded the SRAMs' corners or, among the loads, cost 1.2 ns of setup. It is an option, not the
-       default.
-     - compact-s1, compact-s2, antenna of compact-signoff-1
+     - Fixed at the third attempt. A guard at the clock stage either crowded the SRAMs' corners (s1) or cost
+       1.2 ns of setup among the loads (s2). The cause was the router's own check, which counts the gate area
+       that the kit's LEF gives the diode's pin: the compact layout reads a copy of the cells' LEF without it,
+       its repair then sees these nets, and the closing stage puts a ``buf_8`` at each gate under met5 that
+       diodes cannot lift. Sign-off finds no antenna net in compact-12.
+     - compact-s1, compact-s2, compact-10, antenna of compact-signoff-2
    * - D
-     - Nine pins up to 0.615 ns of slew, all on nets that the closing stage rerouted after the spine split.
+     - Nine pins up to 0.615 ns of slew. They are on the ``test_mode`` tree, which the closing stage rerouted
+       while it timed the capture mode with ``test_mode`` held, and the router computes no slew on a net held
+       constant, while sign-off reads every net's slew.
      - minor
-     - Open, with A: the floorplan spine needs no split and no reroute of its loads.
-     - electrical of compact-signoff-1
+     - The closing stage frees ``test_mode`` for its electrical repairs and counts. Compact-12 left three other
+       pins at 0.508 to 0.516 ns that the stage had read under 0.475 ns, so its last sizing aims 10% under the
+       limit (compact-13), and a driver of the largest size gets a repeater halfway to its loads.
+     - electrical of compact-signoff-1 and compact-signoff-2
    * - E
      - Cell area 288,825 um2 against the goal of 273,446. By class, the column bus's hold repair at ff grew by
        18,203 um2 (2,298 input buffers resized to delay cells, against 18 failing endpoints in release 1.0's global
        route), and all repair buffers by 15,367 um2.
      - minor
-     - Open. The goal is not corrected: the largest class is an unexplained repair, not one that the plan's
-       estimate left out. Its cause at ff is the next thing to find.
-     - cell area by class of compact-7
+     - Fixed with H, goal unchanged: in compact-12 the column bus's delay cells take 523 um2 and its hold
+       buffers 785 um2, and the cell area is 267,300 um2, under the goal.
+     - cell area by class of compact-7 and compact-12
    * - F
      - The own checks stopped at the first failure, so a failing database left the rest unreported.
      - minor
@@ -399,6 +404,101 @@ outside the layout has yet read the changed spine section of the plan.
        pictures.
      - compact-7 rebuilt in this round
 
+
+Review of the 598.40 um column and the floorplan spine
+------------------------------------------------------
+
+The changed sections of the plan (the column, the cut over an inner SRAM, the clock spine set out from the
+floorplan with its segment table, and the balance at the column bus) were reviewed against the requirements
+alone, apart from their writing, before the layout that carries them to sign-off. Row H is the measurement of the
+column bus's hold that led to the balance, and N1 to N9 are the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - H
+     - Compact-7's global route found 2,469 column inputs under the hold margin at ff (2,431 in compact-b3), and
+       2,298 of them took delay cells, 18,203 um2. Measured flat on extracted wires, the top's registers came
+       0.26 ns earlier than partition 3's receive registers on compact-7 and 0.04 ns later on compact-b3, and no
+       column input failed. The global route's estimate read the spine 0.41 ns slower at ff than extraction,
+       and the hold repair also padded ends that met its margin.
+     - serious
+     - Fixed in the compact flow: the global-route stage pads the top's taps on its own estimate until every
+       column input meets the view's hold check, and the global-route and closing stages repair only missed hold
+       ends. Trial t1: 31 hold buffers against 2,600. The balance stands on the estimate that reads the spine
+       slow, so it pads more than extraction needs.
+     - compact-clock-arrivals on compact-7 and compact-b3, trial t1, compact-12
+   * - N1
+     - The cut section's track counts are those of the 29.42 and 30.04 um bands of the first plan, not the built
+       44.48 and 23.14 um. Recomputed, the lower band under an inner SRAM has about 72 tracks for 68 wires (95%),
+       and the upper band runs at 86 to 99% of the router's count.
+     - serious
+     - Corrected in the plan's text. No height is left under the 600 um bar, so the lower band keeps its demand;
+       the global-route stage holds its repair buffers out of the channels' lower ends, where compact-b3 and t1
+       found the last full edges. Fewer words across the lower band would need an RTL change, which this
+       release does not make.
+     - compact-12's global route and its congestion map
+   * - N2
+     - SRAM 1's read address has 7 bits and a chip select on the right edge, 8 wires, not 6.
+     - minor
+     - Corrected in the cut table (151 wires).
+     - review of the text
+   * - N3
+     - The spine's estimate limit is a fifth under 0.5 ns while the even plan's split acts at 0.45 ns, the end
+       segments' 0.45 ns allowance is not borne out by their geometry, and a split after the balance would undo
+       it.
+     - serious
+     - The floorplan spine has no split: the closing stage splits only the even plan's segments, so no clock
+       edit follows the balance. The extracted slew of every segment is judged by sign-off's clock and electrical
+       checks on the final layout.
+     - sign-off of compact-12
+   * - N4
+     - The balance stops within 30 ps of its figure, which leaves a column input at d_in - 0.03 ns of hold, and a
+       pad of 0.07 ns can step over a two-sided window.
+     - serious
+     - The tolerance is one-sided (a tap is padded while it is more than 30 ps short), and the figure holds the
+       view's largest hold check over every table entry, 0.1 ns above its check at the column inputs' slew, so a
+       stopped tap keeps about 0.07 ns. The hold repair then pads any column input still under 0.1 ns.
+     - trial t1, compact-12
+   * - N5
+     - If the pads stood in series, 8 to 9 of them would cost the column bus's setup at ss up to 1.9 ns.
+     - serious
+     - Not met in the built layout: t1 and compact-12 put at most 3 pads on one tap (8 in all). The column
+       bus's setup at ss is judged by sign-off.
+     - compact-12, sign-off slack
+   * - N6
+     - ``col_ready`` leaves the partitions and is timed against the same mean with a minimum output delay of 0,
+       so the later top registers take its hold at both corners.
+     - minor
+     - The global-route stage repairs hold at both corners, and the closing stage again on extracted wires in the
+       capture mode. Sign-off's output hold items give both corners.
+     - sign-off of compact-12
+   * - N7
+     - The pads move the reference of every port and the top's insertion, and the other boundaries between top
+       and partition (packet, ready, configuration, reset, scan) lose or gain that much.
+     - serious
+     - Each boundary is a timed path at both corners in the flow's repair and in sign-off. The matrix's clock
+       relation is stated in the integration notes: the column bus is timed from the mean arrival at the top's
+       registers, as the requirements' budgets are.
+     - sign-off of compact-12, flat timing
+   * - N8
+     - Unequal pad counts between taps balance them at ff but skew them at ss, against the SRAM write side's
+       1.25 ns and the read capture's clocking against ``clk1``.
+     - serious
+     - Checked on the final layout by the project's own SRAM slack and capture clocking checks at both corners.
+     - compact-own-checks on compact-12
+   * - N9
+     - The partitions are 51.7 um nearer the feed points than in release 1.1, not 60 um, and the spine runs
+       6.2 and 6.3 mm from the root to the far pins, not 7 mm.
+     - minor
+     - Corrected in the plan.
+     - review of the text
 
 Found by runs and tests
 -----------------------

@@ -17,8 +17,10 @@ Views
 The partition's GDS and timing views are the ones that the top was built and timed with.
 The views of release 2.0 come from the compact top, laid out again from release 1.1's patched RTL on a lower
 outline (Plan of driffield-eoc, Floorplan). The partition's views are those of release 1.0, unchanged.
-They were written by run handoff-3 in the working copy at commit 79c4d2f, after its layout run compact-7 (no closing run from a clean checkout
-completed), and their checksums are in that run's ``MANIFEST.txt``.
+The last views written of it came from run handoff-3 in the working copy at commit 79c4d2f, after layout run
+compact-7 on the 590.24 um outline. The current layout (598.40 um, floorplan spine) has not had ``make handoff``
+run yet, so those views are out of date for it, and the figures below that name a compact run are the current
+layout's.
 ``make handoff HANDOFF_TOP_BUILD=build/eco1 HANDOFF_CHAINS=build/top/scan_chains.txt
 HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc`` writes release 1.1's top instead (run handoff-2, commit 0ebc60b), and
 ``HANDOFF_TOP_BUILD=build/top`` with the same chain list writes release 1.0's (run handoff-1, commit 6a01410).
@@ -26,9 +28,9 @@ HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc`` writes release 1.1's top instead (run
 For integration, release 2.0 differs from 1.1 in its layout and in one timing mode, and a chip team must redo
 whatever it placed or timed against release 1.1's block:
 
-- The block is 590.24 um tall instead of 650.08 um, and its width is unchanged. The column bus pins stay at the
+- The block is 598.40 um tall instead of 650.08 um, and its width is unchanged. The column bus pins stay at the
   same x positions and move down with the top edge; the bottom-edge pins keep their places.
-- The partitions stand 59.84 um lower, with their lower left corners at (10 + 3,520 g, 478.72) um.
+- The partitions stand 51.68 um lower, with their lower left corners at (10 + 3,520 g, 486.88) um.
 - The feed points stay at x = 220 + 440 i on the bottom edge, but the lowest full-width met5 straps that carry
   them are now at y = 23.66 um (VDD) and 27.06 um (VSS), and the drop figures below are the new layout's.
 - The SRAMs stand apart, SRAM 0 and SRAM 3 in bays beside the inner partitions' pins, so the block's obstructions
@@ -112,11 +114,11 @@ Their exceptions name cells of the final netlists, so they belong with ``eoc_top
 Placement and pins
 ------------------
 
-The block is 14,080 um wide, the width of the matrix's 256 pixels of 55 um, and 590.24 um tall.
+The block is 14,080 um wide, the width of the matrix's 256 pixels of 55 um, and 598.40 um tall.
 It is placed in R0 with its top edge against the matrix.
 Every signal pin is a met2 shape 0.14 um wide and 0.49 um deep at the die edge.
-The positions below are pin centres in the block's coordinates, on the layout of run compact-7; the column pins
-lie on the top edge at y = 590.24 um.
+The positions below are pin centres in the block's coordinates, on the layouts of runs compact-7 and compact-12,
+whose pin placement is the same; the column pins lie on the top edge at y = 598.40 um.
 
 .. csv-table::
    :header: "Pins, in order from left to right", Edge, x (um), Pitch (um)
@@ -195,33 +197,34 @@ In scan shift, ``clk`` runs at 20 MHz and the register port's side runs on it th
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the block through reset
 synchronizers. Their minimum lengths are 4 ``clk`` cycles and 3 ``reg_clk`` cycles.
 
-The column bus is timed against the mean clock arrival at the top's own registers, which the clock spine balances
-with the partitions' registers (Clocks and modes in the plan), with 5.0 ns of input delay and
-5.0 ns of output delay on ``col_ready`` (0 ns minimum on both).
+The column bus is timed against the mean clock arrival at the top's own registers, with 5.0 ns of input delay and
+5.0 ns of output delay on ``col_ready`` (0 ns minimum on both). On the compact top that mean comes after the
+partitions' receive registers at both corners, so that every column input meets hold without delay cells (Plan
+of driffield-eoc, Balance at the column bus).
 The matrix must launch and capture the column bus on a clock that is balanced against that arrival, so it needs
 the block's clock latency.
-The table gives it from the block's ``clk`` pin, in ns, early and late with the 5% derates, on the routed block
-(run close-2, flat over both levels with extracted parasitics).
+The table gives it from the block's ``clk`` pin, in ns, early and late with the 5% derates, on the compact top
+(run compact-12, ``make compact-clock-arrivals``, flat over both levels with extracted parasitics).
 ``make handoff`` writes the partitions' pin figures again into ``eoc_top_clock_latency_<corner>.txt``.
 
 ======================================  ===================  ===================
 Point                                   ss_100C_1v60         ff_n40C_1v95
 ======================================  ===================  ===================
-``u_colgroup_0`` ``clk`` pin            3.17 to 3.50         1.15 to 1.27
-``u_colgroup_1`` ``clk`` pin            3.47 to 3.84         1.24 to 1.37
-``u_colgroup_2`` ``clk`` pin            3.46 to 3.82         1.23 to 1.36
-``u_colgroup_3`` ``clk`` pin            3.11 to 3.44         1.12 to 1.24
+``u_colgroup_0`` ``clk`` pin            3.37 to 3.72         1.21 to 1.33
+``u_colgroup_1`` ``clk`` pin            3.46 to 3.82         1.23 to 1.36
+``u_colgroup_2`` ``clk`` pin            3.49 to 3.86         1.24 to 1.37
+``u_colgroup_3`` ``clk`` pin            3.40 to 3.75         1.21 to 1.34
 a partition's registers, from its pin   2.67 to 3.09         0.99 to 1.13
-the partitions' registers               5.78 to 7.12         2.09 to 2.56
-the top's own registers                 6.22 to 7.24         2.22 to 2.58
+the partitions' registers               6.04 to 7.16         2.18 to 2.57
+the top's own registers                 6.37 to 7.72         2.26 to 2.76
 ======================================  ===================  ===================
 
 The partitions' own figure is the minimum and maximum clock tree path of their timing views.
 A matrix clock that reaches the column bus registers at the block's mean arrival sees the 5 ns budgets as
 written.
-The hand-off SDCs pin that mean to the register nearest it, ``u_regport.acc_wdata[20]``, whose clock arrives 6.45 to
-7.12 ns after the edge at the block's ``clk`` pin at the slow corner and 2.30 to 2.54 ns at the fast one (close-2,
-flat, early to late).
+The hand-off SDCs pin that mean to the register nearest it. On compact-12 the top's register nearest the mean
+arrives 6.77 to 7.49 ns after the edge at the block's ``clk`` pin at the slow corner and 2.42 to 2.68 ns at the
+fast one (flat, early to late); the register that ``make handoff`` picks for this layout is in its SDCs.
 An earlier matrix clock takes the difference from the input budget and gives it to ``col_ready``.
 The links are timed with 5.6 ns of output delay, and the register port at half of its period.
 

@@ -504,7 +504,7 @@ Term                    Height      What sets it
 t                       8.16        Three rows above the partitions: the one next to a partition loses its rail to
                                     the partition's own, and two hold the column port buffers (as in release 1.1).
 partition               103.36      Release 1.0's partition, not laid out again.
-upper band              36.32       With met5 over the macro, the wires that cross an inner SRAM (see The cut over
+upper band              44.48       With met5 over the macro, the wires that cross an inner SRAM (see The cut over
                                     an inner SRAM), the routes to the SRAMs' top-edge pins, the clock spine and a
                                     met5 supply pair. Rows for the spine's buffers and the repair buffers of the
                                     long routes, but no logic over an SRAM.
@@ -519,16 +519,23 @@ margin row              2.72        One row at the die's bottom edge, under the 
 
 The SRAMs' top edge sits 0.8 um above a multiple of 6.9 um, where the router reached the top pins cleanly on this
 kit, and the partitions stand on whole rows, which rounds the bands up by a few um.
-The aim is H = 590.24 um, first planned as 8.16 + 103.36 + 29.42 + 416.54 + 30.04 + 2.72, and built as
-8.16 + 103.36 + 36.32 + 416.54 + 23.14 + 2.72 after the trial layouts (see below).
-The die is then 14,080 x 590.24 um, or 8.311 mm2, against 9.153 mm2 for release 1.1 (9.2% less) and the bar of
+The aim is H = 598.40 um, built as 8.16 + 103.36 + 44.48 + 416.54 + 23.14 + 2.72.
+The die is then 14,080 x 598.40 um, or 8.425 mm2, against 9.153 mm2 for release 1.1 (8.0% less) and the bar of
 8.448 mm2 (600 um).
+The column was first planned at 590.24 um (8.16 + 103.36 + 29.42 + 416.54 + 30.04 + 2.72) and first built at that
+height with an upper band of 36.32 um (run compact-7).
+With the spine set out from the floorplan (Clock, power and pins below) every layout on that column stopped at
+global route, one track short on 5 or 6 edges at the inner SRAMs' lower corners (runs compact-s1 to s3).
+An upper band three rows (8.16 um) taller routed with no overflow (run compact-b3), while a lower band one SRAM
+grid step (6.9 um) taller on the same die moved the grid's met5 pairs with the SRAMs and overflowed in the upper
+band (run compact-b2). Three more rows would pass the bar of 600 um.
 
 The lowest height that this design allows is set by the tracks at an inner SRAM, not by the cells.
 With every track of both bands in use (the lower band about 25 um for SRAM 1's own words and its capture rows, the
 upper band about 18 um for what met5 over the macro cannot take), the column gives about 575 um, which no router
 closes, since release 1.1's first global route overflowed at 101% of its tracks.
-The aim keeps both bands near 80% of their tracks.
+The first plan kept both bands near 80% of their tracks, and the built column does not (The cut over an inner
+SRAM).
 The trial layouts judged the aim and a lower column (bands of 22.72 and 23.14 um, 576.64 um) at global route.
 The lower column overflowed in every round, and at the aim the router found about 240 to 260 nets across the upper
 band over an inner SRAM, against the 150 of the estimate below, so the built column gives the upper band 6.9 um
@@ -621,7 +628,7 @@ BIST to the write multiplexers of SRAM 0 and SRAM 1 (select,    22         met5 
 two chip selects, two addresses, one data bit for all 32)
 error injection, shared by the buffers                          13         met5 or upper band
 dispatch, empty, done and clear of buffers 0 and 1              8          met5 or upper band
-SRAM 1's read address and chip select, from bay 1 to its        6          met5 or upper band
+SRAM 1's read address and chip select, from bay 1 to its        8          met5 or upper band
 right-edge pins
 configuration of groups 0 and 1 and the enable                  12         met5 or upper band
 scan chains of groups 0 and 1, scan enable and test mode        18         met5 or upper band
@@ -629,18 +636,23 @@ idle flags and resets                                           5          met5 
 SRAM 1's captured words and their valid bit                     65         lower band only
 =============================================================  =========  ==========================
 
-That is about 150 wires for met5 and the upper band, and 65 for the lower band.
-Over the macro met5 has 122 tracks, of which the supply pairs at 54.4 um take four in 16, which leaves about 91.
-The upper band at the aim gives about 42 tracks on met3, about 45 on met1 between the rails of its rows and 4 on
-met5 beside the spine and the supply pair, about 91 together, so met5 and the band run at about 83%.
-The lower band gives about 44 tracks on met3 and about 55 on met1 beside two rows of capture registers, about 99,
-so SRAM 1's own words take about 66% of it.
+That is about 151 wires for met5 and the upper band, and 65 for the lower band, with ``clk1`` and
+``addr1[1:0]`` 68.
+Over the macro met5 has 122 tracks, of which the supply pairs at 54.4 um take four in 16, which leaves about 92.
+The first plan's bands (29.42 um above, 30.04 um below) gave about 42 tracks on met3 and 49 on met1 and met5 above
+(83% with met5 over the macro), and about 99 below (66%).
+The router counted more than this estimate: about 240 to 260 nets had to cross the upper band over an inner SRAM,
+since it routes little over the macros on met5 and brings the write pins' and the partitions' wires into the same
+band. The first build moved 6.9 um from the lower band to the upper one (36.32 and 23.14 um), and the built column
+adds three rows above (44.48 um).
+At the built heights the upper band gives about 65 tracks on met3 and, with met1 and met5, about 262 to 278 for
+the router's 240 to 260 nets (86 to 99%). The lower band gives 34 tracks on met3 and about 38 on met1 beside two
+rows of capture registers, about 72 for 68 wires (95%), and it is where the last full edges of every global route
+lie, at the inner SRAMs' lower corners beside the central channels. No height is left under the bar of 600 um, so
+the global-route stage keeps its repair buffers out of the channels' lower ends (Balance at the column bus), and
+fewer words across the lower band would need a change of the RTL.
 Release 1.1's count over the same SRAM was 383 nets, because its band held the stations and controllers and their
 local nets as well.
-The router counted more than this estimate: at the aim about 240 to 260 nets had to cross the upper band over an
-inner SRAM, against 230 to 246 tracks, since it routes little over the macros on met5 and brings the write pins'
-and the partitions' wires into the same band. The built column therefore moves 6.9 um from the lower band to the
-upper one, and the global route then has no overflow.
 
 Each bay is about 900 um wide and carries, beside two groups' logic, the routes between the bands on every layer and
 the met4 straps.
@@ -701,8 +713,8 @@ That even pitch put repeaters over SRAM 0 and SRAM 3, and hung the read-capture 
 spine's segments, so a segment carried stubs of 450 um or more down the bays.
 In run compact-7 the segments with such stubs reached 0.53 ns on the placement estimate and 0.61 ns extracted, and
 the split made SRAM 3's read capture 0.5 ns later, which cost 0.23 ns of setup.
-The compact top's own clock stage therefore can set the spine out from the floorplan instead
-(``COMPACT_SPINE_PLAN=floorplan``), which is still an option because none of its layouts has been signed off.
+The compact top's own clock stage therefore sets the spine out from the floorplan instead, and this is the
+compact flow's default from release 2.0's second round on (``COMPACT_SPINE_PLAN=even`` still builds the even pitch).
 Each repeater then stands over a bay, a channel, the central block or the open area, at least 10 um clear of
 every SRAM's side, and each segment is at most 1,150 um long.
 Of the repeater plans that meet both rules, the stage takes the one with the fewest segments and then the shortest
@@ -711,29 +723,30 @@ A tap in the lower band gets a branch buffer on the spine above the nearest bay 
 The estimate of each segment must stay under 0.40 ns, a fifth under the limit, and 0.45 ns for the two end segments,
 whose lower layers read high on the estimate (0.386 ns placed against 0.340 ns extracted in compact-7).
 
-The segments as placed in run compact-s1 (slow corner, placement estimate):
+The segments as placed in run compact-12 on the 598.40 um column (slow corner, placement estimate):
 
 =========================  ==================  =========  =====  =======  =======  ========
 Segment                    From, to (x, um)    Length um  Loads  Pin pF   Wire pF  Slew ns
 =========================  ==================  =========  =====  =======  =======  ========
-trunk (``clock_root``)     6,590 to 7,055      924        8      0.04     0.17     0.323
-left 0                     6,963 to 6,020      946        2      0.01     0.18     0.308
-left 1                     6,020 to 5,135      910        8      0.04     0.18     0.338
-left 2                     5,139 to 4,000      1,144      4      0.02     0.22     0.376
-left 3                     4,000 to 2,858      1,144      2      0.01     0.22     0.365
-left 4 (to partition 0)    2,858 to 1,732      1,145      2      0.03     0.20     0.416
-right 0                    6,972 to 8,061      1,095      4      0.02     0.21     0.362
-right 1                    8,060 to 8,939      923        8      0.04     0.18     0.341
-right 2                    8,936 to 10,063     1,132      4      0.02     0.22     0.372
-right 3                    10,058 to 11,184    1,126      2      0.01     0.22     0.358
-right 4 (to partition 3)   11,179 to 12,293    1,132      2      0.03     0.19     0.410
+trunk (``clock_root``)     6,961 to 7,067      571        8      0.04     0.10     0.230
+left 0                     6,972 to 6,020      955        2      0.01     0.19     0.310
+left 1                     6,020 to 5,135      913        8      0.04     0.18     0.339
+left 2                     5,135 to 4,000      1,140      6      0.03     0.22     0.392
+left 3                     4,000 to 2,860      1,143      2      0.01     0.22     0.364
+left 4 (to partition 0)    2,860 to 1,730      1,154      2      0.03     0.20     0.419
+right 0                    6,970 to 8,061      1,096      2      0.01     0.21     0.348
+right 1                    8,060 to 8,939      901        8      0.04     0.18     0.337
+right 2                    8,938 to 10,061     1,132      4      0.02     0.22     0.372
+right 3                    10,061 to 11,181    1,122      2      0.01     0.22     0.357
+right 4 (to partition 3)   11,180 to 12,292    1,135      2      0.03     0.20     0.411
 =========================  ==================  =========  =====  =======  =======  ========
 
 Length is the half perimeter of the segment's pins. The extracted figures of the routed trial are in the run
 record "Compact top and release 2.0", section "Closing release 2.0, first round".
+
 The supply still enters only there, one feed point per rail every 440 um on the bottom edge.
 With the SRAMs apart, no stretch of the row is wider than one SRAM (683 um) without met4 straps from the bottom
-edge, against 1,426 um for an SRAM pair with its gap in release 1.1, and the partitions' straps are 60 um nearer
+edge, against 1,426 um for an SRAM pair with its gap in release 1.1, and the partitions' straps are 51.7 um nearer
 the feed points. We expect less drop than release 1.1's 1.95%, and the top's share stays 2%.
 
 The rows keep 2 um from the sides of every macro and 1 um above and below, as in release 1.1.
@@ -746,6 +759,39 @@ after placement.
 
 The pins are release 1.1's: the column bus on the top edge above each partition's pins at the matrix's pitch, and
 links, register port, clocks, resets and scan on the bottom edge within 200 um of x = 7,040.
+
+Balance at the column bus
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The column bus is timed from the mean clock arrival at the top's own registers, since the matrix's input delay
+counts from there, and the bus's receive registers sit inside the partitions, a view's clock tree path after the
+partition's clk pin.
+Hold at a column input is met when the early arrival at the top's registers reaches the partition pin's late
+arrival plus the largest hold check of the view's column-bus inputs (0.801 ns at ff, over every table entry, about
+0.1 ns above the check at the inputs' own slew) and the 50 ps of hold uncertainty.
+The clock stage evens the taps out against the far partitions on the placement estimate. On the global route's
+estimate the spine's 6.2 mm to each far pin read about 0.25 ns slower at the fast corner, while the taps by the
+trunk hardly move: in run compact-b3 partition 0's pin read 1.75 ns late there against 2.37 ns early at the
+reference register, and 2,431 column inputs fell under the hold repair's 0.1 ns margin.
+Extracted, the same routed layout puts the pin at 1.34 ns and the top's registers 0.04 ns after the far
+partitions' receive registers, with no column input failing (run record Compact top and release 2.0, Closing
+release 2.0, second round).
+
+The global-route stage therefore pads the top's taps once more, one ``clkbuf_4`` at a time, until every tap's
+registers are no more than 30 ps short of that figure on its own estimate, and then repairs only the hold ends
+that miss its margin. By default the repair also keeps more in hand at ends that already meet the margin, which
+put 2,031 buffers on column inputs with 0.15 ns of slack; repairing the missed ends alone took 31.
+Because the estimate reads the spine slower than extraction, the balance errs on the side of the column inputs'
+hold. In trial t1 it took 8 pads, at most 3 in series on one tap.
+
+The cost is at the other end of the corners.
+The spine is mostly wire and the pads are cells, so a pad that closes 0.07 ns at ff adds about 0.2 ns at ss, and
+the top's registers come later than the partitions' at the slow corner.
+The column bus's setup at ss has about 1.5 ns to give, and three pads in series take about 0.6 ns of it.
+``col_ready`` leaves the partitions and is timed against the same mean with a minimum output delay of 0, so the
+128 ``col_ready`` outputs take hold buffers that the column inputs no longer need, and the insertion of the top's
+registers grows by the pads' delay. Every boundary between the top and a partition is a timed path at both
+corners in the flow's repair and in sign-off.
 
 Alternatives
 ~~~~~~~~~~~~

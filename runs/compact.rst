@@ -33,7 +33,7 @@ compact-trial-1        bays / row / low as planned, no placement guidance. The  
                        1 and SRAM 0's capture registers into the central block,
                        2 mm from ``dout1``. Hot spot: the band over SRAM 2 (248
                        nets against 232 tracks).
-compact-trial-2        regions for the groups' and capture registers. The         -           stopped at the
+compact-trial-2        regions for the groups' and capture registers. The         -            stopped at the
                        detailed placer kept the clock taps out of the regions,                 clock tree
                        130 um from their sinks, and the spine could not be
                        balanced (``clock_tap_0`` 0.308 ns early after 32 rounds)
@@ -58,10 +58,11 @@ compact-trial-8/9/10   soft blockage over the rows above the partitions, no     
 compact-trial-11       an empty region over those rows instead, only for global   -1.89 /      749 / 1,272 /
                        placement; also capture regions alone ("free")             -0.72        2,604 / 322 (free)
 compact-trial-12       free placement at 598.40 um (upper band 37.58) and at      -2.38 to     97 / 149 / 226 /
-                       590.24 um (upper band 36.32, lower 23.14), groups' regions -0.79        none (F4)
-                       at 590.24 um, and, at 590.24 um, the outer SRAMs' write
-                       ports turned to the bays (F4): its route converged with
-                       no overflow, setup +0.624 ns, hold +0.147 ns
+                       590.24 um (upper band 36.32, lower 23.14), groups'         -0.79        none (F4)
+                       regions at 590.24 um, and, at 590.24 um, the outer
+                       SRAMs' write ports turned to the bays (F4): its route
+                       converged with no overflow, setup +0.624 ns, hold
+                       +0.147 ns
 compact-trial-13       F4's turn at 598.40 um and at 590.24 um with a 29.42 um    -1.25 to     157 / 107 / 71 /
                        upper band, a 15 um keep-out at the SRAMs' side pins,      -0.18        426 / 351 / 952
                        and lower bands of 36.94 and 43.84 um
@@ -230,7 +231,7 @@ compact-s2     as s1, guard among the far loads                                 
 compact-s3     floorplan spine alone                                            +0.342     stopped, 6 edges
 compact-b1     as s1 on an upper band of 44.48 um (598.40 um die)               +0.762     -1.229 after repair
 compact-b2     as s2 on a lower band of 30.04 um (598.40 um die)                +0.676     stopped, 24 edges
-compact-b3     floorplan spine alone on an upper band of 44.48 um              +0.760     none, +0.622 / +0.109
+compact-b3     floorplan spine alone on an upper band of 44.48 um               +0.760     none, +0.622 / +0.109
 =============  ===============================================================  =========  ===================
 
 The floorplan spine (Clock, power and pins in the plan) sets its repeaters over bays, channels and the central block
@@ -283,3 +284,198 @@ What is open after this round: the floorplan spine is kept as an option (``COMPA
 guard as another (``COMPACT_ANTENNA_GUARD=1``); the default flow is compact-7's, which the rebuild of this round
 repeated (below). The next attempt is compact-b3 carried through the closing stage, whose last violation needs its
 report, and then the cause of the column-bus hold at ff.
+
+
+Closing release 2.0, second round
+---------------------------------
+
+This round measured the column bus's hold at ff (row H of the design review), made the floorplan spine on the
+598.40 um column the default, and took the closing stage through its three open causes: the slew on the
+``test_mode`` tree (D), the antenna nets over the inner SRAMs (C) and the router's markers.
+
+The column bus's hold
+~~~~~~~~~~~~~~~~~~~~~
+
+The flat clock arrivals (``make compact-clock-arrivals``, ``scripts/clock_arrivals.tcl``, func, extracted
+parasitics, early with the 0.95 derate and late with 1.05) read, in ns after the edge at the ``clk`` port:
+
+=====================================  ============================  ============================
+Point, early / late                    compact-7, ff                 compact-b3 (routed), ff
+=====================================  ============================  ============================
+``u_colgroup_0/clk``                   1.494 / 1.651                 1.214 / 1.341
+partition 0's receive registers, mean  2.510 / 2.774                 2.232 / 2.467
+``u_colgroup_3/clk``                   1.700 / 1.879                 1.214 / 1.342
+partition 3's receive registers, mean  2.718 / 3.004                 2.232 / 2.467
+top's own registers, mean              2.456 / 2.715                 2.274 / 2.514
+=====================================  ============================  ============================
+
+On compact-7's final database the top's registers come 0.05 ns (group 0) and 0.26 ns (group 3) earlier at ff than
+the far partitions' receive registers, since its even spine reached group 3 0.21 ns after group 0. On
+compact-b3's routed database, with the floorplan spine, the four partitions are even and the top's registers come
+0.04 ns later than their receive registers. A flat hold probe at ff found no failing column input on either
+layout, with the flow's hold buffers in place (worst +0.256 and +0.287 ns).
+
+The 2,431 failing ends of compact-b3's global route therefore did not come from the extracted clocks. Two things
+made them:
+
+- The global route's estimate put partition 0's ``clk`` pin at 1.75 ns late at ff, against 1.341 ns extracted on
+  the routed database and 1.51 ns on the clock stage's placement estimate, while the taps by the trunk hardly
+  moved. On that estimate the far partitions' receive registers trail the reference register (2.37 ns early) by
+  enough to take the column inputs' hold to -0.061 ns.
+- The hold repair pads ends that already meet its margin unless it is told not to. With the clock balanced (below)
+  it reported 60 ends under the margin and still put 2,031 buffers on column inputs with 0.15 ns of slack
+  (trial t1). Told to repair only the missed ends, it put 31.
+
+The global-route stage of the compact top now pads the top's taps on the routed estimate until their registers'
+early arrival at ff covers each partition's late ``clk`` pin plus the largest hold check of its view's column inputs
+(0.801 ns over every table entry) and the 50 ps of hold uncertainty, within 30 ps, and then repairs only the
+missed hold ends. Because the routed estimate reads the spine slower than extraction, this balance is on the safe
+side for the column inputs and costs the top's registers some insertion: in t1 it took 8 pads, at most 3 in series
+on one tap (``clock_tap_0``).
+
+=====================================  ======================  ======================
+Global route of compact-b3's tree      compact-b3              trial t1 (this round)
+=====================================  ======================  ======================
+padding buffers added by the balance   0                       8
+ends under the hold margin, repaired   2,431                   60
+hold buffers inserted                  2,600                   31
+setup WNS after repair, ss             +0.622 ns               +0.236 ns
+hold WNS after repair, ff              +0.109 ns               +0.096 ns
+overflow                               0                       0
+=====================================  ======================  ======================
+
+The first t1 routes overflowed at the lower band beside SRAM 1 (201 nets against 186 tracks at the central
+channel's lower end) once the repair had put its buffers there, each buffer one crossing more. The stage now
+holds its new cells out of the lower ends of both central channels with hard blockages, which it removes before
+the antenna check.
+
+The floorplan spine on the 598.40 um column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the floorplan spine and the 44.48 um upper band as the compact flow's defaults, the layout ran as compact-b4
+(the same settings given as options) and then in the default build folder as compact-10 to compact-13. Its
+placement, clock tree and global route are compact-b3's and t1's exactly, and the global route ends with setup
++0.236 ns at ss, hold +0.096 ns at ff and no overflow. Limiting the clock stage's own hold repair to missed ends
+as well changed its database enough that the first global route overflowed on 4 edges at SRAM 2's lower corner
+(compact-b4's first try), so that stage keeps the repair as it was.
+
+The closing stage then stopped four times before it wrote a database, and each stop left a change in its script:
+
+=============  ===============================================================  ================================
+Run            Where it stopped                                                 Change
+=============  ===============================================================  ================================
+compact-b4     extraction: ``net7334`` shorted to the lowest supply pair on     the nets that the route stage's
+               met5, and seven met2 spacings at partition 0's bottom-edge       markers name are routed again
+               pins, left by the route stage                                    first
+compact-10     the same 41 antenna nets in each of its three diode rounds,      a ``buf_8`` at each gate under
+               on met5 across the inner SRAMs, now that the router's check      met5 that the diodes cannot
+               counts a diode as diffusion alone                                lift (20 in that run)
+compact-10     five shorts in the lower band at SRAM 1's corner after the       markers are routed again after
+               second electrical round                                          every round of the stage
+compact-10     one met2 spacing at partition 0's ``cfg_data[6]``, where the     from the second pass the
+               partition's own wire into the pin stays an obstruction of the    marker's place is closed on its
+               abstract 0.135 um beside it; six passes took the same access     layer while the nets route again
+compact-12     one pin at 0.55 ns behind a ``clkbuf_16`` in the central         a driver of the largest size
+               channel, whose 1,050 um to one buffer in bay 2 detoured over     gets a repeater halfway to its
+               SRAM 2 (0.50 ns in compact-b3)                                   loads
+=============  ===============================================================  ================================
+
+A wider reach of the partition's pins in its abstract (compact-11, 0.5 um and chained shapes) would have taken
+that wire into the pin, but it moved the pins' centres, the placement changed throughout, and the global route
+ended with 15 pads and -0.851 ns of recovery at ss, so it was dropped for the closed marker.
+
+Compact-12 reached GDS: setup +0.090 ns at ss in the flow's own timing, hold +0.046 ns at ff, no router marker,
+and no antenna net in the router's check, with 3 landing buffers and 25 diodes. Its whole sign-off
+(compact-signoff-2) gave SIGNOFF FAIL with 26 checks passed: antenna, slack and the cell-area goal passed and
+failed only because their pending rows had nothing left under them, and electrical failed on three pins.
+
+.. code-block:: text
+
+   PASS  slack        setup/func/ss_100C_1v60 0.3593 ns, col_valid[33] to u_colgroup_1/col_valid[1]
+                      hold/func/ff_n40C_1v95 0.06114 ns, u_sram_1.capture_word0[2] to u_sram_1.read_sampled
+   PASS  antenna      nets: 0 nets break an antenna rule
+   PASS  ir           drop/VSS 1.8558 % (at most 2), 33.4 mV at u_colgroup_0
+   PASS  goals        die_area_um2 8.4255e+06 (at most 8.4255e+06), cell_area_um2 2.673e+05 (at most 2.7345e+05)
+   FAIL  electrical   slew/func/ss_100C_1v60: 3 pins over; worst load_slew8001/A 0.5161 ns, antbuf16336/A 0.5081 ns
+   OPEN  record       runs/signoff.csv has no row for eoc_top_compact
+
+The three pins had been left under 0.475 ns by the closing stage on its own extraction, which sign-off reads about
+9% higher, so the last sizing now aims 10% under the limit (compact-13).
+
+The worst setup path at ss is now the column bus itself (``col_valid`` into partition 1, +0.359 ns): the pads
+that hold the column inputs at ff make the top's registers 0.58 ns later than the partitions' at ss
+(``make compact-clock-arrivals`` on compact-12, below).
+
+=====================================  ============================  ============================
+Point, early / late                    compact-12, ss                compact-12, ff
+=====================================  ============================  ============================
+``u_colgroup_0/clk``                   3.367 / 3.722                 1.207 / 1.334
+partition 0's receive registers, mean  6.194 / 6.846                 2.225 / 2.459
+``u_colgroup_3/clk``                   3.396 / 3.753                 1.214 / 1.342
+partition 3's receive registers, mean  6.216 / 6.870                 2.232 / 2.467
+top's own registers, mean              6.792 / 7.507                 2.420 / 2.675
+top's own registers, latest            6.982 / 7.717                 2.497 / 2.760
+=====================================  ============================  ============================
+
+Cell area by class (``flow/compact/area_classes.tcl`` on compact-12's final database) is 267,300 um2, which equals
+sign-off's figure, against 288,825 um2 in compact-7: the column bus's delay cells fell from 18,203 to 523 um2 and
+its hold buffers to 785 um2, and the whole is under the plan's goal of 273,446 um2, which therefore stands as it
+was.
+
+The project's own checks on compact-12 (compact-checks-4): the SRAM write side and read capture keep 1.25 ns
+(write 2.061 ns, read capture 2.045 ns at ss), the read capture is clocked no later than ``clk1`` on every SRAM
+at both corners, flat timing passes in func and bist at both corners (setup +0.832 ns at ss, hold +0.067 ns at
+ff), and the scan chains, scan flush, reset runs, utilization and floorplan checks pass. Flat timing fails in
+shift and capture on hold (-0.255 ns at ss, -0.081 ns at ff), on paths from ``rst_n``, ``reg_rst_n``,
+``scan_in`` and ``reg_wdata`` to the top's registers. In the flat session the port budgets count from the mean
+arrival over both levels' registers, and after the balance that mean is a partition register 0.48 ns (ss)
+before the top's own mean, which the top's layout, its sign-off and the hand-off SDCs use; the top's sign-off
+passes the same paths (removal in shift +0.308 ns at ss). The IR sum failed in that run only because the top's
+sign-off report was being rewritten, and ran again after it.
+
+Compact-13 and the last three pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Compact-13 repeated compact-12 with the last sizing aimed 10% under the limit. Seven pins came within that
+margin, all behind a ``clkbuf_16`` whose wire crosses an inner SRAM, so there was nothing larger to size to, and
+the one pin over the limit got its repeater in the upper band. Its whole sign-off (compact-signoff-3, run with
+``--record``) passed 29 checks and left electrical open on the same three pins:
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/ss_100C_1v60: 3 pins over; worst load_slew8001/A 0.5164 ns, antbuf16336/A 0.5081 ns
+   PASS  slack        96 of 96 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  goals        9 of 9 items passed
+   FAIL  record       nothing fails under the pending row eoc_top_compact:record: remove the row
+         note: 17 figures were written to runs/signoff.csv, not compared
+
+``load_slew8001`` is driven by ``wire16163`` and ``antbuf16336`` by ``wire16469``, both ``clkbuf_16`` in the
+channels that the stage read under 0.45 ns. Compact-14 gave every such driver a repeater halfway to its loads,
+moved into the upper band where the halfway point lay over an SRAM: seven repeaters, and the stage's own figures
+then had three other pins over the limit (0.54 to 0.59 ns), since a repeater in the band turns the wire over the
+macro into two wires that leave and rejoin it. Compact-13's script was restored and its layout built again, so
+the three pins stand as the best figure of class D after three attempts (the floorplan spine with no split,
+``test_mode`` freed for the electrical repairs, and sizing 10% under the limit with repeaters). A repeater that
+the router can reach on met5 over the macro, or a wider met5 rule for these few nets, is the next thing to try.
+
+=========================================  ===================  ===================  ===================
+Figure                                     compact-7            compact-12           compact-13
+=========================================  ===================  ===================  ===================
+die                                        14,080 x 590.24      14,080 x 598.40      14,080 x 598.40
+setup at ss, sign-off                      -0.231 ns            +0.359 ns            +0.359 ns
+hold at ff, sign-off                       +0.033 ns            +0.061 ns            +0.061 ns
+pins over 0.5 ns of slew                   9 (up to 0.615)      3 (up to 0.516)      3 (up to 0.516)
+antenna nets, sign-off                     3                    0                    0
+cell area                                  288,825 um2          267,300 um2          267,300 um2
+column bus delay cells                     18,203 um2           523 um2              523 um2
+IR drop, top, worse rail                   1.88%                1.86%                1.86%
+power at the workload (estimate)           96.04 mW             96.75 mW             96.75 mW
+clock insertion at ss, sign-off            7.30 ns              7.19 ns              7.19 ns
+own checks passing                         10 of 13             10 of 13             11 of 13
+=========================================  ===================  ===================  ===================
+
+The remaining own-check failure on compact-13 is flat timing in shift and capture (hold -0.255 ns at ss), whose
+cause is the flat session's reference for the port budgets (above). The IR sum passes once the sign-off report
+stands (top 1.86% and 1.91% with the partition's share, on VSS).
+No ``make signoff`` from a clean checkout, no ``--release`` run and no ``make handoff`` ran in this round.

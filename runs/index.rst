@@ -69,7 +69,7 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    eco1-layout-6 and -7, not committed, top, ECO (83 nets rerouted), "+0.290", 0, "+0.145", 0, 0 (router), 14080 x 650.08, eco1
    eco1-layout-8, not committed, top, ECO (70 nets rerouted), "+0.290", 0, "+0.145", 0, 0 (router), 14080 x 650.08, eco1
    eco1-layout-9, 3c105c7, top, ECO with the repair buffers named, "+0.290", 0, "+0.145", 0, 0 (router), 14080 x 650.08, eco1
-   eco1-signoff-1, not committed, top ECO, whole sign-off (FAIL: drc, lvs, exceptions, levels), +0.525, 0, +0.145, 0, not run, 14080 x 650.08, eco1
+   eco1-signoff-1, not committed, top ECO, "whole sign-off (FAIL: drc, lvs, exceptions, levels)", +0.525, 0, +0.145, 0, not run, 14080 x 650.08, eco1
    eco1-signoff-2, 6a563db, top ECO, whole sign-off with --record (FAIL: lvs and levels during the partition's run), +0.525, 0, +0.145, 0, 0, 14080 x 650.08, eco1
    eco1-checks-1, 6a563db, both, own checks on the ECO (capture target empty), +0.404 (flat), 0, +0.106 (flat), -, -, -, eco1
    eco1-checks-2, 6c6c19e, both, flat capture timing on the ECO, "+11.115 ss (flat)", 0, "+0.106 ff (flat)", -, -, -, eco1
@@ -78,11 +78,11 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    eco1-flush-0, 2ebb430, top, patched scan flush on release 1.0's netlist (FAIL as intended: 128 unknown bits after capture; chip selects low), -, -, -, -, -, -, eco1
    eco1-signoff-3, e51ca70, top ECO, whole sign-off with --record (PASS), +0.525, 0, +0.145, 0, 0, 14080 x 650.08, eco1
    close-4, 1c92895, all, make signoff from an empty build folder beside the lock (PASS at both release levels and their own checks; ECO failed: its patched sources were never built), "+1.486 colgroup, +0.525 top", 0, "+0.096 colgroup, +0.145 top", 0, 0, "3500 x 103.36, 14080 x 650.08", eco1
-   close-5, 0ebc60b, all, make signoff from an empty build folder beside the lock (PASS at eoc_colgroup, eoc_top and eoc_top_eco1; every own check passes on both databases), "+1.486 colgroup, +0.525 top and ECO", 0, "+0.096 colgroup, +0.145 top and ECO", 0, 0, "3500 x 103.36, 14080 x 650.08", eco1
-   release-3, 0ebc60b, top ECO, signoff run --release on the ECO in close-5's checkout (PASS, 32 checks), +0.525, 0, +0.145, 0, 0, 14080 x 650.08, signoff-excerpts
+   close-5, 0ebc60b, all, "make signoff from an empty build folder beside the lock (PASS at eoc_colgroup, eoc_top and eoc_top_eco1; every own check passes on both databases)", "+1.486 colgroup, +0.525 top and ECO", 0, "+0.096 colgroup, +0.145 top and ECO", 0, 0, "3500 x 103.36, 14080 x 650.08", eco1
+   release-3, 0ebc60b, top ECO, "signoff run --release on the ECO in close-5's checkout (PASS, 32 checks)", +0.525, 0, +0.145, 0, 0, 14080 x 650.08, signoff-excerpts
    handoff-2, 0ebc60b, both, make handoff in close-5's checkout (release 1.1's views from the ECO's database), -, -, -, -, -, -, eco1
-   ci-2, 0ebc60b, both, make ci in the working copy with the release 1.1 documents uncommitted (PASS, 10 minutes), -, -, -, -, -, -, -
-   releases-1, 14a5621, all, make signoff-releases-1 from an empty build folder beside the lock (PASS at eoc_colgroup, eoc_top and eoc_top_eco1; every own check passes on both tops), "+1.486 colgroup, +0.525 top and ECO", 0, "+0.096 colgroup, +0.145 top and ECO", 0, 0, "3500 x 103.36, 14080 x 650.08", compact
+   ci-2, 0ebc60b, both, "make ci in the working copy with the release 1.1 documents uncommitted (PASS, 10 minutes)", -, -, -, -, -, -, -
+   releases-1, 14a5621, all, "make signoff-releases-1 from an empty build folder beside the lock (PASS at eoc_colgroup, eoc_top and eoc_top_eco1; every own check passes on both tops)", "+1.486 colgroup, +0.525 top and ECO", 0, "+0.096 colgroup, +0.145 top and ECO", 0, 0, "3500 x 103.36, 14080 x 650.08", compact
    compact-trial-0, not committed, top, floorplan only before the review; a placement started then was stopped at the clock tree and deleted unread, -, -, -, -, -, 14080 x 582.08, compact
    compact-trial-1, not committed, top, global route of bays / row / low (failed: overflow), "-0.17 bays", not recorded, not recorded, "165 / 28,706 / 1,405", not run, "14080 x 590.24, 576.64", compact
    compact-trial-2, not committed, top, clock tree (failed: taps kept out of the regions), -, -, -, not run, not run, 14080 x 590.24, compact
@@ -99,20 +99,32 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    compact-3 and -4, f1d2cc0, top, global route with the supply pair moved (failed: overflow 100 and 165), -, -, -, "100 / 165", not run, 14080 x 590.24, compact
    compact-5, not committed, top, global route with 900 um spine segments (failed: overflow 184), -, -, -, 184, not run, 14080 x 590.24, compact
    compact-6, not committed, top, closing stage with the spine split (failed: 12 slew violations on rerouted nets), -, -, "+0.088 capture (ff)", 0, not run, 14080 x 590.24, compact
-   compact-7, 79c4d2f, top, whole compact flow to GDS (series spine split; 4 slew violations mended by sizing), -0.187 (flow), -0.187, +0.089 (flow, ff), 0, 0 (router), 14080 x 590.24, compact
-   compact-signoff-1, 79c4d2f, top compact, whole sign-off in the working copy (FAIL: slack, electrical, antenna, goals, record; 26 checks pass), -0.231, -0.231, +0.033, 0, 0, 14080 x 590.24, compact
+   compact-7, 79c4d2f, top, "whole compact flow to GDS (series spine split; 4 slew violations mended by sizing), -0.187 (flow)", -0.187, +0.089 (flow, ff), 0, 0 (router), 14080 x 590.24, compact
+   compact-signoff-1, 79c4d2f, top compact, "whole sign-off in the working copy (FAIL: slack, electrical, antenna, goals, record; 26 checks pass)", -0.231, -0.231, +0.033, 0, 0, 14080 x 590.24, compact
    compact-checks-1, 79c4d2f, both, own checks on the compact top (FAIL at the first: flat func at ss -0.187 ns; the rest not run), -0.187 (flat), -, -, -, -, -, compact
    compact-8, e69fdb2 and 19fbdc8, top, closing stage with twin spine drivers (failed: 3 shorts and 57 antenna nets), -, -, -, 0, 3, 14080 x 590.24, compact
    close-7 to close-9, 6b8b575 to 19fbdc8, all, make signoff from an empty build folder (stopped each time for a change of the closing stage), -, -, -, -, -, -, compact
    handoff-3, 79c4d2f, both, make handoff in the working copy (release 2.0's views from compact-7), -, -, -, -, -, -, compact
-   ci-3 and ci-4, 79c4d2f and 2b29f68, both, make ci in a checkout (failed: compact floorplan check's orientations, then the early run read the database; both fixed), -, -, -, -, -, -, -
+   ci-3 and ci-4, 79c4d2f and 2b29f68, both, "make ci in a checkout (failed: compact floorplan check's orientations, then the early run read the database; both fixed)", -, -, -, -, -, -, -
    compact-s1, a675b67 (working copy), top, global route (failed: 5 edges one track short; floorplan spine and antenna guard beside the SRAMs), +0.760 (CTS), 0, +0.107 (CTS), 5, not run, 14080 x 590.24, compact
    compact-s2, a675b67 (working copy), top, global route (failed: guard among the loads; -1.195 ns at the clock tree), -1.195 (CTS), -1.726, +0.103 (CTS), stopped, not run, 14080 x 590.24, compact
    compact-s3, a675b67, top, global route (failed: 6 edges one track short at the inner SRAMs' lower corners; floorplan spine alone), +0.342 (CTS), 0, +0.101 (CTS), 6, not run, 14080 x 590.24, compact
    compact-b1, a675b67 (working copy), top, global route (upper band 44.48 um; a detour at SRAM 1's lower corner), -1.229, -7.118, +0.100, 0, not run, 14080 x 598.40, compact
    compact-b2, a675b67 (working copy), top, global route repair (failed: lower band 30.04 um moved the grid's pairs; 24 edges at the partitions' gap), +0.676 (CTS), 0, +0.112 (CTS), 24, not run, 14080 x 598.40, compact
    compact-b3, a675b67, top, closing stage (stopped on one slew or capacitance violation after fill; floorplan spine on an upper band of 44.48 um), +0.622 (GR), 0, +0.109 (GR), 0, 3 before the closing stage, 14080 x 598.40, compact
-   compact-9, a675b67, top, whole compact flow to GDS again (compact-7 repeated: final func -0.187 ns at ss, 29,634 cells), -0.187 (flow), -0.187, +0.089 (flow, ff), 0, 0 (router), 14080 x 590.24, compact
-   compact-checks-2, 6664ffb (working copy), both, own checks on compact-9 in turn (10 of 13 pass; flat timing stopped at its first mode, fixed by running each mode), -0.187 (flat), -, +0.401 (ss), -, -, -, compact
-   compact-checks-3, 6664ffb (working copy), both, own checks on compact-9 with every mode and corner (10 of 13 pass; flat func and bist at ss -0.187 ns, SRAM 3 write side 1.040 ns, SRAM 0 and 3 capture clocked up to 0.499 ns after clk1), -0.187 (flat), -0.187, +0.089 (flat, ff), -, -, -, compact
+   compact-9, a675b67, top, "whole compact flow to GDS again (compact-7 repeated: final func -0.187 ns at ss, 29,634 cells), -0.187 (flow)", -0.187, +0.089 (flow, ff), 0, 0 (router), 14080 x 590.24, compact
+   compact-checks-2, 6664ffb (working copy), both, "own checks on compact-9 in turn (10 of 13 pass; flat timing stopped at its first mode, fixed by running each mode)", -0.187 (flat), -, +0.401 (ss), -, -, -, compact
+   compact-checks-3, 6664ffb (working copy), both, "own checks on compact-9 with every mode and corner (10 of 13 pass; flat func and bist at ss -0.187 ns, SRAM 3 write side 1.040 ns, SRAM 0 and 3 capture clocked up to 0.499 ns after clk1), -0.187 (flat)", -0.187, +0.089 (flat, ff), -, -, -, compact
    ci-5, 87144cd, both, make ci through .ci/run in a fresh clone with an empty HOME (passed in 12.5 minutes at four threads), -, -, -, -, -, -, -
+   compact-clock-arrivals-1, 112dcc5 (working copy), both, "flat clock arrivals on compact-9 and on compact-b3's routed database (top registers 0.26 ns before partition 3's receive registers at ff on compact-9, 0.04 ns after them on compact-b3; no column input fails flat)", -, -, +0.256 (column inputs flat ff), -, -, -, compact
+   compact-t1, 1c0d3e7 (working copy), top, "global-route stage alone on compact-b3's clock tree (clock balance of 8 pads; 2,031 hold buffers until only missed ends were repaired, then 31; first routes overflowed at SRAM 1's channel until the repair's cells were kept out of it)", +0.236 (GR), 0, +0.096 (GR), 0, -, 14080 x 598.40, compact
+   compact-b4, 04c6349 (working copy), top, "floorplan spine on the 598.40 um column by options (first global route overflowed 4 edges with the clock stage's hold repair limited to missed ends, which was taken back; then routed and stopped at extraction on a short left by the router)", +0.236 (GR), 0, +0.096 (GR), 0, 9 after route, 14080 x 598.40, compact
+   compact-10, 04c6349 (working copy), top, "the same layout as the default flow; closing stage stopped four times (short at extraction; 41 antenna nets that diodes did not lift; shorts after its second round; one met2 spacing at partition 0's cfg_data[6])", +0.236 (GR), 0, +0.096 (GR), 0, 1 (closing stage), 14080 x 598.40, compact
+   compact-11, 04c6349 (working copy), top, "partition abstract with a wider pin reach (placement changed: 15 pads and -0.851 ns of recovery at global route; stopped and dropped)", -0.851 (GR), -1.820, +0.110 (GR), 3 edges (first route), -, 14080 x 598.40, compact
+   compact-12, 04c6349 (working copy), top, "default flow again with the markers' nets routed again with their place closed (closing stage stopped on one pin at 0.55 ns behind a clkbuf_16 across SRAM 2; no antenna net left in the router's check)", +0.236 (GR), 0, +0.096 (GR), 0, 0, 14080 x 598.40, compact
+   compact-signoff-2, 04c6349 (working copy), top, "whole sign-off of compact-12 (FAIL, 26 passed: antenna, slack and the cell-area goal failed only on stale pending rows; 3 pins up to 0.516 ns of slew)", +0.359, 0, +0.061, 0, 0, 14080 x 598.40, compact
+   compact-checks-4, 04c6349 (working copy), both, "own checks on compact-12 (10 of 13 pass; flat shift and capture hold -0.255 ns at ss from port inputs; IR sum read a report being rewritten)", +0.832 (flat func), -, -0.255 (flat shift ss), -, -, -, compact
+   compact-13, b9b8f4a (working copy), top, "compact-12 with the last sizing 10% under the limit and repeaters only for drivers over it (to GDS; no marker, no antenna net, no electrical miss in the flow's own figures)", +0.090 (flow), 0, "+0.046 (flow, ff)", 0, 0, 14080 x 598.40, compact
+   compact-signoff-3, b9b8f4a (working copy), top, "whole sign-off of compact-13 with --record (29 passed; electrical open on 3 pins up to 0.516 ns; record failed only on its stale pending row)", +0.359, 0, +0.061, 0, 0, 14080 x 598.40, compact
+   compact-checks-5, b9b8f4a (working copy), both, "own checks on compact-13 (as compact-checks-4; IR sum passes once the sign-off report stands: 1.91% on VSS)", +0.832 (flat func), -, -0.255 (flat shift ss), -, -, -, compact
+   compact-14, b9b8f4a (working copy), top, "compact-13 with repeaters for every driver near the limit as well (7 repeaters; 3 pins over the limit in the flow's own figures; dropped and compact-13 built again)", +0.090 (flow), 0, "+0.046 (flow, ff)", 0, 0, 14080 x 598.40, compact
