@@ -17,10 +17,9 @@ Views
 The partition's GDS and timing views are the ones that the top was built and timed with.
 The views of release 2.0 come from the compact top, laid out again from release 1.1's patched RTL on a lower
 outline (Plan of driffield-eoc, Floorplan). The partition's views are those of release 1.0, unchanged.
-The last views written of it came from run handoff-3 in the working copy at commit 79c4d2f, after layout run
-compact-7 on the 590.24 um outline. The current layout (598.40 um, floorplan spine) has not had ``make handoff``
-run yet, so those views are out of date for it, and the figures below that name a compact run are the current
-layout's.
+They were written by run handoff-4 at commit ad09dfe with a clean tree, from layout run compact-13 (598.40 um,
+floorplan spine), which was not built from a clean checkout; their checksums are in that run's ``MANIFEST.txt``
+(``eoc_top.gds`` c3d048bd...). The earlier views of run handoff-3 (compact-7, 590.24 um) are superseded.
 ``make handoff HANDOFF_TOP_BUILD=build/eco1 HANDOFF_CHAINS=build/top/scan_chains.txt
 HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc`` writes release 1.1's top instead (run handoff-2, commit 0ebc60b), and
 ``HANDOFF_TOP_BUILD=build/top`` with the same chain list writes release 1.0's (run handoff-1, commit 6a01410).
@@ -222,9 +221,9 @@ the top's own registers                 6.37 to 7.72         2.26 to 2.76
 The partitions' own figure is the minimum and maximum clock tree path of their timing views.
 A matrix clock that reaches the column bus registers at the block's mean arrival sees the 5 ns budgets as
 written.
-The hand-off SDCs pin that mean to the register nearest it. On compact-12 the top's register nearest the mean
-arrives 6.77 to 7.49 ns after the edge at the block's ``clk`` pin at the slow corner and 2.42 to 2.68 ns at the
-fast one (flat, early to late); the register that ``make handoff`` picks for this layout is in its SDCs.
+The hand-off SDCs pin that mean to the register nearest it, ``u_sram_2.capture_word0[30]`` in handoff-4. On
+compact-12 the top's register nearest the mean arrives 6.77 to 7.49 ns after the edge at the block's ``clk`` pin
+at the slow corner and 2.42 to 2.68 ns at the fast one (flat, early to late).
 An earlier matrix clock takes the difference from the input budget and gives it to ``col_ready``.
 The links are timed with 5.6 ns of output delay, and the register port at half of its period.
 

@@ -478,4 +478,5 @@ own checks passing                         10 of 13             10 of 13        
 The remaining own-check failure on compact-13 is flat timing in shift and capture (hold -0.255 ns at ss), whose
 cause is the flat session's reference for the port budgets (above). The IR sum passes once the sign-off report
 stands (top 1.86% and 1.91% with the partition's share, on VSS).
-No ``make signoff`` from a clean checkout, no ``--release`` run and no ``make handoff`` ran in this round.
+The layout was built again from compact-13's script and gave the same final DEF. ``make handoff`` then wrote its
+views (run handoff-4). No ``make signoff`` from a clean checkout and no ``--release`` run were made in this round.
