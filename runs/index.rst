@@ -129,3 +129,4 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    compact-checks-5, b9b8f4a (working copy), both, "own checks on compact-13 (as compact-checks-4; IR sum passes once the sign-off report stands: 1.91% on VSS)", +0.832 (flat func), -, -0.255 (flat shift ss), -, -, -, compact
    compact-14, b9b8f4a (working copy), top, "compact-13 with repeaters for every driver near the limit as well (7 repeaters; 3 pins over the limit in the flow's own figures; dropped and compact-13 built again)", +0.090 (flow), 0, "+0.046 (flow, ff)", 0, 0, 14080 x 598.40, compact
    handoff-4, ad09dfe, both, "make handoff of release 2.0's views from compact-13 (clean tree; partition pins' clock latency as compact-12's flat figures)", -, -, -, -, -, -, compact
+   ci-6, ad09dfe, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in about 14 minutes at four threads, with the compact top's early sign-off on the placement of the 598.40 um default)", -, -, -, -, -, -, -
