@@ -21,8 +21,13 @@ endif
 
 export CHECKS_BUILD
 
+# Constraints of mode $(1): the top's source SDC, or with FLAT_SDC_DIR set, the plain SDC of the mode that the
+# hand-off's writer resolved on the top's own layout, whose port delays count from the top's registers alone
+flat_sdc = $(if $(FLAT_SDC_DIR),$(FLAT_SDC_DIR)/eoc_top_$(1).sdc,$(TOP_SDC))
+FLAT_SDC_FILES = $(if $(FLAT_SDC_DIR),$(foreach mode,$(TOP_MODES) capture,$(call flat_sdc,$(mode))))
+
 # Session settings for corner $(1) and mode $(2)
-flat_session = FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_DESIGN=eoc_top FLAT_OUT=$(FLAT_OUT) FLAT_SDC=$(TOP_SDC) \
+flat_session = FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) FLAT_DESIGN=eoc_top FLAT_OUT=$(FLAT_OUT) FLAT_SDC=$(call flat_sdc,$(2)) \
 	FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST)" FLAT_SPEF=$(FLAT_TOP_SPEF_$(1)) \
 	FLAT_BLOCK_SPEF=$(FLAT_COLGROUP_SPEF_$(1)) FLAT_BLOCK_INSTANCES="$(FLAT_INSTANCES)"
 
@@ -37,18 +42,18 @@ FLAT_RUNS = $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)
 
 check-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
-$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST)
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST) $(FLAT_SDC_FILES)
 	mkdir -p $(FLAT_OUT)
 	$(call flat_session,$(word 2,$(subst -, ,$*)),$(word 1,$(subst -, ,$*))) \
 		$(call flat_run,scripts/flat_timing.tcl,$(FLAT_OUT)/timing_$*.log)
 
-check-sram-slack: $(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST)
+check-sram-slack: $(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST) $(FLAT_SDC_FILES)
 	mkdir -p $(FLAT_OUT)
 	$(call flat_session,ss_100C_1v60,func) $(call flat_run,scripts/sram_slack.tcl,$(FLAT_OUT)/sram_slack.log)
 
 check-skew: $(addprefix check-skew-,$(FLAT_CORNERS))
 
-$(addprefix check-skew-,$(FLAT_CORNERS)): check-skew-%: $(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST)
+$(addprefix check-skew-,$(FLAT_CORNERS)): check-skew-%: $(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST) $(FLAT_SDC_FILES)
 	mkdir -p $(FLAT_OUT)
 	$(call flat_session,$*,func) $(call flat_run,scripts/clock_skew.tcl,$(FLAT_OUT)/skew_$*.log)
 
