@@ -11,15 +11,15 @@ COMPACT_CHECK_VARS = CHECKS_BUILD=$(COMPACT_CHECKS) SIM_BUILD=$(COMPACT_BUILD)/s
 	FLAT_TOP_NETLIST=$(COMPACT_BUILD)/final.v FLAT_TOP_SPEF_ss_100C_1v60=$(COMPACT_BUILD)/final_slow.spef \
 	FLAT_TOP_SPEF_ff_n40C_1v95=$(COMPACT_BUILD)/final_fast.spef CHECK_TOP_NETLIST=$(COMPACT_BUILD)/final.v \
 	TOP_SIM_NETLIST=$(COMPACT_BUILD)/final.v TOP_CHAIN_LIST=$(COMPACT_BUILD)/scan_chains.txt \
-	SIM_SRAM_MODEL="$(ECO1_SIM_SRAM_MODEL)" TOP_SCAN_SOURCES="$(ECO1_SCAN_SOURCES)"
+	SIM_SRAM_MODEL="$(ECO1_SIM_SRAM_MODEL)" TOP_SCAN_SOURCES="$(ECO1_SCAN_SOURCES)" FLAT_SDC_DIR=$(COMPACT_FLAT_SDC)
 
-.PHONY: compact-own-checks compact-flat-capture compact-floorplan-check compact-utilization compact-ir \
+.PHONY: compact-own-checks compact-flat-capture compact-flat-sdc-fault compact-floorplan-check compact-utilization compact-ir \
 	compact-floorplan-fault compact-clock-arrivals $(addprefix compact-clock-arrivals-,$(COMPACT_FLAT_CORNERS))
 
 # Every check runs on a failing database too, each of its modes and corners as well (-k), so that the record
 # shows them all. The target fails at the end if any of them failed, and the summary lists each one's result.
-COMPACT_TOP_CHECKS = check-flat-timing compact-flat-capture check-sram-slack check-skew check-scan-chains \
-	check-scan-top check-reset-top
+COMPACT_TOP_CHECKS = check-flat-timing compact-flat-capture compact-flat-sdc-fault check-sram-slack check-skew \
+	check-scan-chains check-scan-top check-reset-top
 COMPACT_LEVEL_CHECKS = check-scan-colgroup check-reset-colgroup compact-utilization compact-floorplan-check \
 	compact-floorplan-fault compact-ir
 
@@ -36,6 +36,22 @@ compact-own-checks: $(COMPACT_BUILD)/final.def $(ECO1_SRC)/design.json
 	done; \
 	echo "own checks of the compact top:"; cat $(COMPACT_CHECKS)/summary.txt; exit $$status
 
+# Constraints of the flat checks
+# The flat sessions link both levels' netlists, so the sign-off command's procedure for the port budgets would
+# count the partitions' registers into the mean clock arrival. The top's layout, its sign-off and the hand-off's
+# SDCs count the top's registers alone, and in compact-12 and compact-13 the two means lay 0.48 ns apart at ss
+# after the global route's clock balance had padded the top's taps: the flat session then gave the input ports
+# a different budget from the one handed over and failed hold from rst_n, reg_rst_n, scan_in and reg_wdata by
+# 0.255 ns. The flat checks of the compact top therefore read each mode's plain SDC as the hand-off's writer
+# resolves it on the final layout, so that they time the same port budgets as sign-off and integration.
+COMPACT_FLAT_SDC = $(COMPACT_CHECKS)/sdc
+
+$(COMPACT_FLAT_SDC)/eoc_top_%.sdc: $(COMPACT_BUILD)/final.def flow/handoff_sdc.tcl $(TOP_SDC) $(COMPACT_CAPTURE_SDC)
+	mkdir -p $(@D)
+	TOP_BUILD=$(COMPACT_BUILD) TOP_SDC=$(if $(filter capture,$*),$(COMPACT_CAPTURE_SDC),$(TOP_SDC)) \
+		HANDOFF_LEVEL=eoc_top HANDOFF_MODE=$* HANDOFF_SDC=$@ $(PNR_RUN) flow/handoff_sdc.tcl > $(@D)/eoc_top_$*.log 2>&1 \
+		|| { tail -20 $(@D)/eoc_top_$*.log; rm -f $@; exit 1; }
+
 # Capture mode, flat across both levels, on its own constraints
 # The netlist and parasitics are set for these targets as well, so that a run on its own times the compact top
 # and not the release 1.0 top.
@@ -45,10 +61,23 @@ compact-flat-capture-%: CHECKS_BUILD = $(COMPACT_CHECKS)
 compact-flat-capture-%: FLAT_TOP_NETLIST = $(COMPACT_BUILD)/final.v
 compact-flat-capture-%: FLAT_TOP_SPEF_ss_100C_1v60 = $(COMPACT_BUILD)/final_slow.spef
 compact-flat-capture-%: FLAT_TOP_SPEF_ff_n40C_1v95 = $(COMPACT_BUILD)/final_fast.spef
-compact-flat-capture-%: $(COMPACT_BUILD)/final.v $(COLGROUP_BUILD)/final.v
+compact-flat-capture-%: $(COMPACT_BUILD)/final.v $(COLGROUP_BUILD)/final.v $(COMPACT_FLAT_SDC)/eoc_top_capture.sdc
 	mkdir -p $(FLAT_OUT)
-	$(call flat_session,$*,capture) FLAT_SDC=$(COMPACT_CAPTURE_SDC) \
+	$(call flat_session,$*,capture) FLAT_SDC=$(COMPACT_FLAT_SDC)/eoc_top_capture.sdc \
 		$(call flat_run,scripts/flat_timing.tcl,$(FLAT_OUT)/timing_capture-$*.log)
+
+# Bad input for the flat checks' constraints: the hold-side input delays 1 ns early must fail flat capture at ss
+compact-flat-sdc-fault: CHECKS_BUILD = $(COMPACT_CHECKS)
+compact-flat-sdc-fault: FLAT_TOP_NETLIST = $(COMPACT_BUILD)/final.v
+compact-flat-sdc-fault: FLAT_TOP_SPEF_ss_100C_1v60 = $(COMPACT_BUILD)/final_slow.spef
+compact-flat-sdc-fault: $(COMPACT_BUILD)/final.v $(COLGROUP_BUILD)/final.v $(COMPACT_FLAT_SDC)/eoc_top_capture.sdc \
+		tests/cases/flat_sdc_fault.sed
+	mkdir -p $(COMPACT_CHECKS)/faults
+	sed -f tests/cases/flat_sdc_fault.sed $(COMPACT_FLAT_SDC)/eoc_top_capture.sdc > $(COMPACT_CHECKS)/faults/capture.sdc
+	! cmp -s $(COMPACT_FLAT_SDC)/eoc_top_capture.sdc $(COMPACT_CHECKS)/faults/capture.sdc
+	$(call expect_failure,flat_sdc,env $(call flat_session,ss_100C_1v60,capture) \
+		FLAT_SDC=$(COMPACT_CHECKS)/faults/capture.sdc FLAT_OUT=$(COMPACT_CHECKS)/faults/flat \
+		$(PNR_RUN) scripts/flat_timing.tcl,FAIL flat timing capture_ss_100C_1v60)
 
 # Clock arrivals behind the column bus's hold, flat in func at both corners
 # No layout file is a prerequisite, since make would start the layout of a missing one. The session fails on a
