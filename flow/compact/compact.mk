@@ -11,7 +11,7 @@ COMPACT_PLAN ?=
 # met5 nets passed the flow and failed sign-off (compact-7). The compact top's layout reads a copy of the cells'
 # LEF without that line, made here from the kit's.
 COMPACT_CELL_LEF = $(COMPACT_BUILD)/views/sky130_fd_sc_hd.lef
-COMPACT_ENV = TOP_BUILD=$(COMPACT_BUILD) COMPACT_PLAN=$(COMPACT_PLAN) CELL_LEF=$(COMPACT_CELL_LEF)
+COMPACT_ENV = TOP_BUILD=$(COMPACT_BUILD) COMPACT_PLAN=$(COMPACT_PLAN) CELL_LEF=$(COMPACT_CELL_LEF) EXTRACT_RUN="$(EXTRACT_RUN)"
 COMPACT_MODES = func bist shift capture
 COMPACT_CAPTURE_SDC = constraints/capture.sdc
 # The floorplan's key holds the capture constraints, which the closing ECO stage reads
@@ -128,8 +128,9 @@ $(COMPACT_BUILD)/route.def: $(COMPACT_BUILD)/route.key $(COMPACT_BUILD)/global_r
 
 # Closing ECO stage: electrical and timing repair on the extracted routes, the changed nets routed again
 $(COMPACT_BUILD)/eco.key: $(COMPACT_BUILD)/route.key FORCE
-	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) $(COMPACT_SETTINGS) \
-		$(COMPACT_CAPTURE_SDC) flow/compact/eco.tcl flow/compact/spine.tcl flow/clock_spine.tcl
+	@$(STAGE_KEY) $@ "$(PNR) $(EXTRACT_RUN) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) \
+		$(COMPACT_SETTINGS) $(COMPACT_CAPTURE_SDC) flow/compact/eco.tcl flow/compact/spine.tcl flow/clock_spine.tcl \
+		flow/compact/extract.tcl scripts/extract.tcl
 
 $(COMPACT_BUILD)/eco.def: $(COMPACT_BUILD)/eco.key $(COMPACT_BUILD)/route.def
 	$(COMPACT_ENV) $(COMPACT_BANDS) CAPTURE_SDC=$(COMPACT_CAPTURE_SDC) $(PNR_RUN) -log $(COMPACT_BUILD)/eco.log flow/compact/eco.tcl \
@@ -138,8 +139,8 @@ $(COMPACT_BUILD)/eco.def: $(COMPACT_BUILD)/eco.key $(COMPACT_BUILD)/route.def
 
 # Final database, netlist and extracted parasitics
 $(COMPACT_BUILD)/finish.key: $(COMPACT_BUILD)/eco.key FORCE
-	@$(STAGE_KEY) $@ "$(PNR) $(TOP_MODES)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) flow/top/finish.tcl \
-		flow/top/sram_clocks.tcl flow/clock_spine.tcl
+	@$(STAGE_KEY) $@ "$(PNR) $(EXTRACT_RUN) $(TOP_MODES)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) flow/top/finish.tcl \
+		flow/top/sram_clocks.tcl flow/clock_spine.tcl flow/compact/extract.tcl scripts/extract.tcl
 
 $(COMPACT_BUILD)/final.def $(COMPACT_BUILD)/final.v &: $(COMPACT_BUILD)/finish.key $(COMPACT_BUILD)/eco.def
 	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/finish.log flow/top/finish.tcl > /dev/null \

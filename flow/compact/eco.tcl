@@ -32,12 +32,11 @@ proc hold_test_mode {held} {
     }
 }
 
-# Extracted parasitics
+# Extracted parasitics, from a session of the extraction step (flow/compact/extract.tcl gives the reason)
+source flow/compact/extract.tcl
 proc extract_corners {stage} {
-    foreach {corner rules} [list slow $::rc_rules_max fast $::rc_rules_min] {
-        extract_parasitics -ext_model_file $rules
-        write_spef $::build/${stage}_$corner.spef
-    }
+    extract_in_session $::build/${stage}_extract.def $::build/${stage}_slow.spef $::build/${stage}_fast.spef \
+        $::build/${stage}_extract.log
     foreach corner $::corners {
         read_spef -corner $corner $::build/${stage}_$corner.spef
     }
@@ -471,124 +470,156 @@ if {$violations > 0} {
 # nets are routed again.
 # The sizing aims below the limits by sizing_margin, since sign-off's extraction and the fill that follows move
 # slews by a few percent: compact-b3 ended with one pin at 0.500 ns after its fill.
-extract_corners eco_round2
-set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $violations slew or capacitance violations after the second round"
-# Drivers of pins over the limit itself
-set violating_drivers {}
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_round2_violators.txt
-set report [open $reports/eco_round2_violators.txt]
-while {[gets $report line] >= 0} {
-    if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set load [$inst findITerm $pin]
-        if {$load eq "NULL" || [$load getNet] eq "NULL"} {
-            continue
-        }
-        foreach iterm [[$load getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend violating_drivers [[$iterm getInst] getName]
-            }
-        }
-    }
-}
-close $report
-set_max_transition [expr {$max_slew_limit * (1.0 - $sizing_margin / 100.0)}] [current_design]
-set near [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $near pins within $sizing_margin% of the slew limit or over a capacitance limit"
-if {$near > 0} {
-    set report_file $reports/eco_round2_electrical.txt
-    report_check_types -max_slew -max_capacitance -violators > $report_file
-    set drivers {}
-    set report [open $report_file]
+# A repeater or a larger driver changes the wires that it drives, so each sizing is extracted and read again, up to
+# sizing_rounds times, until no pin is near a limit or nothing is left to change. In compact-14 repeaters that went
+# in unread broke the limit on three other pins.
+set sizing_rounds 3
+set repeaters 0
+for {set sizing_round 1} {$sizing_round <= $sizing_rounds} {incr sizing_round} {
+    set_max_transition $max_slew_limit [current_design]
+    extract_corners [expr {$sizing_round == 1 ? "eco_round2" : "eco_sizing$sizing_round"}]
+    set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: sizing round $sizing_round, $violations slew or capacitance violations"
+    # Drivers of pins over the limit itself
+    set violating_drivers {}
+    report_check_types -max_slew -max_capacitance -violators > $reports/eco_round2_violators.txt
+    set report [open $reports/eco_round2_violators.txt]
     while {[gets $report line] >= 0} {
-        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
-            continue
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set net [[$inst findITerm $pin] getNet]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ni $drivers} {
-                lappend drivers [[$iterm getInst] getName]
+        if {[regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set load [$inst findITerm $pin]
+            if {$load eq "NULL" || [$load getNet] eq "NULL"} {
+                continue
+            }
+            foreach iterm [[$load getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend violating_drivers [[$iterm getInst] getName]
+                }
             }
         }
     }
     close $report
-    set before [net_signatures]
-    set masters [cell_masters]
-    set repeater_buffer sky130_fd_sc_hd__buf_8
-    set repeaters 0
-    global_route -start_incremental
-    foreach name $drivers {
-        set inst [$block findInst $name]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
-            error "eco: no size family for $name ($master)"
-        }
-        set larger {}
-        foreach candidate {2 4 6 8 12 16} {
-            if {$candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL"} {
-                set larger ${family}_$candidate
-                break
-            }
-        }
-        if {$larger eq {} && $name ni $violating_drivers} {
-            puts "eco: $name ($master) drives a pin near the limit and has no larger size"
-            continue
-        }
-        if {$larger eq {}} {
-            # A driver of the largest size that still breaks the limit gets a repeater halfway to its loads. In
-            # compact-b3 and compact-12 a clkbuf_16 in the central channel drove 1,050 um of wire across SRAM 2 to
-            # one buffer in bay 2, and the routed detour over the macro read 0.50 and 0.55 ns. A halfway point
-            # over an SRAM is moved to the band beside the nearer of its top and bottom edges, since the
-            # legalizer alone took one 175 um away from the wire (compact-13).
-            set net [[$inst findITerm X] getNet]
-            if {$net eq "NULL"} {
-                set net [[$inst findITerm Y] getNet]
-            }
-            lassign [$inst getLocation] driver_x driver_y
-            set loads {}
-            set load_x 0
-            set load_y 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-                    lassign [[$iterm getInst] getLocation] x y
-                    set load_x [expr {$load_x + $x}]
-                    set load_y [expr {$load_y + $y}]
-                }
-            }
-            set count [llength $loads]
-            set x [ord::dbu_to_microns [expr {($driver_x + $load_x / $count) / 2}]]
-            set y [ord::dbu_to_microns [expr {($driver_y + $load_y / $count) / 2}]]
-            foreach macro [$block getInsts] {
-                if {[[$macro getMaster] getName] ne $sram_master} {
-                    continue
-                }
-                set box [$macro getBBox]
-                lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-                    {ord::dbu_to_microns $value}] left bottom right top
-                if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-                    set y [expr {$top - $y < $y - $bottom ? $top + 3.0 : $bottom - 3.0}]
-                }
-            }
-            insert_buffer -buffer_cell $repeater_buffer -load_pins $loads -location [list $x $y] \
-                -buffer_name eco_repeater_$repeaters -net_name eco_repeater_${repeaters}_net
-            incr repeaters
-            puts [format "eco: %s (%s) drives a pin near the limit, repeater at (%.1f, %.1f) for its %d loads" \
-                $name $master $x $y $count]
-            continue
-        }
-        replace_cell $inst $larger
-        puts "eco: $name from $master to $larger"
+    set_max_transition [expr {$max_slew_limit * (1.0 - $sizing_margin / 100.0)}] [current_design]
+    set near [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $near pins within $sizing_margin% of the slew limit or over a capacitance limit"
+    if {$near == 0} {
+        break
     }
-    reroute_changed $before $masters "sizing"
+    set changed 0
+    if {$near > 0} {
+        set report_file $reports/eco_round2_electrical.txt
+        report_check_types -max_slew -max_capacitance -violators > $report_file
+        set drivers {}
+        set report [open $report_file]
+        while {[gets $report line] >= 0} {
+            if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+                continue
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                continue
+            }
+            set net [[$inst findITerm $pin] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ni $drivers} {
+                    lappend drivers [[$iterm getInst] getName]
+                }
+            }
+        }
+        close $report
+        set before [net_signatures]
+        set masters [cell_masters]
+        set repeater_buffer sky130_fd_sc_hd__buf_8
+        global_route -start_incremental
+        foreach name $drivers {
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock]} {
+                puts "eco: $name ($master) drives a pin near the limit from inside a macro or partition"
+                continue
+            }
+            # The clock spine and the tree are kept as built: this stage does no clock-tree surgery
+            set output_net NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set output_net [$iterm getNet]
+                }
+            }
+            if {[$inst isDoNotTouch] || ($output_net ne "NULL" && ([$output_net isDoNotTouch]
+                    || [$output_net getSigType] eq "CLOCK"))} {
+                puts "eco: $name ($master) drives a pin near the limit on the clock tree, which is kept as built"
+                continue
+            }
+            if {![regexp {^(.*)_([0-9]+)$} $master -> family size]} {
+                error "eco: no size family for $name ($master)"
+            }
+            set larger {}
+            foreach candidate {2 4 6 8 12 16} {
+                if {$candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL"} {
+                    set larger ${family}_$candidate
+                    break
+                }
+            }
+            if {$larger eq {} && $name ni $violating_drivers} {
+                puts "eco: $name ($master) drives a pin near the limit and has no larger size"
+                continue
+            }
+            if {$larger eq {}} {
+                # A driver of the largest size that still breaks the limit gets a repeater halfway to its loads. In
+                # compact-b3 and compact-12 a clkbuf_16 in the central channel drove 1,050 um of wire across SRAM 2 to
+                # one buffer in bay 2, and the routed detour over the macro read 0.50 and 0.55 ns. A halfway point
+                # over an SRAM is moved to the band beside the nearer of its top and bottom edges, since the
+                # legalizer alone took one 175 um away from the wire (compact-13).
+                set net [[$inst findITerm X] getNet]
+                if {$net eq "NULL"} {
+                    set net [[$inst findITerm Y] getNet]
+                }
+                lassign [$inst getLocation] driver_x driver_y
+                set loads {}
+                set load_x 0
+                set load_y 0
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                        lassign [[$iterm getInst] getLocation] x y
+                        set load_x [expr {$load_x + $x}]
+                        set load_y [expr {$load_y + $y}]
+                    }
+                }
+                set count [llength $loads]
+                set x [ord::dbu_to_microns [expr {($driver_x + $load_x / $count) / 2}]]
+                set y [ord::dbu_to_microns [expr {($driver_y + $load_y / $count) / 2}]]
+                foreach macro [$block getInsts] {
+                    if {[[$macro getMaster] getName] ne $sram_master} {
+                        continue
+                    }
+                    set box [$macro getBBox]
+                    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+                        {ord::dbu_to_microns $value}] left bottom right top
+                    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+                        set y [expr {$top - $y < $y - $bottom ? $top + 3.0 : $bottom - 3.0}]
+                    }
+                }
+                insert_buffer -buffer_cell $repeater_buffer -load_pins $loads -location [list $x $y] \
+                    -buffer_name eco_repeater_$repeaters -net_name eco_repeater_${repeaters}_net
+                incr repeaters
+                incr changed
+                puts [format "eco: %s (%s) drives a pin near the limit, repeater at (%.1f, %.1f) for its %d loads" \
+                    $name $master $x $y $count]
+                continue
+            }
+            replace_cell $inst $larger
+            incr changed
+            puts "eco: $name from $master to $larger"
+        }
+        reroute_changed $before $masters "sizing round $sizing_round"
+    }
+    if {$changed == 0} {
+        break
+    }
 }
 set_max_transition $max_slew_limit [current_design]
 

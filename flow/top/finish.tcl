@@ -30,9 +30,17 @@ write_verilog -remove_cells $physical_masters $build/final.v
 set ::clock_tree_built 1
 read_sdc_strict $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-foreach {corner rules} [list slow $rc_rules_max fast $rc_rules_min] {
-    extract_parasitics -ext_model_file $rules
-    write_spef $build/final_$corner.spef
+if {[info exists ::env(EXTRACT_RUN)]} {
+    # The compact top takes both corners from the extraction step's own session, for the reason given in
+    # flow/compact/extract.tcl
+    source flow/compact/extract.tcl
+    extract_in_session $build/final_extract.def $build/final_slow.spef $build/final_fast.spef \
+        $build/final_extract.log
+} else {
+    foreach {corner rules} [list slow $rc_rules_max fast $rc_rules_min] {
+        extract_parasitics -ext_model_file $rules
+        write_spef $build/final_$corner.spef
+    }
 }
 foreach corner $corners {
     read_spef -corner $corner $build/final_$corner.spef
