@@ -7,7 +7,7 @@ Later changes to the architecture got the same review (S1 to S6), and so did ECO
 the specification and the change alone before its patch was written (E1 to E6). The compact top of release 2.0
 was reviewed from the specification and its floorplan section alone before its first placement (C1 to C9), and
 its first sign-off led to the findings A to G.
-The bench, the project's own checks, the sign-off runs and the hand-off found further faults (F1 to F29), and
+The bench, the project's own checks, the sign-off runs and the hand-off found further faults (F1 to F31), and
 the mutation check found mutants that no test killed (M1 to M6).
 
 A fault is serious when, left alone, it breaks the function, the timing or a sign-off check, and minor when it costs
@@ -379,10 +379,13 @@ state after the second round.
        while it timed the capture mode with ``test_mode`` held, and the router computes no slew on a net held
        constant, while sign-off reads every net's slew.
      - minor
-     - The closing stage frees ``test_mode`` for its electrical repairs and counts. Compact-12 left three other
-       pins at 0.508 to 0.516 ns that the stage had read under 0.475 ns, so its last sizing aims 10% under the
-       limit (compact-13), and a driver of the largest size gets a repeater halfway to its loads.
-     - electrical of compact-signoff-1 and compact-signoff-2
+     - The closing stage frees ``test_mode`` for its electrical repairs and counts. Compact-12 and compact-13
+       left three other pins at 0.508 to 0.516 ns that the stage had read under 0.475 ns; aiming 10% under the
+       limit (compact-13) and repeaters for every driver near it (compact-14) did not clear them. The cause was
+       the router's own extraction, which read about half of sign-off's coupling capacitance on those nets
+       (F30). From compact-15 the closing stage and the final database take their parasitics from the
+       extraction that sign-off's matches, and the last sizing runs in extracted rounds until no pin is over.
+     - electrical of compact-signoff-1 to compact-signoff-4
    * - E
      - Cell area 288,825 um2 against the goal of 273,446. By class, the column bus's hold repair at ff grew by
        18,203 um2 (2,298 input buffers resized to delay cells, against 18 failing endpoints in release 1.0's global
@@ -699,6 +702,32 @@ Found by runs and tests
        loading while ``test_mode`` is 1 (E1). The BIST status still lives in scan flops, so it is read before a
        scan test and a reset follows one.
      - ``+test=bist_traffic +test_mode_first``, scan flush on the ECO netlist, eco1-signoff-3, close-5
+   * - F30
+     - The router's own extraction read 0.056 pF of coupling on compact-13's ``net16268`` (1,000 um from a
+       ``clkbuf_16``, mostly met5 across SRAM 2) where sign-off's extraction read 0.131 pF, so the closing stage
+       read 0.429 ns of slew at its load and sign-off 0.508 ns. Three pins stayed over the 0.5 ns limit through
+       three attempts that acted on the stage's own figures (found by comparing both SPEFs of the same DEF in
+       the router's timer).
+     - serious
+     - The compact top's closing stage and final database write a DEF and read both corners' SPEFs from the
+       extraction tool that sign-off's figures match (0.5173, 0.5081 and 0.5071 ns on the three pins, against
+       sign-off's 0.5164, 0.5081 and 0.5071 ns). Compact-15's last sizing then put one repeater and one larger
+       driver on the four pins over the limit. The partition and the release 1.x tops keep the router's
+       extraction, whose electrical figures stay optimistic on long coupled nets.
+     - compact-15, electrical of compact-signoff-4
+   * - F31
+     - The flat checks of the compact top failed shift and capture hold by 0.255 ns at ss from input ports to
+       the top's registers (compact-checks-4 and -5), because in a session with both netlists linked the
+       sign-off command's procedure counts the partitions' registers into the mean clock arrival, 0.48 ns before
+       the mean of the top's registers from which the top's layout, its sign-off and the hand-off SDCs count the
+       port budgets.
+     - serious
+     - The flat checks of the compact top read each mode's SDC as the hand-off's writer resolves it on the final
+       layout, so they time the budgets that are handed over. A fault case that moves the hold-side input delays
+       1 ns early fails flat capture at ss (-0.743 ns on compact-13). Release 1.x's flat checks keep the source
+       SDC, under which they passed.
+     - compact-checks-6, compact-flat-sdc-fault
+
 
 Mutants that survived
 ---------------------

@@ -34,19 +34,19 @@ eoc_top_compact,bench_bist_cycles,5248
 eoc_top_compact,bench_latency_cycles,14
 eoc_top_compact,bench_payload_bits_per_cycle,63.92
 eoc_top_compact,bench_payload_bits_three_groups,63.91
-eoc_top_compact,cell_area_um2,267300
+eoc_top_compact,cell_area_um2,267408
 eoc_top_compact,core_area_um2,8.37548e+06
 eoc_top_compact,die_area_um2,8.42547e+06
 eoc_top_compact,excepted_endpoints,784
 eoc_top_compact,exceptions,14
-eoc_top_compact,hold_slack_ns,0.06114
+eoc_top_compact,hold_slack_ns,0.053215
 eoc_top_compact,max_delays_ns,12.5
 eoc_top_compact,period_ns,12.5
-eoc_top_compact,power_mw,96.7538
-eoc_top_compact,setup_slack_ns,0.359305
+eoc_top_compact,power_mw,96.7808
+eoc_top_compact,setup_slack_ns,0.356139
 eoc_top_compact,synth_cells,12872
 eoc_top_compact,timed_endpoints,51651
-eoc_top_compact,wire_length_um,2.18275e+06
+eoc_top_compact,wire_length_um,2.18194e+06
 eoc_top_eco1,bench_bist_cycles,5248
 eoc_top_eco1,bench_latency_cycles,14
 eoc_top_eco1,bench_payload_bits_per_cycle,63.92
