@@ -116,8 +116,8 @@ Placement and pins
 The block is 14,080 um wide, the width of the matrix's 256 pixels of 55 um, and 598.40 um tall.
 It is placed in R0 with its top edge against the matrix.
 Every signal pin is a met2 shape 0.14 um wide and 0.49 um deep at the die edge.
-The positions below are pin centres in the block's coordinates, on the layouts of runs compact-7 and compact-12,
-whose pin placement is the same; the column pins lie on the top edge at y = 598.40 um.
+The positions below are pin centres in the block's coordinates, on the layouts of runs compact-7, compact-12
+and compact-15, whose pin placement is the same; the column pins lie on the top edge at y = 598.40 um.
 
 .. csv-table::
    :header: "Pins, in order from left to right", Edge, x (um), Pitch (um)
@@ -153,6 +153,41 @@ Its own pins, in its own coordinates:
    "``VSS`` straps on met4, 1.6 um wide, full height", , "104.2 + 220 i, i = 0 to 15", 220
 
 The partition routes on met1 to met4, and the top on met1 to met5.
+
+Routing room for a metal ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's wires run in three bands: the lower band under the SRAMs (y = 2.72 to 25.86 um), the SRAMs' own height
+(25.86 to 442.40 um), where only met5 crosses a macro, and the upper band between the SRAMs and the partitions
+(442.40 to 486.88 um). The table counts, on the final route of run compact-15, the horizontal wires that cross a
+vertical cut against the free tracks of the layer there (``flow/compact/track_use.tcl``); met2 and met4 run
+upright and cross no such cut.
+
+=====================  ==================  ==================  ==================
+Cut (x in um)          lower band          over the SRAM       upper band
+=====================  ==================  ==================  ==================
+SRAM 0 (4780.9)        met1 10/51,         met5 5/100          met1 50/100,
+                       met3 13/34                              met3 34/65
+bay 1 (5579.7)         met1 33/51,         met1 47/919,        met1 58/98,
+                       met3 19/34          met3 36/613         met3 38/65
+SRAM 1 (6378.4)        met1 38/51,         met5 27/100         met1 64/100,
+                       met3 26/34,                             met3 39/65
+                       met5 3/4
+central block (7040)   met1 22/51,         met1 296/919,       met1 30/98,
+                       met3 18/34          met3 201/613        met3 24/65
+SRAM 2 (7701.6)        met1 35/51,         met5 43/100         met1 77/100,
+                       met3 20/34                              met3 40/65
+bay 2 (8500.3)         met1 32/51,         met1 56/919,        met1 51/98,
+                       met3 18/34          met3 51/613         met3 54/65
+SRAM 3 (9299.0)        met1 6/51,          met5 7/100          met1 58/100,
+                       met3 13/34                              met3 35/65
+=====================  ==================  ==================  ==================
+
+A metal ECO has the most room in the bays and beside the outer SRAMs, and over the SRAMs on met5 (57 of the 100
+free tracks over SRAM 2, the fullest). The narrowest places are the lower band under SRAM 1 (8 free met3 tracks
+and 1 on met5) and the upper band at bay 2 (11 free met3 tracks), and the global route's last full edges lay at the
+inner SRAMs' lower corners on every compact layout. A change that adds wires along the lower band between the
+central block and the bays is the one most likely to need a new route there.
 
 
 Power
@@ -203,27 +238,28 @@ of driffield-eoc, Balance at the column bus).
 The matrix must launch and capture the column bus on a clock that is balanced against that arrival, so it needs
 the block's clock latency.
 The table gives it from the block's ``clk`` pin, in ns, early and late with the 5% derates, on the compact top
-(run compact-12, ``make compact-clock-arrivals``, flat over both levels with extracted parasitics).
+(run compact-15, ``make compact-clock-arrivals``, flat over both levels with extracted parasitics).
 ``make handoff`` writes the partitions' pin figures again into ``eoc_top_clock_latency_<corner>.txt``.
 
 ======================================  ===================  ===================
 Point                                   ss_100C_1v60         ff_n40C_1v95
 ======================================  ===================  ===================
-``u_colgroup_0`` ``clk`` pin            3.37 to 3.72         1.21 to 1.33
-``u_colgroup_1`` ``clk`` pin            3.46 to 3.82         1.23 to 1.36
-``u_colgroup_2`` ``clk`` pin            3.49 to 3.86         1.24 to 1.37
-``u_colgroup_3`` ``clk`` pin            3.40 to 3.75         1.21 to 1.34
+``u_colgroup_0`` ``clk`` pin            3.48 to 3.84         1.29 to 1.43
+``u_colgroup_1`` ``clk`` pin            3.51 to 3.88         1.27 to 1.40
+``u_colgroup_2`` ``clk`` pin            3.59 to 3.97         1.30 to 1.44
+``u_colgroup_3`` ``clk`` pin            3.46 to 3.83         1.28 to 1.42
 a partition's registers, from its pin   2.67 to 3.09         0.99 to 1.13
-the partitions' registers               6.04 to 7.16         2.18 to 2.57
-the top's own registers                 6.37 to 7.72         2.26 to 2.76
+the partitions' registers               6.09 to 7.28         2.22 to 2.66
+the top's own registers                 6.47 to 7.72         2.32 to 2.77
 ======================================  ===================  ===================
 
 The partitions' own figure is the minimum and maximum clock tree path of their timing views.
 A matrix clock that reaches the column bus registers at the block's mean arrival sees the 5 ns budgets as
 written.
-The hand-off SDCs pin that mean to the register nearest it, ``u_sram_2.capture_word0[30]`` in handoff-4. On
-compact-12 the top's register nearest the mean arrives 6.77 to 7.49 ns after the edge at the block's ``clk`` pin
-at the slow corner and 2.42 to 2.68 ns at the fast one (flat, early to late).
+The hand-off SDCs pin that mean to the register nearest it at both corners, ``u_sram_2.capture_word0[0]`` on
+compact-15. On compact-15 the top's register nearest the mean arrives 6.78 to 7.50 ns after the edge at the
+block's ``clk`` pin at the slow corner and 2.43 to 2.68 ns at the fast one (flat, early to late, each corner's
+own nearest register).
 An earlier matrix clock takes the difference from the input budget and gives it to ``col_ready``.
 The links are timed with 5.6 ns of output delay, and the register port at half of its period.
 

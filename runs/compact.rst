@@ -480,3 +480,109 @@ cause is the flat session's reference for the port budgets (above). The IR sum p
 stands (top 1.86% and 1.91% with the partition's share, on VSS).
 The layout was built again from compact-13's script and gave the same final DEF. ``make handoff`` then wrote its
 views (run handoff-4). No ``make signoff`` from a clean checkout and no ``--release`` run were made in this round.
+
+Closing release 2.0, third round
+--------------------------------
+
+This round found the cause of the last three slew pins (class D) and of the flat checks' shift and capture hold
+misses, and took the compact top to SIGNOFF PASS.
+
+The last three pins
+~~~~~~~~~~~~~~~~~~~
+
+The three pins of compact-13 were read in the router's timer on the same final database twice, once with the
+flow's own SPEF and once with sign-off's, and the slews differed by 0.04 to 0.08 ns. The SPEFs of the same DEF
+with the same RC rules differ in the coupling: on ``net16268`` (from ``wire16469``, 1,000 um, mostly met5 across
+SRAM 2) the router's extraction gives 0.211 pF to ground and 0.056 pF of coupling, sign-off's 0.188 pF and
+0.131 pF, and OpenROAD's own extraction of the flow's DEF gives sign-off's figures exactly. The closing stage had
+therefore sized these nets on figures that were 0.04 to 0.08 ns low, and every attempt that acted on them missed
+(the tools' Known differences give the figures and the tool names).
+
+From compact-15 the compact top's closing stage and final database write a DEF and read both corners' SPEFs from
+the extraction that sign-off's matches (``flow/compact/extract.tcl``, ``scripts/extract.tcl``), and the last
+sizing runs in up to three rounds, each extracted again, and leaves the clock tree as built. On compact-13's
+database that extraction read the three pins at 0.5173, 0.5081 and 0.5071 ns, against sign-off's 0.5164,
+0.5081 and 0.5071 ns. The closing stage and the stages after it ran again (the earlier stages' keys did not change):
+
+- the electrical repair after the first route found 8 pins over the limit on the rerouted wires and its second
+  round left 4;
+- the first sizing round put one ``buf_8`` repeater at (6368.2, 445.4) um on ``wire16509``'s net and sized
+  ``load_slew16502`` from ``buf_2`` to ``buf_4``; four ``clkbuf_16`` drivers near the limit, but not over it,
+  had no larger size, and two clock spine buffers near it were left as built;
+- the second round found no pin over the limit, and the stage ended with none in its own figures.
+
+The flow's final figures are setup +0.173 ns at ss and hold +0.053 ns at ff.
+
+The flat checks' port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flat checks linked both levels' netlists and read the top's source SDC, whose port budgets count from the
+register nearest the mean clock arrival, which the sign-off command's procedure finds. With both netlists linked
+it ranks the partitions' registers too, and picks a partition register 0.48 ns (ss) before the top's own mean,
+while the top's layout, sign-off and hand-off SDCs count from the top's own registers. The flat checks of the
+compact top now read each mode's SDC as the hand-off's writer resolves it on the final layout
+(``flow/compact/checks.mk``), and a fault case that moves the hold-side input delays 1 ns early must fail flat
+capture at ss (``compact-flat-sdc-fault``; -0.743 ns on compact-13). On compact-13's database shift and capture
+then passed, with hold +0.257 ns at ss and +0.067 ns at ff.
+
+Compact-15's sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of compact-15 on the working copy (compact-signoff-4, with ``--record``) gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  electrical   37 of 37 items passed, 171 s
+   PASS  slack        96 of 96 items passed, 171 s
+   PASS  antenna      1 of 1 items passed, 73 s
+   PASS  ir           2 of 2 items passed, 444 s
+   PASS  drc          3 of 3 items passed, 1288 s
+   PASS  lvs          11 of 11 items passed, 808 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS eoc_top_compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its worst items: setup +0.356 ns at ss (``col_valid[33]`` into ``u_colgroup_1``), hold +0.053 ns at ff
+(``u_sram_1.capture_word0[2]`` to ``u_sram_1.read_sampled``), the worst slew 0.351 ns (``u_sram_1.u_macro/addr1[0]``),
+IR drop 1.86% on VSS, cell area 267,410 um2 against the goal of 273,446, and 96.78 mW at the workload.
+
+Every own check passed on compact-15 (compact-checks-6, ``make compact-own-checks``, then ``make compact-ir`` once
+the sign-off report stood): flat timing in func, bist, shift and capture at both corners (func setup +0.356 ns at
+ss, hold +0.053 ns at ff; shift and capture hold +0.311 ns at ss and +0.053 ns at ff), the constraints fault,
+the SRAM write side and read capture (at least 2.062 and 1.990 ns), the capture clocking against ``clk1`` at both
+corners, 16 chains of the top and 4 of the partition with their flush and reset runs, utilization, the floorplan
+and its fault, and the IR sum (1.91% on VSS with the partition's share).
+
+Clock arrivals on compact-15 (``make compact-clock-arrivals``, flat, func, extracted), in ns after the edge at
+the ``clk`` port, early / late:
+
+=====================================  ============================  ============================
+Point, early / late                    compact-15, ss                compact-15, ff
+=====================================  ============================  ============================
+``clk`` pins of the partitions         3.464 to 3.593 / 3.829 to     1.269 to 1.298 / 1.403 to
+                                       3.971                         1.435
+partitions' receive registers, mean    6.219 to 6.329 / 6.874 to     2.262 to 2.314 / 2.500 to
+                                       6.995                         2.558
+top's own registers, mean              6.802 / 7.518                 2.441 / 2.698
+top's register nearest its mean        6.782 / 7.496                 2.425 / 2.680
+=====================================  ============================  ============================
+
+Routed wires across the bands after the final route (``flow/compact/track_use.tcl`` on compact-15's final
+database; crossings of horizontal wires at a vertical cut, against the free tracks of the layer there):
+
+=====================  ==================  ==================  ==================
+Cut                    lower band          over the SRAM       upper band
+=====================  ==================  ==================  ==================
+SRAM 1 (x 6378.4)      met1 38/51,         met5 27/100         met1 64/100,
+                       met3 26/34,                             met3 39/65,
+                       met5 3/4                                met5 6/10
+central block (7040)   met1 22/51,         met1 296/919,       met1 30/98,
+                       met3 18/34          met3 201/613        met3 24/65
+SRAM 2 (x 7701.6)      met1 35/51,         met5 43/100         met1 77/100,
+                       met3 20/34,                             met3 40/65,
+                       met5 1/4                                met5 5/10
+bay 2 (x 8500.3)       met1 32/51,         met1 56/919,        met1 51/98,
+                       met3 18/34          met3 51/613         met3 54/65
+=====================  ==================  ==================  ==================
+
+The fullest places are the lower band under SRAM 1 (met3 26 of 34, met1 38 of 51) and the upper band at bay 2
+(met3 54 of 65), and met5 over SRAM 2 carries 43 of its 100 free tracks.

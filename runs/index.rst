@@ -130,3 +130,6 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    compact-14, b9b8f4a (working copy), top, "compact-13 with repeaters for every driver near the limit as well (7 repeaters; 3 pins over the limit in the flow's own figures; dropped and compact-13 built again)", +0.090 (flow), 0, "+0.046 (flow, ff)", 0, 0, 14080 x 598.40, compact
    handoff-4, ad09dfe, both, "make handoff of release 2.0's views from compact-13 (clean tree; partition pins' clock latency as compact-12's flat figures)", -, -, -, -, -, -, compact
    ci-6, ad09dfe, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in about 14 minutes at four threads, with the compact top's early sign-off on the placement of the 598.40 um default)", -, -, -, -, -, -, -
+   compact-15, 246575e, top, "compact-13's layout with the closing stage and final database on sign-off's extraction, the last sizing in extracted rounds (to GDS; one repeater and one resize, no pin over the limit in the flow's own figures)", +0.173 (flow), 0, "+0.053 (flow, ff)", 0, 0, 14080 x 598.40, compact
+   compact-signoff-4, a322894 (working copy), top, "whole sign-off of compact-15 with --record (SIGNOFF PASS, 30 passed; worst slew 0.351 ns)", +0.356, 0, +0.053, 0, 0, 14080 x 598.40, compact
+   compact-checks-6, a322894 (working copy), both, "own checks on compact-15 (all 14 pass, the flat constraints fault caught; flat checks on the port budgets resolved by the top's layout; IR sum run again once the sign-off report stood)", +0.356 (flat func), -, "+0.053 (flat, ff)", -, -, -, compact
