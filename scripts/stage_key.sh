@@ -7,6 +7,14 @@ key=$1
 options=$2
 shift 2
 
+# A key taken over a missing input would change once the input is made, and start the stage again
+for input in "$@"; do
+    if [ ! -f "$input" ]; then
+        echo "stage_key.sh: $key: missing input $input" >&2
+        exit 1
+    fi
+done
+
 sum=$(
     {
         printf '%s\n' "$options"

@@ -83,7 +83,9 @@ $(COMPACT_BUILD)/pdn.def: $(COMPACT_BUILD)/pdn.key $(COMPACT_BUILD)/floorplan.de
 		|| (tail -20 $(COMPACT_BUILD)/pdn.log; exit 1)
 
 # Global placement, scan stitching, repair and detailed placement
-$(COMPACT_BUILD)/place.key: $(COMPACT_BUILD)/pdn.key FORCE
+# The partition's chain list is read into the key, so it is made first: in an empty build folder the key was
+# otherwise taken before the list existed, and the next make laid the top out again from placement (close-10).
+$(COMPACT_BUILD)/place.key: $(COMPACT_BUILD)/pdn.key $(COLGROUP_BUILD)/scan_chains.txt FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_LAYOUT_INPUTS) flow/compact/place.tcl flow/top/scan_stitch.tcl \
 		$(COLGROUP_BUILD)/scan_chains.txt
 
