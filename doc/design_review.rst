@@ -373,7 +373,7 @@ state after the second round.
        that the kit's LEF gives the diode's pin: the compact layout reads a copy of the cells' LEF without it,
        its repair then sees these nets, and the closing stage puts a ``buf_8`` at each gate under met5 that
        diodes cannot lift. Sign-off finds no antenna net in compact-12.
-     - compact-s1, compact-s2, compact-10, antenna of compact-signoff-2
+     - compact-s1, compact-s2, compact-10, antenna of compact-signoff-2 and compact-signoff-4
    * - D
      - Nine pins up to 0.615 ns of slew. They are on the ``test_mode`` tree, which the closing stage rerouted
        while it timed the capture mode with ``test_mode`` held, and the router computes no slew on a net held
@@ -392,8 +392,9 @@ state after the second round.
        route), and all repair buffers by 15,367 um2.
      - minor
      - Fixed with H, goal unchanged: in compact-12 the column bus's delay cells take 523 um2 and its hold
-       buffers 785 um2, and the cell area is 267,300 um2, under the goal.
-     - cell area by class of compact-7 and compact-12
+       buffers 785 um2, and the cell area is 267,300 um2, under the goal (267,410 um2 in compact-15, after its
+       closing stage's last repeater and resize).
+     - cell area by class of compact-7 and compact-12, goals of compact-signoff-4
    * - F
      - The own checks stopped at the first failure, so a failing database left the rest unreported.
      - minor

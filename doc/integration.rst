@@ -17,9 +17,11 @@ Views
 The partition's GDS and timing views are the ones that the top was built and timed with.
 The views of release 2.0 come from the compact top, laid out again from release 1.1's patched RTL on a lower
 outline (Plan of driffield-eoc, Floorplan). The partition's views are those of release 1.0, unchanged.
-They were written by run handoff-4 at commit ad09dfe with a clean tree, from layout run compact-13 (598.40 um,
-floorplan spine), which was not built from a clean checkout; their checksums are in that run's ``MANIFEST.txt``
-(``eoc_top.gds`` c3d048bd...). The earlier views of run handoff-3 (compact-7, 590.24 um) are superseded.
+They were written by run handoff-5 at commit 24a24e3 with a clean tree, in the fresh checkout of the closing run
+close-11, from that run's layout (598.40 um, floorplan spine; the same final DEF as run compact-15); their
+checksums are in that run's ``MANIFEST.txt`` (``eoc_top.gds`` 2525dffe..., ``eoc_top.lef`` fe3d99a1...). The
+top's plain SDCs of that run are byte for byte the constraints that the flat checks of close-11 timed. The earlier
+views of runs handoff-3 (compact-7) and handoff-4 (compact-13) are superseded.
 ``make handoff HANDOFF_TOP_BUILD=build/eco1 HANDOFF_CHAINS=build/top/scan_chains.txt
 HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc`` writes release 1.1's top instead (run handoff-2, commit 0ebc60b), and
 ``HANDOFF_TOP_BUILD=build/top`` with the same chain list writes release 1.0's (run handoff-1, commit 6a01410).

@@ -586,3 +586,55 @@ bay 2 (x 8500.3)       met1 32/51,         met1 56/919,        met1 51/98,
 
 The fullest places are the lower band under SRAM 1 (met3 26 of 34, met1 38 of 51) and the upper band at bay 2
 (met3 54 of 65), and met5 over SRAM 2 carries 43 of its 100 free tracks.
+
+Release 2.0 against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's figures come from the clean-checkout ``make signoff`` of commit 24a24e3 (run close-11), whose
+layout is compact-15's; release 1.1's from its closing run close-5.
+
+==============================  ==========================  ==========================
+Figure                          Release 1.1 (close-5)       Release 2.0 (close-11)
+==============================  ==========================  ==========================
+die height, area                650.08 um, 9.153 mm2        598.40 um, 8.425 mm2
+setup at ss, func               +0.525 ns                   +0.356 ns
+hold at ff                      +0.145 ns                   +0.053 ns
+capture setup / hold            +10.777 / +0.156 ns         +13.875 / +0.067 ns
+flat setup, func at ss          +0.404 ns                   +0.356 ns
+worst slew at ss                no pin over 0.5 ns          0.351 ns
+IR drop, worse rail             1.95% (with partition)      1.91% (with partition)
+power at the workload           94.78 mW                    96.78 mW
+clock arrival at ss, spread     7.24 ns, 1.46 ns            7.20 ns, 1.50 ns
+wire length                     1.864 m                     2.182 m
+cell area                       260,425 um2                 267,410 um2
+DRC, antenna                    0, 0                        0, 0
+==============================  ==========================  ==========================
+
+The compact top gives up 0.17 ns of setup at ss and 0.09 ns of hold at ff, 2 mW and 7,000 um2 of cells, and
+0.32 m of wire, for 0.728 mm2 of die (8.0%). Its worst setup path is the column bus into partition 1, since the
+clock balance that holds the column inputs at ff without delay cells makes the top's registers later than the
+partitions' (The column bus's hold, above).
+
+The clean-checkout runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run close-10 was ``make signoff`` in a fresh checkout of commit a322894 beside the lock, with an empty build
+folder: SIGNOFF PASS at ``eoc_colgroup`` (29 checks) and ``eoc_top_compact`` (31 checks, the record among them),
+and every own check passed, in 105 minutes at four threads. Its layout gave the same final DEF as compact-15. It
+also showed a fault of the flow: the compact top's placement key had been taken before the partition's chain list
+existed (``cat`` reported the missing file), so the own checks' make found a new key and laid the top out again
+from placement, which took half an hour and gave the same DEF again. The list is now a prerequisite of that key,
+and a missing input stops any stage key (commit 24a24e3).
+
+Run close-11 is the same ``make signoff`` on commit 24a24e3, which is release 2.0, in a fresh checkout beside the
+lock with an empty build folder: SIGNOFF PASS at both levels (29 and 31 checks), all 14 own checks passing, in
+66 minutes at four threads, with no key taken over a missing input and the same final DEF as compact-15.
+
+.. code-block:: text
+
+   SIGNOFF PASS eoc_colgroup: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS eoc_top_compact: 31 passed; not applicable: frozen, rebuilt, faults
+   make signoff:
+   pass signoff-colgroup
+   pass signoff-compact-only
+   pass own-checks-compact

@@ -133,3 +133,8 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    compact-15, 246575e, top, "compact-13's layout with the closing stage and final database on sign-off's extraction, the last sizing in extracted rounds (to GDS; one repeater and one resize, no pin over the limit in the flow's own figures)", +0.173 (flow), 0, "+0.053 (flow, ff)", 0, 0, 14080 x 598.40, compact
    compact-signoff-4, a322894 (working copy), top, "whole sign-off of compact-15 with --record (SIGNOFF PASS, 30 passed; worst slew 0.351 ns)", +0.356, 0, +0.053, 0, 0, 14080 x 598.40, compact
    compact-checks-6, a322894 (working copy), both, "own checks on compact-15 (all 14 pass, the flat constraints fault caught; flat checks on the port budgets resolved by the top's layout; IR sum run again once the sign-off report stood)", +0.356 (flat func), -, "+0.053 (flat, ff)", -, -, -, compact
+   releases-2, 143f5c4, all, "make signoff-releases-1 from an empty build folder beside the lock (PASS at eoc_colgroup, eoc_top and eoc_top_eco1; every own check passes on both tops; 53 minutes)", "+1.486 colgroup, +0.525 top and ECO", 0, "+0.096 colgroup, +0.145 top and ECO", 0, 0, "3500 x 103.36, 14080 x 650.08", compact
+   close-10, a322894, both, "make signoff from an empty build folder beside the lock (PASS at both levels, every own check passes; the own checks' make laid the top out again from placement, since its placement key had been taken over a missing file, and got the same DEF)", "+1.486 colgroup, +0.356 top", 0, "+0.096 colgroup, +0.053 top", 0, 0, "3500 x 103.36, 14080 x 598.40", compact
+   close-11, 24a24e3, both, "make signoff from an empty build folder beside the lock (PASS at both levels, all 14 own checks pass, 66 minutes); release 2.0", "+1.486 colgroup, +0.356 top", 0, "+0.096 colgroup, +0.053 top", 0, 0, "3500 x 103.36, 14080 x 598.40", compact
+   ci-7, 24a24e3, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 13.7 minutes at four threads)", -, -, -, -, -, -, -
+   handoff-5, 24a24e3, both, "make handoff of release 2.0's views in close-11's checkout (clean tree; the top's plain SDCs equal those that the flat checks timed)", -, -, -, -, -, -, compact
