@@ -638,3 +638,12 @@ lock with an empty build folder: SIGNOFF PASS at both levels (29 and 31 checks),
    pass signoff-colgroup
    pass signoff-compact-only
    pass own-checks-compact
+
+Then ``signoff run signoff/eoc_top_compact.toml --release`` ran in the same checkout (run release-2.0). A first
+try with ``--record`` as well stopped at once, since a release run compares figures with the record and may not
+write it. Alone it gave:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS eoc_top_compact: 31 passed; not applicable: frozen, rebuilt, faults

@@ -138,3 +138,4 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    close-11, 24a24e3, both, "make signoff from an empty build folder beside the lock (PASS at both levels, all 14 own checks pass, 66 minutes); release 2.0", "+1.486 colgroup, +0.356 top", 0, "+0.096 colgroup, +0.053 top", 0, 0, "3500 x 103.36, 14080 x 598.40", compact
    ci-7, 24a24e3, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 13.7 minutes at four threads)", -, -, -, -, -, -, -
    handoff-5, 24a24e3, both, "make handoff of release 2.0's views in close-11's checkout (clean tree; the top's plain SDCs equal those that the flat checks timed)", -, -, -, -, -, -, compact
+   release-2.0, 24a24e3, top, "signoff run --release on the compact configuration in close-11's checkout (SIGNOFF PASS, 31 checks; record compared 19 figures with runs/signoff.csv and passed)", +0.356, 0, +0.053, 0, 0, 14080 x 598.40, compact
