@@ -14,7 +14,8 @@ COMPACT_CHECK_VARS = CHECKS_BUILD=$(COMPACT_CHECKS) SIM_BUILD=$(COMPACT_BUILD)/s
 	SIM_SRAM_MODEL="$(ECO1_SIM_SRAM_MODEL)" TOP_SCAN_SOURCES="$(ECO1_SCAN_SOURCES)" FLAT_SDC_DIR=$(COMPACT_FLAT_SDC)
 
 .PHONY: compact-own-checks compact-flat-capture compact-flat-sdc-fault compact-floorplan-check compact-utilization compact-ir \
-	compact-floorplan-fault compact-clock-arrivals $(addprefix compact-clock-arrivals-,$(COMPACT_FLAT_CORNERS))
+	compact-floorplan-fault compact-clock-arrivals $(addprefix compact-clock-arrivals-,$(COMPACT_FLAT_CORNERS)) \
+	compact-clock-segments $(addprefix compact-clock-segments-,$(COMPACT_FLAT_CORNERS))
 
 # Every check runs on a failing database too, each of its modes and corners as well (-k), so that the record
 # shows them all. The target fails at the end if any of them failed, and the summary lists each one's result.
@@ -84,17 +85,30 @@ compact-flat-sdc-fault: $(COMPACT_BUILD)/final.v $(COLGROUP_BUILD)/final.v $(COM
 # missing file instead. A layout without a final database is measured with the netlist, its parasitics and
 # CHECKS_BUILD set on the command line.
 COMPACT_ARRIVALS = $(addprefix compact-clock-arrivals-,$(COMPACT_FLAT_CORNERS))
+COMPACT_SEGMENTS = $(addprefix compact-clock-segments-,$(COMPACT_FLAT_CORNERS))
 
 compact-clock-arrivals: $(COMPACT_ARRIVALS)
 
-$(COMPACT_ARRIVALS): CHECKS_BUILD = $(COMPACT_CHECKS)
-$(COMPACT_ARRIVALS): FLAT_TOP_NETLIST = $(COMPACT_BUILD)/final.v
-$(COMPACT_ARRIVALS): FLAT_TOP_SPEF_ss_100C_1v60 = $(COMPACT_BUILD)/final_slow.spef
-$(COMPACT_ARRIVALS): FLAT_TOP_SPEF_ff_n40C_1v95 = $(COMPACT_BUILD)/final_fast.spef
+$(COMPACT_ARRIVALS) $(COMPACT_SEGMENTS): CHECKS_BUILD = $(COMPACT_CHECKS)
+$(COMPACT_ARRIVALS) $(COMPACT_SEGMENTS): FLAT_TOP_NETLIST = $(COMPACT_BUILD)/final.v
+$(COMPACT_ARRIVALS) $(COMPACT_SEGMENTS): FLAT_TOP_SPEF_ss_100C_1v60 = $(COMPACT_BUILD)/final_slow.spef
+$(COMPACT_ARRIVALS) $(COMPACT_SEGMENTS): FLAT_TOP_SPEF_ff_n40C_1v95 = $(COMPACT_BUILD)/final_fast.spef
 $(COMPACT_ARRIVALS): compact-clock-arrivals-%:
 	mkdir -p $(FLAT_OUT)
 	$(call flat_session,$*,func) CLOCK_ARRIVALS_FILE=$(FLAT_OUT)/clock_arrivals_$*.txt \
 		$(call flat_run,scripts/clock_arrivals.tcl,$(FLAT_OUT)/clock_arrivals_$*.log)
+
+# Clock insertion by segment on the way to the latest register and to one register of each region. The fast
+# corner follows the registers that the slow corner chose.
+compact-clock-segments: $(COMPACT_SEGMENTS)
+
+compact-clock-segments-ff_n40C_1v95: compact-clock-segments-ss_100C_1v60
+compact-clock-segments-ff_n40C_1v95: SEGMENTS_FROM = CLOCK_SEGMENTS_FROM=$(FLAT_OUT)/clock_segments_ss_100C_1v60.txt
+
+$(COMPACT_SEGMENTS): compact-clock-segments-%:
+	mkdir -p $(FLAT_OUT)
+	$(call flat_session,$*,func) $(SEGMENTS_FROM) CLOCK_SEGMENTS_FILE=$(FLAT_OUT)/clock_segments_$*.txt \
+		$(call flat_run,scripts/clock_segments.tcl,$(FLAT_OUT)/clock_segments_$*.log)
 
 # Outline, partitions, SRAMs, blockages, pins and layers of the routed top
 compact-floorplan-check: $(COMPACT_BUILD)/final.def
