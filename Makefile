@@ -36,6 +36,7 @@ include tools/equiv.mk
 -include eco/eco1/eco1.mk
 -include flow/compact/compact.mk
 -include flow/compact/checks.mk
+-include flow/release21.mk
 include flow/checks.mk
 include tools/checks.mk
 include tools/sim.mk

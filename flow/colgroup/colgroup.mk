@@ -4,6 +4,9 @@ COLGROUP_BUILD ?= build/colgroup
 COLGROUP_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/colgroup/*.sv))
 COLGROUP_SDC = constraints/colgroup.sdc
 COLGROUP_PARAMETERS ?=
+# Clock stage: release 2.0's spine, or release 2.1's (flow/release21.mk)
+COLGROUP_CTS_SCRIPT ?= flow/colgroup/cts.tcl
+COLGROUP_CTS_INPUTS ?= flow/clock_spine.tcl flow/colgroup/cts.tcl flow/colgroup/reports.tcl
 
 export COLGROUP_BUILD COLGROUP_SDC
 
@@ -66,10 +69,10 @@ $(COLGROUP_BUILD)/place.def: $(COLGROUP_BUILD)/place.key $(COLGROUP_BUILD)/floor
 # Clock tree and repair at both corners
 $(COLGROUP_BUILD)/cts.key: $(COLGROUP_BUILD)/place.key FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(COLGROUP_LAYOUT_INPUTS) $(LIB_FAST) \
-		flow/clock_spine.tcl flow/colgroup/cts.tcl flow/colgroup/reports.tcl
+		$(COLGROUP_CTS_INPUTS)
 
 $(COLGROUP_BUILD)/cts.def: $(COLGROUP_BUILD)/cts.key $(COLGROUP_BUILD)/place.def
-	$(PNR_RUN) flow/colgroup/cts.tcl > $(COLGROUP_BUILD)/cts.log 2>&1 \
+	$(PNR_RUN) $(COLGROUP_CTS_SCRIPT) > $(COLGROUP_BUILD)/cts.log 2>&1 \
 		|| (tail -20 $(COLGROUP_BUILD)/cts.log; exit 1)
 
 # Global route, repair on its wires and antenna diodes

@@ -72,8 +72,8 @@ $(SRAM_LEF): $(SRAM_KIT_LEF)
 # Partition abstract
 $(COLGROUP_LEF): $(COLGROUP_BUILD)/final.def flow/top/colgroup_abstract.tcl flow/top/abstract_pin_windows.py
 	mkdir -p $(@D)
-	$(PNR_RUN) -log $(TOP_VIEWS)/colgroup_abstract.log flow/top/colgroup_abstract.tcl > /dev/null \
-		|| (tail -20 $(TOP_VIEWS)/colgroup_abstract.log; exit 1)
+	$(PNR_RUN) -log $(@D)/colgroup_abstract.log flow/top/colgroup_abstract.tcl > /dev/null \
+		|| (tail -20 $(@D)/colgroup_abstract.log; exit 1)
 	python3 flow/top/abstract_pin_windows.py $(TECH_LEF) $(COLGROUP_BUILD)/final.def $(basename $@)_edges.lef $@
 
 # Synthesis
