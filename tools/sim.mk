@@ -68,3 +68,24 @@ check-sim-faults: $(COLGROUP_SIM_NETLIST) $(COLGROUP_CHAIN_LIST) $(TOP_SIM_NETLI
 		top_scan_tb,$(COLGROUP_SIM_NETLIST) $(TOP_SCAN_SOURCES),+chain_list=$(TOP_CHAIN_LIST),SCAN)
 	$(call expect_sim_failure,top_reset,tests/cases/top_reset_fault.sed,$(TOP_SIM_NETLIST),\
 		top_reset_tb,$(COLGROUP_SIM_NETLIST) $(SIM_SRAM_MODEL) tests/reset/top_reset_tb.sv,,RESET)
+
+# Activity of the final netlists for power, one VCD of each whole run
+# No netlist is a prerequisite, since make would start the layout of a missing one, and the simulator fails on a
+# missing file instead. The shift bench lies one folder below tests/*/, whose files ECO 1 copies and keys, so
+# that adding it starts no layout again.
+ACTIVITY_BUILD ?= $(SIM_BUILD)/activity
+TOP_BENCH_SOURCES ?= model/eoc_model_pkg.sv $(SIM_SRAM_MODEL) tb/eoc_link_receiver.sv tb/eoc_tb.sv
+SHIFT_POWER_SOURCES = $(SIM_SRAM_MODEL) tests/power/shift/top_shift_power_tb.sv
+
+.PHONY: activity-workload activity-bist activity-shift
+
+activity-workload activity-bist: activity-%:
+	mkdir -p $(ACTIVITY_BUILD)
+	$(call simulate,activity_$*,eoc_tb,$(TOP_SIM_NETLIST) $(COLGROUP_SIM_NETLIST) $(TOP_BENCH_SOURCES),\
+		+test=$* +seed=1 +period_ns=12.5 -vcd $(ACTIVITY_BUILD)/$*.vcd)
+	grep -q '^BENCH PASS' $(SIM_BUILD)/activity_$*.log
+
+activity-shift:
+	mkdir -p $(ACTIVITY_BUILD)
+	$(call simulate,activity_shift,top_shift_power_tb,$(TOP_SIM_NETLIST) $(COLGROUP_SIM_NETLIST) \
+		$(SHIFT_POWER_SOURCES),-vcd $(ACTIVITY_BUILD)/shift.vcd)
