@@ -224,6 +224,90 @@ The top's worst point on both rails is at the power pins of partition 0, the fur
 Its figures are estimates, because each SRAM is counted at 5 mW from its typical-only model.
 
 
+Power by mode
+-------------
+
+Sign-off measures power and drop on the workload alone. The table gives the power of the periphery in each mode
+and the static drop at that power, at the typical corner (tt_025C_1v80, 1.80 V) on release 2.0's final layouts
+(commit 24a24e3, run mode-power-1).
+Top cells are the top's own cells, partitions the four ``u_colgroup_g`` with all of their cells, and SRAMs the
+four macros with the 5 mW per macro that sign-off adds. The drop at the top runs from the feed points in Power
+above, and the drop in the partition from its met4 power pins.
+
+.. csv-table::
+   :header: "Mode, window", clk, "Top cells (mW)", "Partitions (mW)", "SRAMs (mW)", "Total (mW)", "Top VDD", "Top VSS", "Partition VDD", "Partition VSS", Run
+   :widths: 22, 7, 8, 8, 8, 8, 9, 9, 8, 8, 9
+
+   "workload, whole run (72.5 us)", 80 MHz, 30.02, 28.52, 37.78, 96.31, "1.43% (25.7 mV)", "1.86% (33.4 mV)", 0.060%, 0.058%, mode-power-1
+   "workload, saturated (4,000 cycles)", 80 MHz, 31.27, 29.25, 37.77, 98.29, "1.47% (26.4 mV)", "1.90% (34.3 mV)", 0.060%, 0.059%, mode-power-1
+   "BIST, engine busy (5,124 cycles)", 80 MHz, 20.16, 24.75, 37.75, 82.66, "1.24% (22.3 mV)", "1.61% (29.0 mV)", 0.059%, 0.057%, mode-power-1
+   "shift, random data (1,600 cycles)", 20 MHz, 15.34, 54.17, 24.49, 94.00, "2.64% (47.6 mV)", "3.36% (60.5 mV)", 0.031%, 0.029%, mode-power-1
+   "workload, whole run, sign-off", 80 MHz, 30.47, 28.49, 37.82, 96.78, "1.43% (25.7 mV)", "1.86% (33.4 mV)", 0.060%, 0.058%, close-11
+
+The shares are 2% at the top and 1% in the partition. The workload and BIST stay within both. In scan shift at
+20 MHz with random data the top drops 3.36% on VSS and 2.64% on VDD, over its share, and with the partition's
+0.03% the sum on VSS is 3.39%, over the 3% per rail. Shift draws a little less in total than the workload, but
+every clock gate is open and every flop takes new data on each edge, so the partitions draw 54.2 mW, 1.9 times
+their workload power. Their current enters the grid at their power pins, which lie furthest from the feed points,
+and the worst point on both rails is at the pins of ``u_colgroup_0``, as in sign-off.
+
+The power is almost all dynamic (0.07 mW of leakage) and the static solution is linear in it, so the drop of
+random-data shift falls in proportion to the shift clock. At the top it is 3.33% on VSS per 20 MHz, plus 0.03%
+from the SRAMs' fixed 5 mW each, which keeps it within the 2% share up to a shift clock of 11.8 MHz. A tester
+that shifts patterns with random fill at 20 MHz therefore takes the block past its drop budget.
+
+BIST draws 82.7 mW. The partitions are idle during BIST and still draw 6.19 mW each, against 7.13 mW in the
+workload, because their clock spines and leaf trees run at 80 MHz whatever the traffic.
+
+How the figures are made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-mode-power`` simulates the final netlists of both levels with the kit's cell models, the four
+partitions as netlists: the testbench's ``workload`` and ``bist`` runs, and a bench that shifts random data into
+all sixteen chains at 50 ns with ``test_mode`` and ``scan_en`` high (``tests/power/shift/top_shift_power_tb.sv``).
+OpenROAD reads each run's VCD (``read_vcd``) into both netlists, with parasitics that it extracts from the final
+layouts with the kit's nominal RC rules, and reports the power of every instance (``report_power``). Every pin
+takes its activity from the run. The drop is then solved with ``analyze_power_grid`` on each level's final layout
+at that instance power. At the top the supply enters at the 32 feed points per rail of Power above, and each
+partition is one load at its power pins. In the partition the supply enters over its met4 power pins, and the
+cells are those of the copy that draws most in the run.
+
+Each figure is taken over one window of its run:
+
+==========================  ==============================================================================
+Window                      Stretch of the run
+==========================  ==============================================================================
+workload, whole run         the whole run (72,518.75 ns), which is the window that sign-off takes
+workload, saturated         the testbench's measuring window, 4,000 cycles with all four groups busy at
+                            63.92 payload bits per cycle
+BIST, engine busy           the first March C- run on all four SRAMs, while the engine's busy flag is set
+shift, random data          the last 1,600 of 3,200 shift cycles, once every flop of the 1,553-flop chains
+                            holds random data (the bench fails if a chain output is still unknown then)
+==========================  ==============================================================================
+
+The SRAM's view is typical-only and gives the macro an internal energy on each clock edge and nothing else, so
+its power follows the clock and not the accesses: 4.44 mW per macro at 80 MHz and 1.12 mW at 20 MHz. The SRAM
+column adds the 5 mW per macro at full rate that sign-off adds (Plan of driffield-eoc, Layers and power), in
+shift as well, where the macros are idle. Without it the shift drop at the top is 3.33% instead of 3.36% on
+VSS. Every SRAM figure, every total and every drop above is therefore an estimate.
+
+Two steps differ from a plain reading of the runs. The SRAM model drives its read data unknown between reads,
+and the windows keep the last known value of a net that goes unknown, so the read data changes once a read. The
+kit's SRAM view times the read data from the falling clock edge, behind which OpenROAD gives no pin the run's
+activity, so the power sessions read a copy of the view with those two arcs made combinational, and define no
+clock once the VCD is read.
+
+Our workload figure is 96.31 mW against sign-off's 96.78 mW, 0.5% lower, and the drops agree within 0.02 mV. The
+partitions agree within 0.1%, although sign-off counts four copies of ``u_colgroup_0``'s own run and we count
+each copy with its own activity. The top's own cells read 0.45 mW lower. About 0.15 mW of that is the wire of
+nets that the top drives into a partition, mostly the clock spine segments to partitions 0 and 3, which OpenROAD
+leaves out of the power when the loads of a net lie in a partition's own parasitics. The flat timing checks run
+in the router's timer, which reads those wires. The rest is on the SRAM read data, where sign-off's two-state
+simulation gives each unknown a value of its own and so counts more changes than the data makes. With sign-off's
+own instance power the same drop analysis gives sign-off's figures (1.43% and 1.86% at the top, 0.060% and
+0.058% in the partition).
+
+
 Clocks and resets
 -----------------
 

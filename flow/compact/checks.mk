@@ -1,6 +1,9 @@
 # Project checks of the compact top with its partitions
 
 COMPACT_CHECKS = $(COMPACT_BUILD)/checks
+# Sign-off runs whose drop the levels' shares are summed from
+COMPACT_COLGROUP_SIGNOFF ?= eoc_colgroup
+COMPACT_TOP_SIGNOFF ?= eoc_top_compact
 COMPACT_FLAT_CORNERS = ss_100C_1v60 ff_n40C_1v95
 COMPACT_FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(COLGROUP_LEF)
 
@@ -22,7 +25,9 @@ COMPACT_CHECK_VARS = CHECKS_BUILD=$(COMPACT_CHECKS) SIM_BUILD=$(COMPACT_BUILD)/s
 COMPACT_TOP_CHECKS = check-flat-timing compact-flat-capture compact-flat-sdc-fault check-sram-slack check-skew \
 	check-scan-chains check-scan-top check-reset-top
 COMPACT_LEVEL_CHECKS = check-scan-colgroup check-reset-colgroup compact-utilization compact-floorplan-check \
-	compact-floorplan-fault compact-ir
+	compact-floorplan-fault compact-ir $(COMPACT_AIM_CHECKS)
+# Checks of a release's own aims, which release 2.1 sets (flow/release21.mk)
+COMPACT_AIM_CHECKS ?=
 
 compact-own-checks: $(COMPACT_BUILD)/final.def $(ECO1_SRC)/design.json
 	@mkdir -p $(COMPACT_CHECKS)
@@ -110,6 +115,22 @@ $(COMPACT_SEGMENTS): compact-clock-segments-%:
 	$(call flat_session,$*,func) $(SEGMENTS_FROM) CLOCK_SEGMENTS_FILE=$(FLAT_OUT)/clock_segments_$*.txt \
 		$(call flat_run,scripts/clock_segments.tcl,$(FLAT_OUT)/clock_segments_$*.log)
 
+# Latest clock arrival of the die at ss, flat over both levels, against the release's insertion aim, and the
+# same check once on a copy of the segments whose latest arrival is raised past the aim, which it must fail
+COMPACT_INSERTION_AIM ?= 6.0
+COMPACT_SEGMENTS_SS = $(COMPACT_CHECKS)/flat/clock_segments_ss_100C_1v60.txt
+
+.PHONY: compact-clock-insertion compact-clock-insertion-fault
+compact-clock-insertion: compact-clock-segments-ss_100C_1v60
+	python3 scripts/clock_insertion_check.py $(COMPACT_SEGMENTS_SS) $(COMPACT_INSERTION_AIM)
+
+compact-clock-insertion-fault: compact-clock-segments-ss_100C_1v60
+	mkdir -p $(COMPACT_CHECKS)/faults
+	sed -f tests/cases/clock_insertion_fault.sed $(COMPACT_SEGMENTS_SS) > $(COMPACT_CHECKS)/faults/clock_segments_late.txt
+	! cmp -s $(COMPACT_SEGMENTS_SS) $(COMPACT_CHECKS)/faults/clock_segments_late.txt
+	! python3 scripts/clock_insertion_check.py $(COMPACT_CHECKS)/faults/clock_segments_late.txt $(COMPACT_INSERTION_AIM)
+	@echo "compact-clock-insertion-fault: the deliberate fault was found"
+
 # Outline, partitions, SRAMs, blockages, pins and layers of the routed top
 compact-floorplan-check: $(COMPACT_BUILD)/final.def
 	python3 scripts/check_floorplan.py compact $< flow/top/settings.tcl --lef $(COMPACT_FLOORPLAN_LEFS)
@@ -122,10 +143,84 @@ compact-utilization: check-utilization $(COMPACT_BUILD)/final.def
 
 # The 3% per rail is shared as 1% in the partition and 2% at the top
 compact-ir:
-	python3 scripts/ir_sum.py --level colgroup $(SIGNOFF_REPORTS)/eoc_colgroup/report.json 1.0 \
-		--level top $(SIGNOFF_REPORTS)/eoc_top_compact/report.json 2.0
+	python3 scripts/ir_sum.py --level colgroup $(SIGNOFF_REPORTS)/$(COMPACT_COLGROUP_SIGNOFF)/report.json 1.0 \
+		--level top $(SIGNOFF_REPORTS)/$(COMPACT_TOP_SIGNOFF)/report.json 2.0
 
 # Deliberate faults of the floorplan check, on edited copies of the placed top
 compact-floorplan-fault: $(COMPACT_BUILD)/place.def
 	sh tests/cases/compact_floorplan_fault.sh $< flow/top/settings.tcl $(COMPACT_CHECKS)/faults/floorplan \
 		$(COMPACT_FLOORPLAN_LEFS)
+
+# Power by mode
+# Each mode's activity comes from a run on the final netlists: the testbench's workload and bist runs, and random
+# data shifted through every chain at 50 ns. The power is taken over a window of each run (the whole workload run,
+# as sign-off takes it, its saturated stretch, BIST while the engine is busy, and shift once every flop holds
+# random data), and each mode's static drop is then solved at both levels with that power. The target runs by hand,
+# outside CI, in about 22 minutes on four threads, and keeps 3.5 GB of VCDs of the whole runs.
+MODE_POWER = $(COMPACT_CHECKS)/mode_power
+MODE_POWER_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+MODE_POWER_BENCH = model/eoc_model_pkg.sv $(ECO1_SIM_SRAM_MODEL) $(ECO1_SRC)/tb/eoc_link_receiver.sv \
+	$(ECO1_SRC)/tb/eoc_tb.sv
+MODE_POWER_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+MODE_POWER_SRAM_LIB = $(MODE_POWER)/sram_power.lib
+MODE_POWER_VOLTS = 1.8
+# Sign-off's power adds 5 mW at full rate to each SRAM's view, and so does the drop here
+MODE_IR_SRAM_MW = 5.0
+
+# Run, simulated test, window signal (- for the whole run), scope of the design, mode of the constraints
+MODE_POWER_WINDOWS = workload:workload:-:eoc_tb/dut:func \
+	workload_saturated:workload:eoc_tb/window_open:eoc_tb/dut:func \
+	bist:bist:eoc_tb/dut/u_bist.busy:eoc_tb/dut:bist \
+	shift:shift:top_shift_power_tb/measure:top_shift_power_tb/dut:shift
+MODE_POWER_NAMES = $(foreach window,$(MODE_POWER_WINDOWS),$(firstword $(subst :, ,$(window))))
+mode_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(MODE_POWER_WINDOWS))))
+
+# Runs one session, keeps its log and shows its figures
+mode_power_session = $(MODE_POWER_RUN) $(1) > $(2) 2>&1; status=$$?; \
+	grep -E '^(FIGURE|FAIL|mode_|typical_)' $(2) || tail -5 $(2); exit $$status
+
+.PHONY: compact-mode-power compact-mode-power-inputs $(addprefix compact-mode-power-,$(MODE_POWER_NAMES))
+
+compact-mode-power: compact-mode-power-inputs
+	@status=0; for run in $(MODE_POWER_NAMES); do $(MAKE) compact-mode-power-$$run || status=1; done; \
+	cat $(foreach run,$(MODE_POWER_NAMES),$(MODE_POWER)/power_$(run).log $(MODE_POWER)/ir_$(run)_top.log \
+		$(MODE_POWER)/ir_$(run)_colgroup.log) | grep '^FIGURE' > $(MODE_POWER)/figures.txt; \
+	cat $(MODE_POWER)/figures.txt; exit $$status
+
+# Activity, parasitics at the typical corner, the SRAM's view for power and the feed points
+# The kit's SRAM view times the read data from the falling clock edge, behind which the timer gives no pin the
+# activity of the run, so the power sessions read a copy with those two arcs made combinational.
+compact-mode-power-inputs: $(ECO1_SRC)/design.json $(SRAM_LIB) \
+		$(foreach mode,func bist shift,$(COMPACT_FLAT_SDC)/eoc_top_$(mode).sdc)
+	mkdir -p $(MODE_POWER)
+	$(MAKE) $(COMPACT_CHECK_VARS) SIM_BUILD=$(MODE_POWER) TOP_BENCH_SOURCES="$(MODE_POWER_BENCH)" \
+		activity-workload activity-bist activity-shift
+	TYPICAL_DEF=$(COMPACT_BUILD)/final.def TYPICAL_MACRO_LEFS="$(SRAM_LEF) $(COLGROUP_LEF)" \
+		TYPICAL_RULES=$(MODE_POWER_RULES) TYPICAL_SPEF=$(MODE_POWER)/eoc_top_typical.spef \
+		$(call mode_power_session,scripts/typical_parasitics.tcl,$(MODE_POWER)/eoc_top_typical.log)
+	TYPICAL_DEF=$(COLGROUP_BUILD)/final.def TYPICAL_RULES=$(MODE_POWER_RULES) \
+		TYPICAL_SPEF=$(MODE_POWER)/eoc_colgroup_typical.spef \
+		$(call mode_power_session,scripts/typical_parasitics.tcl,$(MODE_POWER)/eoc_colgroup_typical.log)
+	sed 's/timing_type : falling_edge;/timing_type : combinational;/' $(SRAM_LIB) > $(MODE_POWER_SRAM_LIB)
+	! cmp -s $(SRAM_LIB) $(MODE_POWER_SRAM_LIB)
+	python3 scripts/feed_points.py signoff/eoc_top_compact.toml VDD $(MODE_POWER_VOLTS) $(MODE_POWER)/VDD.vsrc
+	python3 scripts/feed_points.py signoff/eoc_top_compact.toml VSS 0 $(MODE_POWER)/VSS.vsrc
+
+# One run's window, its power, and the drop at the top and in the partition that draws most
+$(addprefix compact-mode-power-,$(MODE_POWER_NAMES)): compact-mode-power-%:
+	python3 scripts/vcd_window.py $(MODE_POWER)/activity/$(call mode_field,$*,2).vcd $(MODE_POWER)/$*.vcd \
+		--hold-unknown $(if $(filter-out -,$(call mode_field,$*,3)),--while $(call mode_field,$*,3))
+	POWER_RUN=$* POWER_VCD=$(MODE_POWER)/$*.vcd POWER_SCOPE=$(call mode_field,$*,4) \
+		POWER_SDC=$(COMPACT_FLAT_SDC)/eoc_top_$(call mode_field,$*,5).sdc POWER_SRAM_LIB=$(MODE_POWER_SRAM_LIB) \
+		POWER_NETLISTS="$(COMPACT_BUILD)/final.v $(COLGROUP_BUILD)/final.v" \
+		POWER_SPEF=$(MODE_POWER)/eoc_top_typical.spef POWER_BLOCK_SPEF=$(MODE_POWER)/eoc_colgroup_typical.spef \
+		POWER_BLOCK_INSTANCES="$(FLAT_INSTANCES)" POWER_OUT=$(MODE_POWER) \
+		$(call mode_power_session,scripts/mode_power.tcl,$(MODE_POWER)/power_$*.log)
+	IR_LEVEL=top IR_RUN=$* IR_DEF=$(COMPACT_BUILD)/final.def IR_MACRO_LEFS="$(SRAM_LEF) $(COLGROUP_LEF)" \
+		IR_POWER=$(MODE_POWER)/$*_top.json IR_VOLTS=$(MODE_POWER_VOLTS) IR_SRAM_ADDED_MW=$(MODE_IR_SRAM_MW) \
+		IR_SOURCES_VDD=$(MODE_POWER)/VDD.vsrc IR_SOURCES_VSS=$(MODE_POWER)/VSS.vsrc IR_OUT=$(MODE_POWER) \
+		$(call mode_power_session,scripts/mode_ir.tcl,$(MODE_POWER)/ir_$*_top.log)
+	IR_LEVEL=colgroup IR_RUN=$* IR_DEF=$(COLGROUP_BUILD)/final.def IR_POWER=$(MODE_POWER)/$*_colgroup.json \
+		IR_VOLTS=$(MODE_POWER_VOLTS) IR_OUT=$(MODE_POWER) \
+		$(call mode_power_session,scripts/mode_ir.tcl,$(MODE_POWER)/ir_$*_colgroup.log)
+	rm $(MODE_POWER)/$*.vcd
