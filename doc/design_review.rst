@@ -6,7 +6,7 @@ each fault that they showed with a failing case was fixed in the plan (R1 to R11
 Later changes to the architecture got the same review (S1 to S6), and so did ECO 1 of release 1.1, reviewed from
 the specification and the change alone before its patch was written (E1 to E6). The compact top of release 2.0
 was reviewed from the specification and its floorplan section alone before its first placement (C1 to C9), and
-its first sign-off led to the findings A to G.
+its first sign-off led to the findings A to G. Release 2.1's clock was reviewed the same way (K1 to K5).
 The bench, the project's own checks, the sign-off runs and the hand-off found further faults (F1 to F31), and
 the mutation check found mutants that no test killed (M1 to M6).
 
@@ -503,6 +503,70 @@ column bus's hold that led to the balance, and N1 to N9 are the review's finding
      - minor
      - Corrected in the plan.
      - review of the text
+
+Review of release 2.1's clock
+-----------------------------
+
+The clock sections of the plan with release 2.1's aims, cells, partition and top distribution were reviewed against
+the requirements alone, from the specification without the flow's scripts or runs. The partition had been laid
+out once on the first version (run r21-colgroup-1) while the review ran, and its findings K1 to K5 were fixed
+before the layouts that carry release 2.1 to sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - K1
+     - The partition's repeaters stood in the middle of their groups, 437.5 and 1,312.5 um from the pin, so each
+       half's driver carried 1,364 um of met3 (0.29 pF) to two repeater inputs. Its edge is 0.48 ns at ss against
+       the 0.40 ns that a stage keeps for extraction, where release 2.0's driver net gave 0.38 ns.
+     - serious
+     - Each repeater stands at the near end of its group, one at the pin and one 875 um out, so the driver's wire
+       is 875 um. Every tap stays two cells from the pin.
+     - r21-colgroup-4
+   * - K2
+     - The tree builder's sink slew of 0.28 ns at ss assumes a ratio of 1.87 to the typical corner, where the
+       cells give 1.54 to 1.60. A clkbuf_4 loaded to that target gives 0.177 ns at tt and a clkbuf_8 0.181 ns,
+       both over sign-off's 150 ps, so with clkbuf_16 taken off the top's list a leaf loaded to the target fails.
+     - serious
+     - The builder's trees stay, since it keeps its leaves well under its target: with clkbuf_4 and clkbuf_8 only
+       they gave 113 ps at tt in the first top layout (r21-top-1). Trees of our own with leaves sized by load to
+       0.12 ns at tt, as in the partition, were tried (r21-top-t3), and their layout stopped at its first global
+       route as the builder's did on the same placement (r21-top-2). Sign-off's clock slew check judges every
+       layout at tt.
+     - r21-top-1 (clock slew at tt)
+   * - K3
+     - A delay cell has one drive and at most 0.1 pF. As the last cell before the SRAM's ``clk1`` (6.89 fF)
+       clkdlybuf4s50_1 gives 0.145 ns at tt on 30 um of wire and 0.181 ns on 50 um, and after a branch buffer
+       the last pad would drive a 450 um stub with 1.42 ns at ss.
+     - minor
+     - ``clk1``'s padding is the double-drive clkdlybuf4s15_2, which gave 0.069 to 0.082 ns at tt at the four
+       ``clk1`` pins (r21-top-1). A branch's pads stand ahead of the branch buffer, which drives the stub, as the
+       balance always placed them.
+     - r21-top-1
+   * - K4
+     - The plan gave no estimate for the top's clock power. The inverter spine halves a stage's internal power
+       but its 38 fF input adds as much switching, so it saves 7 uW over the spine, and the 0.94 mW of release
+       2.0's padding is the only part that the plan's changes account for, short of the 2.10 mW that the aim
+       needs.
+     - serious
+     - The estimate is now made by part from the clock stage's trials and the top's first layout (Clock of
+       release 2.1 in the plan). The inverters are kept for their delay, with no power credit. Three attempts
+       leave the aim unmet, and the item stands in the pending list with its best figure and cause.
+     - r21-top-t1 to t3, r21-top-1 to 3
+   * - K5
+     - A clkbuf_8 gate tap drives 8 or 9 sdlclkp_4 clock pins over 260 to 340 um (71 to 86 fF), which gives 0.134
+       to 0.158 ns at tt at the gates' clock pins, with no margin for extraction.
+     - minor
+     - None. Sign-off's 150 ps bar applies to the 5,439 register clock pins, which the gates' leaves drive with
+       at most 142 ps. The gates' own enable checks are timed on that edge at every corner, and a clkbuf_16 tap
+       would cost 0.1 mW of the partition's aim.
+     - r21-colgroup-4 (clocks, slack)
 
 Found by runs and tests
 -----------------------

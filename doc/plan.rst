@@ -358,6 +358,141 @@ All SRAM timing figures, including the 1 ns above and the figures of this sectio
 and are estimates.
 
 
+
+Clock of release 2.1
+--------------------
+
+Release 2.1 keeps release 2.0's RTL, outlines, pins and function and changes only the clock distribution of both
+levels, its balance and what they move.
+In release 2.0 the clock network takes 4.05 mW of a partition's 7.12 mW and 8.39 mW of the top's own 30.5 mW at the
+workload, and the latest register is clocked 7.72 ns after the ``clk`` pin at the slow corner (run close-11, run
+record Clock and power of release 2.0).
+Nine tenths of that power is drawn at the full clock rate, because the gated registers' enables are high for 0.3% to
+1% of the cycles in a partition.
+It goes into three things that the distribution chose rather than the logic: clkbuf_16 cells where a smaller cell
+meets the slew bar, padding chains of clkbuf_4 that even the taps out (0.82 mW in a partition, 0.94 mW at the top),
+and wire.
+The insertion is set at the top, whose spine needs 3.8 to 4.0 ns to the partitions' pins, and whose own registers
+are padded to the partitions' column-bus registers and then some, since the global route's estimate reads the spine
+slower than extraction.
+
+Aims
+~~~~
+
+=================================================  ===========================  ================================
+Aim                                                Release 2.0 (close-11)       Release 2.1
+=================================================  ===========================  ================================
+partition clock network at the workload            4.054 mW                     at most 3.04 mW (25% less)
+top's own clock network at the workload            8.389 mW                     at most 6.29 mW (25% less)
+latest register after the ``clk`` pin, ss, flat    7.72 ns                      at most 6.0 ns
+spread of clock arrivals with derates              1.50 ns                      no more
+total power at the workload                        96.78 mW                     lower by at least the clock's
+                                                                                saving
+worst setup (ss) and hold (ff) at each level,      top +0.356 / +0.053 ns,      no worse, or the path that lost
+SRAM write side and read capture, capture          partition +1.486 / +0.096,   is named with its cause
+clocking against ``clk1``                          write 2.062, read 1.990 ns
+=================================================  ===========================  ================================
+
+The clock power aims are goals of release 2.1's sign-off configurations (``clock_power_mw``). The flat insertion and
+spread come from the project's flat timing script. Every locked limit, the column bus's hold at ff without delay
+cells, scan, BIST, the drop and the outlines stay as in release 2.0.
+
+Cells for the clock
+~~~~~~~~~~~~~~~~~~~
+
+The figures below are the kit's Liberty at the typical corner for power (at 80 MHz, with the output toggling every
+cycle) and at the slow corner for delay, on a light load of 5 fF and 0.15 ns of input slew.
+
+====================  ==============  ================  ===========  =========================
+Cell                  Internal power  Delay, ss         Input cap    Use
+====================  ==============  ================  ===========  =========================
+clkbuf_16             13.5 uW         0.24 ns           7.9 fF       spine drivers, repeaters
+clkbuf_8              7.0 uW          0.24 ns           4.2 fF       taps, leaves at full rate
+clkbuf_4              3.6 uW          0.26 ns           2.2 fF       release 2.0's padding
+clkbuf_2              2.1 uW          0.22 ns           2.3 fF       short padding
+clkdlybuf4s15_1       3.8 uW          0.39 ns           2.3 fF       padding
+clkdlybuf4s25_1       4.2 uW          0.52 ns           2.3 fF       padding
+clkdlybuf4s50_1       5.4 uW          0.85 ns           2.3 fF       padding
+clkinv_16             6.5 uW          0.25 ns (0.1 pF)  40.4 fF      the top's spine
+sdlclkp_1, sdlclkp_4  2.2 uW          0.29 ns           3.8, 4.5 fF  clock gate, enable low
+====================  ==============  ================  ===========  =========================
+
+Two things follow.
+A clock delay cell gives three times a clkbuf_4's delay for 1.5 times its power, so a gap of 0.8 ns costs one cell
+of 5.4 uW instead of three or four of 3.6 uW.
+A clock gate whose enable is low draws the same 2.2 uW whatever its size, so the gates can be sized for the edge
+that they give their leaves.
+Switching adds 0.26 uW per femtofarad at the full rate, which on a partition's 648 ungated registers alone is
+0.34 mW.
+
+The partition
+~~~~~~~~~~~~~
+
+The clk pin's two drivers feed, on each half of the strip, two repeaters that stand at the near ends of their
+groups of four stretches, one at the pin and one 875 um out, so that every tap is the same two cells from the pin and
+the near taps need no padding against the far ones. With the repeaters in the groups' middles the driver's wire ran
+1,312 um and its edge reached 0.48 ns at ss (design review K1).
+Each of the 16 stretches keeps a tap for its clock gates and one for its ungated registers, each at the centre of
+its loads, both clkbuf_8.
+Synthesis's sdlclkp_1 gates are sized up to sdlclkp_4 in the layout: the weak gate's 0.8 ns edge on its leaves cost
+another 0.3 ns in them.
+Below every gate and every plain tap there is one level of leaf buffers, which we place ourselves at the centre of
+each cluster of registers.
+A cluster is halved along its wider side until its estimated load (2 fF a pin and 0.14 fF a micron of Steiner
+length, fitted on the placement estimate within 10%) is within what its cell drives with 0.12 ns of slew at the
+typical corner, a fifth under sign-off's 0.15 ns for extraction.
+That is 60 fF for the clkbuf_8 of a plain cluster, the cell with the least power per femtofarad, and 100 fF for the
+clkbuf_16 behind a gate, where power hardly counts and the larger cell keeps the gate's own load to two or three
+inputs.
+The tree builder then has nothing left to build.
+The gated registers arrive a gate later than the ungated ones, about 0.5 ns at the slow corner, and each early tap
+gets one padding cell at a time, the largest of clkdlybuf4s50_1, clkdlybuf4s25_1, clkdlybuf4s15_1 and clkbuf_2 whose
+delay fits its gap, until every tap is within 0.1 ns of the latest.
+Within a tap the gates still differ. A FIFO entry's registers spread wider than a receiver's, so its gate drives
+three leaves where a receiver's drives two and comes about 0.25 ns later, and the receivers, which are the column
+bus's port registers, then stood 0.30 ns before the mean against sign-off's bound of 0.3 ns (run r21-colgroup-2).
+A gate whose registers are early on the target therefore gets a padding cell behind it, on its gated net, where
+the enable's 1% duty makes the cell's power negligible.
+
+In the final layout (run r21-colgroup-4) the clock network draws 2.86 mW against release 2.0's 4.05 mW, and the
+mean arrival at ss is 2.86 ns against 3.04 ns.
+
+The top
+~~~~~~~
+
+At the top a clkbuf_16 repeater takes about 0.55 ns for each 1.1 mm segment, 0.24 ns of which is its first stage.
+A clkinv_16 has one stage: on the same segment and the next inverter's 40 fF it takes about 0.34 ns with a 0.23 ns
+edge. The spine is therefore a chain of clkinv_16 with the same segments as release 2.0's, and every load that
+hangs on a segment with the clock inverted gets an inverter in place of its tap or pin buffer (clkinv_4) or its
+branch buffer (clkinv_8). The root and five segments a side make six inversions, so the far partitions' pins at the
+spine's ends see the clock true. On the placement estimate the far pins come at 2.18 ns instead of 3.9 ns.
+The inverters save no power: half the internal power of a stage is paid back in switching of their 40 fF inputs
+(design review K4).
+The top's taps are padded with the same fitted delay cells as the partition's, and the tree builder makes the
+trees below them from clkbuf_4 and clkbuf_8 only, where release 2.0 let it take clkbuf_16 too. Trees of our own
+like the partition's leaves (clkbuf_8 leaves to 60 fF, clkbuf_16 branches to 200 fF) drew 3% less at the clock
+stage (trial r21-top-t3), and leaves of clkbuf_4 alone drew 2% more (r21-top-t2). The layout with our own trees
+(r21-top-2) stopped at its first global route below SRAM 2's lower left corner, as the builder's trees then did on
+the same placement, so their routing was not judged.
+``clk0``'s way from its leaf gets a clkbuf_8 every 300 um instead of 150, and ``clk1``'s padding takes the
+double-drive clkdlybuf4s15_2, since each padding cell in turn drives the pin (design review K3).
+
+The column bus is balanced once more after routing, on extracted parasitics, in the closing stage: the top's taps get
+padding until their registers meet the column inputs' hold need at ff, and the global route's stage pads only to the
+placement figure and leaves the column-bus inputs out of its hold repair. In the first top layout (run r21-top-1) the
+extracted taps were already 0.05 to 0.17 ns past the need at ff, so no pad was added.
+
+The top's clock power has a floor that the distribution cannot move. Its 2,751 ungated registers present about 6 pF
+of clock pins, 1.6 mW at the full rate, and the leaves that drive them at the slew bar take about 0.45 uW of
+internal power per register whatever the cell size, another 1.3 mW, before the leaves' wire. In the trials the
+leaf level alone drew 3.9 to 4.0 mW, the spine 0.81 mW and the SRAM clock pins' buffers 0.40 mW.
+Clock gates in the top's RTL would move more than the layout can. The top's free-running registers draw 10.4 mW of
+sequential power and about 4 mW of leaf-level clock power at the workload (run record Clock and power of release
+2.0), and a gate with its enable low for a share s of the cycles saves about s of both for the registers behind
+it. The load-enable duty of each register group at the workload was not measured, so the saving is bounded, not
+estimated: below 14 mW in all, and 3.9 mW for the link encoders' 952 flops alone. It is a candidate for a later
+release, since release 2.1 keeps the RTL.
+
 Resets
 ------
 
@@ -851,6 +986,14 @@ The closing sign-off gives 7.12 mW for a partition and 94.75 mW for the top with
 close-2).
 The static drop is 0.060% in the partition and 1.89% at the top on VSS, the worse rail (run close-2), against
 shares of 1% and 2%.
+
+At release 2.0 (run close-11) the workload draws 96.78 mW: 37.8 mW in the SRAMs (17.8 mW from their typical-only
+view and the 5 mW each counted on top, an estimate), 28.5 mW in the four partitions and 30.5 mW in the top's own
+cells. The clock network takes 4.05 mW of a partition's 7.12 mW and 8.39 mW of the top's, and the sequential cells
+2.52 and 10.84 mW (run record Clock and power of release 2.0). Of the other modes, BIST draws 82.7 mW and scan
+shift at 20 MHz with random data 94.0 mW, but in shift the partitions draw 54.2 mW, so the top's drop reaches
+3.36% on VSS, over its 2% share and, with the partition's, over the 3% per rail. Random-fill shift stays within the
+share up to about 11.8 MHz (run mode-power-1, Integration notes for driffield-eoc, Power by mode).
 
 
 Sizes and margins

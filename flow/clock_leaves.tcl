@@ -19,6 +19,18 @@ proc pad_fitting_cell {cells gap} {
     return $best
 }
 
+# The padding cell ahead of a spine item. Where pad_on_spine is set, a pad whose input hangs on the spine's own
+# long net, driven by the root or a repeater, is that cell instead, whose larger input keeps the net's antenna
+# ratios in bounds: a clkdlybuf4s50_1 there broke the via4 gate ratio by 0.2% in release 2.1's top (r21-top-3).
+proc pad_cell_for {inst cells gap} {
+    set driver [spine_driver [[$inst findITerm A] getNet]]
+    if {[info exists ::pad_on_spine] && $driver ne "NULL" &&
+            ([string match clock_spine_* [$driver getName]] || [$driver getName] eq "clock_root")} {
+        return $::pad_on_spine
+    }
+    pad_fitting_cell $cells $gap
+}
+
 # Pads taps until each one's sinks arrive with the target, as spine_balance does, with the padding cell chosen
 # for each gap. Each tap is {instance figure}, cells is a list of {master slow_delay_ns}. Returns the number of
 # padding cells.
@@ -53,7 +65,7 @@ proc pad_balance {taps target tolerance cells max_rounds} {
                 incr count
             }
             lassign [spine_xy $input] x y
-            spine_buffer "[$inst getName]_pad_$count" [pad_fitting_cell $cells $gap] $x $y [list $input]
+            spine_buffer "[$inst getName]_pad_$count" [pad_cell_for $inst $cells $gap] $x $y [list $input]
             incr pads
         }
     }
@@ -219,4 +231,66 @@ proc spine_inversions {net} {
         set net [[$driver findITerm A] getNet]
     }
     return $count
+}
+
+# Padding behind the clock gates
+# A gate whose registers arrive early on its tap gets a padding cell between its output and its leaves. The
+# gated nets run at the enable's rate, 1% of the clock's or less in the partition, so these cells cost next to
+# no power, where a pad ahead of the gate runs at the full rate. Each gate is {instance figure} as in
+# pad_balance. Returns the number of padding cells.
+proc pad_behind_gates {gates target tolerance cells max_rounds} {
+    lassign $target target_slow target_fast
+    set block [ord::get_db_block]
+    set pads 0
+    for {set round 0} {$round <= $max_rounds} {incr round} {
+        detailed_placement
+        estimate_parasitics -placement
+        set short {}
+        foreach gate $gates {
+            lassign $gate inst figure
+            lassign [{*}$figure] slow fast
+            set gap [expr {(1 - $::spine_fast_weight) * ($target_slow - $slow) + \
+                $::spine_fast_weight * ($target_fast - $fast) * $::spine_corner_ratio}]
+            if {$gap > $tolerance} {
+                lappend short [list $inst $gap]
+            }
+        }
+        if {[llength $short] == 0} {
+            return $pads
+        }
+        if {$round == $max_rounds} {
+            lassign [lindex $short 0] inst gap
+            error [format "clock pads: gate %s still %.3f ns early after %d rounds" [$inst getName] $gap $max_rounds]
+        }
+        foreach item $short {
+            lassign $item inst gap
+            set output [$inst findITerm GCLK]
+            lassign [spine_xy $output] x y
+            set name clock_gate_pad_$pads
+            spine_buffer $name [pad_fitting_cell $cells $gap] $x $y [spine_loads [$output getNet]]
+            incr pads
+        }
+    }
+}
+
+# A tree of our own below a net: its sinks are clustered into leaves of the first cell within its load limit,
+# and the leaves' inputs again into cells of the second, until the net itself carries no more than the root
+# limit. Returns the number of cells.
+proc leaf_tree {net prefix leaf_master leaf_limit branch_master branch_limit root_limit} {
+    set cells [llength [leaf_clusters $net ${prefix}_leaf $leaf_master $leaf_limit]]
+    set level 1
+    while 1 {
+        set points {}
+        foreach iterm [spine_loads $net] {
+            lappend points [concat [list $iterm] [spine_xy $iterm]]
+        }
+        if {[llength $points] <= 1 || [leaf_load $points] <= $root_limit} {
+            return $cells
+        }
+        incr cells [llength [leaf_clusters $net ${prefix}_branch${level} $branch_master $branch_limit]]
+        incr level
+        if {$level > 8} {
+            error "clock leaves: [$net getName] still over $root_limit fF after 8 levels"
+        }
+    }
 }

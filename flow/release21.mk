@@ -14,7 +14,9 @@ R21_VARS = COLGROUP_BUILD=$(R21_COLGROUP_BUILD) \
 	COMPACT_CTS_SCRIPT=flow/compact/cts_r21.tcl \
 	COMPACT_GR_SCRIPT=flow/compact/global_route_r21.tcl \
 	COMPACT_ECO_SCRIPT=flow/compact/eco_r21.tcl \
-	COMPACT_CLOCK_INPUTS="flow/compact/settings_r21.tcl flow/clock_leaves.tcl"
+	COMPACT_CLOCK_INPUTS="flow/compact/settings_r21.tcl flow/clock_leaves.tcl" \
+	COMPACT_COLGROUP_SIGNOFF=eoc_colgroup_r21 COMPACT_TOP_SIGNOFF=eoc_top_r21 \
+	COMPACT_AIM_CHECKS="compact-clock-insertion compact-clock-insertion-fault"
 
 .PHONY: colgroup-r21 signoff-colgroup-r21
 colgroup-r21:
@@ -29,3 +31,20 @@ compact-r21: colgroup-r21
 
 signoff-compact-r21: compact-r21
 	signoff run signoff/eoc_top_r21.toml $(SIGNOFF_FLAGS)
+
+# Whole sign-off of release 2.1 from a clean build: the partition, the compact top, then the project's own checks
+.PHONY: signoff-r21 signoff-compact-r21-only own-checks-r21
+signoff-r21:
+	@mkdir -p $(R21_COMPACT_BUILD)/checks; status=0; rm -f $(R21_COMPACT_BUILD)/checks/signoff_steps.txt.new; \
+	for step in signoff-colgroup-r21 signoff-compact-r21-only own-checks-r21; do \
+		if $(MAKE) $$step; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$result $$step" >> $(R21_COMPACT_BUILD)/checks/signoff_steps.txt.new; \
+	done; \
+	echo "make signoff-r21:"; cat $(R21_COMPACT_BUILD)/checks/signoff_steps.txt.new; \
+	mv $(R21_COMPACT_BUILD)/checks/signoff_steps.txt.new $(R21_COMPACT_BUILD)/checks/signoff_steps.txt; exit $$status
+
+signoff-compact-r21-only: compact-r21
+	signoff run signoff/eoc_top_r21.toml $(SIGNOFF_FLAGS)
+
+own-checks-r21: compact-r21
+	$(MAKE) $(R21_VARS) compact-own-checks

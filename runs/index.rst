@@ -139,3 +139,13 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    ci-7, 24a24e3, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 13.7 minutes at four threads)", -, -, -, -, -, -, -
    handoff-5, 24a24e3, both, "make handoff of release 2.0's views in close-11's checkout (clean tree; the top's plain SDCs equal those that the flat checks timed)", -, -, -, -, -, -, compact
    release-2.0, 24a24e3, top, "signoff run --release on the compact configuration in close-11's checkout (SIGNOFF PASS, 31 checks; record compared 19 figures with runs/signoff.csv and passed)", +0.356, 0, +0.053, 0, 0, 14080 x 598.40, compact
+   mode-power-1, 9affdd6 (on close-11's layouts of 24a24e3), top, "power of the workload, BIST and scan shift at 20 MHz from the final netlists' activity, and the static drop at it (workload 96.31 mW against sign-off's 96.78; shift puts the top's drop at 3.36% on VSS, over its 2% share)", -, -, -, -, -, -, clock-power
+   r21-colgroup-t1 to t8, "not committed (scratch, on release 2.0's placed partition)", colgroup, "clock-stage trials of release 2.1's partition clock (clock network 2.83 to 3.12 mW on the placement estimate against 4.10 for release 2.0's clock stage; t8 taken)", -, -, -, -, -, -, release21
+   r21-colgroup-1, 4161692, colgroup, "first layout of release 2.1's partition, whole sign-off (28 passed, record failed as no row yet; clock 2.895 mW, port skew 0.286 ns of 0.3)", +1.833, 0, +0.113, 0, 0, 3500 x 103.36, release21
+   r21-colgroup-2, not committed, colgroup, "repeaters at the near ends of their groups (review K1); partial sign-off (power, clocks, electrical, slack): port skew 0.298 ns of 0.3", +2.077, 0, +0.101, 0, 0, 3500 x 103.36, release21
+   r21-colgroup-3, not committed, colgroup, "padding behind early gates; partial sign-off: port skew 0.228 ns, clock 2.863 mW", +1.681, 0, +0.102, 0, 0, 3500 x 103.36, release21
+   r21-colgroup-4, working copy after 9affdd6, colgroup, "r21-colgroup-3's scripts in the release folder (same DEF), whole sign-off with --record: SIGNOFF PASS, 28 checks", +1.681, 0, +0.102, 0, 0, 3500 x 103.36, release21
+   r21-top-t1 to t3, "not committed (scratch, on release 2.0's placed top)", top, "clock-stage trials of release 2.1's top clock (7.41, 7.58 and 7.19 mW on the placement estimate against 8.58 for release 2.0's clock stage)", -, -, -, -, -, -, release21
+   r21-top-1, not committed, top, "t1's clock stage on r21-colgroup-1's views to GDS; partial sign-off (power, slack, clocks, electrical, antenna all pass; clock 7.017 mW, latency 5.348 ns)", +0.604, 0, +0.094, 0, 0, 14080 x 598.40, release21
+   r21-top-2, not committed, top, "own trees on r21-colgroup-4's views (failed: first global route stopped with GRT-0116 below SRAM 2's lower left corner; also with the builder's trees)", -, -, -, "3 edges", not run, 14080 x 598.40, release21
+   r21-top-3, not committed, top, "r21-colgroup-4's views, first global route accepted with its three edges over; closing stage stopped, first on one via4 antenna ratio at a pad on the spine's net, then with 30 shorts after its first sizing round (no layout)", +0.878 (global route), 0, +0.102 (global route), "3 edges (first route)", 30 shorts, 14080 x 598.40, release21

@@ -13,6 +13,20 @@ eoc_colgroup,setup_slack_ns,1.48566
 eoc_colgroup,synth_cells,9990
 eoc_colgroup,timed_endpoints,22875
 eoc_colgroup,wire_length_um,1.0003e+06
+eoc_colgroup_r21,bench_payload_bits_per_cycle,63.92
+eoc_colgroup_r21,cell_area_um2,219378
+eoc_colgroup_r21,core_area_um2,361727
+eoc_colgroup_r21,die_area_um2,361760
+eoc_colgroup_r21,excepted_endpoints,690
+eoc_colgroup_r21,exceptions,6
+eoc_colgroup_r21,hold_slack_ns,0.10164
+eoc_colgroup_r21,max_delays_ns,12.5
+eoc_colgroup_r21,period_ns,12.5
+eoc_colgroup_r21,power_mw,5.92572
+eoc_colgroup_r21,setup_slack_ns,1.68065
+eoc_colgroup_r21,synth_cells,9990
+eoc_colgroup_r21,timed_endpoints,22875
+eoc_colgroup_r21,wire_length_um,990017
 eoc_top,bench_bist_cycles,5248
 eoc_top,bench_latency_cycles,14
 eoc_top,bench_payload_bits_per_cycle,63.92

@@ -9,17 +9,19 @@ by hand.
 ==============================  ==================================================  ===================================
 Picture                         Content                                             Made by
 ==============================  ==================================================  ===================================
-``compact_final.png``           the whole routed compact top die (release 2.0,      ``make compact``, compact-13
+``compact_final.png``           the whole routed compact top die (release 2.0,      ``make compact``, compact-15
                                 598.40 um, floorplan spine)
-``compact_final_centre.png``    the centre of the compact top: SRAMs, bays,          ``make compact``, compact-13
+``compact_final_centre.png``    the centre of the compact top: SRAMs, bays,          ``make compact``, compact-15
                                 channels, central block and the thin bands
-``compact_final_clock.png``     the floorplan spine of the compact top               ``make compact``, compact-13
-``compact_final_clock_centre``  the same around the central block                   ``make compact``, compact-13
-``compact_global_route_*.png``  congestion maps of the global route, whole die      ``make compact``, compact-13
+``compact_final_clock.png``     the floorplan spine of the compact top               ``make compact``, compact-15
+``compact_final_clock_centre``  the same around the central block                   ``make compact``, compact-15
+``compact_global_route_*.png``  congestion maps of the global route, whole die      ``make compact``, compact-15
                                 and centre, with ten rounds of rip-up
 ``compact_trial_b3_*.png``      congestion map of compact-b3's global route          compact-b3, by hand
 ``compact_trial_row_*.png``     placement and congestion of the dropped row plan    compact-trial-11, by hand
 ``compact_trial_low_*.png``     the same for the dropped 576.64 um column           compact-trial-11, by hand
+``colgroup_r21_final.png``      the routed partition of release 2.1, whole strip    ``make colgroup-r21``,
+                                                                                    r21-colgroup-4
 ``top_final_centre.png``        the centre of the routed top: SRAMs, central        ``make signoff``, close-2
                                 block, bands and the inner ends of partitions 1
                                 and 2

@@ -23,8 +23,10 @@ set block [ord::get_db_block]
 
 # Clock spine
 # Each sink of the clk port goes to the tap of its stretch of the strip. The driver of each half at the pin
-# feeds one repeater in the middle of each group of taps, so that every tap is the same two cells from the pin
-# and the near taps need no padding against the far ones.
+# feeds one repeater at the near end of each group of taps, so that every tap is the same two cells from the pin
+# and the near taps need no padding against the far ones. With the repeaters in the groups' middles the driver's
+# wire ran 1,312 um and its edge reached 0.48 ns at ss, over the 0.40 ns that a stage keeps for extraction; from
+# the near ends it runs 875 um.
 source flow/clock_spine.tcl
 source flow/clock_leaves.tcl
 set clk_net [$block findNet clk]
@@ -100,7 +102,7 @@ foreach side {left right} sign {-1 1} {
             }
         }
         if {[llength $loads] > 0} {
-            set x [expr {$pin_x + $sign * ($group + 0.5) * $group_width}]
+            set x [expr {$pin_x + $sign * $group * $group_width}]
             set repeater [spine_buffer clock_spine_${side}_[expr {$group + 1}] $spine_buffer $x $spine_y $loads]
             lappend repeaters [$repeater findITerm A]
         }
@@ -150,6 +152,23 @@ foreach tap $tap_figures {
     lassign $tap inst figure
     puts [format "clock spine: %s mean arrival %.3f ns slow, %.3f ns fast" [$inst getName] {*}[{*}$figure]]
 }
+# Gates evened out
+# Within a tap the gates differ: a FIFO entry's registers spread wider than a receiver's, so its gate drives three
+# leaves where a receiver's drives two, and the receivers, which are the column bus's port registers, came 0.3 ns
+# before the partition's mean arrival at ss against sign-off's bound of 0.3 ns. Each gate whose registers are
+# early on the target gets padding behind it, on its gated net.
+set gate_figures {}
+foreach inst [$block getInsts] {
+    if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL" && [llength [spine_loads $net]] > 0} {
+            lappend gate_figures [list $inst [list spine_mean_arrival [spine_sinks $net] 12]]
+        }
+    }
+}
+set gate_pads [pad_behind_gates $gate_figures $target $spine_tolerance $gate_pad_cells $spine_rounds]
+puts "clock spine: $gate_pads padding cells behind the gates"
+
 set all_sinks [spine_sinks $clk_net]
 lassign [spine_arrival_range $all_sinks] earliest latest_sink
 puts [format "clock spine: %d sinks from %.3f to %.3f ns (slow corner), %d padding buffers" [llength $all_sinks] \

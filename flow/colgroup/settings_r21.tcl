@@ -1,7 +1,7 @@
 # eoc_colgroup clock settings of release 2.1, read after the layout settings (Clock distribution in the plan)
 
 # Spine
-# Two groups of taps a half, each fed by a repeater in its middle from the half's driver at the pin
+# Two groups of taps a half, each fed by a repeater at its near end from the half's driver at the pin
 set spine_groups 2
 set tap_gated_buffer sky130_fd_sc_hd__clkbuf_8
 set tap_plain_buffer sky130_fd_sc_hd__clkbuf_8
@@ -31,5 +31,11 @@ set pad_cells {
     {sky130_fd_sc_hd__clkdlybuf4s50_1 0.85}
     {sky130_fd_sc_hd__clkdlybuf4s25_1 0.52}
     {sky130_fd_sc_hd__clkdlybuf4s15_1 0.39}
+    {sky130_fd_sc_hd__clkbuf_2 0.22}
+}
+# Behind a gate a padding cell drives the gate's two or three leaves
+set gate_pad_cells {
+    {sky130_fd_sc_hd__clkdlybuf4s25_2 0.52}
+    {sky130_fd_sc_hd__clkdlybuf4s15_2 0.39}
     {sky130_fd_sc_hd__clkbuf_2 0.22}
 }

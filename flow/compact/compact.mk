@@ -28,6 +28,10 @@ COMPACT_BANDS = $(if $(COMPACT_UPPER_BAND),COMPACT_UPPER_BAND=$(COMPACT_UPPER_BA
 	$(if $(COMPACT_SPINE_PLAN),COMPACT_SPINE_PLAN=$(COMPACT_SPINE_PLAN))
 # Clock stage: the compact top's own for the floorplan's spine, release 1.0's script for the even one
 COMPACT_CTS_SCRIPT = $(if $(filter even,$(COMPACT_SPINE_PLAN)),flow/top/cts.tcl,flow/compact/cts.tcl)
+# Global-route and closing stages, and the clock settings that release 2.1's stages read (flow/release21.mk)
+COMPACT_GR_SCRIPT ?= flow/compact/global_route.tcl
+COMPACT_ECO_SCRIPT ?= flow/compact/eco.tcl
+COMPACT_CLOCK_INPUTS ?=
 # The centre of the die in the pictures: the four SRAMs, the bays and the central block
 COMPACT_CENTRE_AREA = 3900 0 10180 600
 
@@ -105,7 +109,7 @@ $(COMPACT_BUILD)/reports/timing_%.txt: $(COMPACT_BUILD)/report.key $(COMPACT_BUI
 # Clock spine, tree and repair at both corners
 $(COMPACT_BUILD)/cts.key: $(COMPACT_BUILD)/place.key FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(COMPACT_SETTINGS) $(COMPACT_CTS_SCRIPT) \
-		flow/compact/spine.tcl flow/top/sram_clocks.tcl flow/clock_spine.tcl
+		flow/compact/spine.tcl flow/top/sram_clocks.tcl flow/clock_spine.tcl $(COMPACT_CLOCK_INPUTS)
 
 $(COMPACT_BUILD)/cts.def: $(COMPACT_BUILD)/cts.key $(COMPACT_BUILD)/place.def
 	$(COMPACT_ENV) $(COMPACT_BANDS) $(PNR_RUN) -log $(COMPACT_BUILD)/cts.log $(COMPACT_CTS_SCRIPT) > /dev/null \
@@ -114,10 +118,10 @@ $(COMPACT_BUILD)/cts.def: $(COMPACT_BUILD)/cts.key $(COMPACT_BUILD)/place.def
 # Global route, clock balance on its wires, repair and antenna diodes
 $(COMPACT_BUILD)/global_route.key: $(COMPACT_BUILD)/cts.key FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(COMPACT_SETTINGS) $(COLGROUP_LIB_FAST) \
-		flow/compact/global_route.tcl flow/compact/spine.tcl flow/top/sram_clocks.tcl flow/clock_spine.tcl
+		$(COMPACT_GR_SCRIPT) flow/compact/spine.tcl flow/top/sram_clocks.tcl flow/clock_spine.tcl $(COMPACT_CLOCK_INPUTS)
 
 $(COMPACT_BUILD)/global_route.def: $(COMPACT_BUILD)/global_route.key $(COMPACT_BUILD)/cts.def
-	$(COMPACT_ENV) $(COMPACT_BANDS) $(PNR_RUN) -log $(COMPACT_BUILD)/global_route.log flow/compact/global_route.tcl \
+	$(COMPACT_ENV) $(COMPACT_BANDS) $(PNR_RUN) -log $(COMPACT_BUILD)/global_route.log $(COMPACT_GR_SCRIPT) \
 		> /dev/null || (tail -20 $(COMPACT_BUILD)/global_route.log; exit 1)
 
 # Decap, fill and detailed route
@@ -131,11 +135,11 @@ $(COMPACT_BUILD)/route.def: $(COMPACT_BUILD)/route.key $(COMPACT_BUILD)/global_r
 # Closing ECO stage: electrical and timing repair on the extracted routes, the changed nets routed again
 $(COMPACT_BUILD)/eco.key: $(COMPACT_BUILD)/route.key FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(EXTRACT_RUN) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) \
-		$(COMPACT_SETTINGS) $(COMPACT_CAPTURE_SDC) flow/compact/eco.tcl flow/compact/spine.tcl flow/clock_spine.tcl \
-		flow/compact/extract.tcl scripts/extract.tcl
+		$(COMPACT_SETTINGS) $(COMPACT_CAPTURE_SDC) $(COMPACT_ECO_SCRIPT) flow/compact/spine.tcl flow/clock_spine.tcl \
+		flow/compact/extract.tcl scripts/extract.tcl $(COMPACT_CLOCK_INPUTS)
 
 $(COMPACT_BUILD)/eco.def: $(COMPACT_BUILD)/eco.key $(COMPACT_BUILD)/route.def
-	$(COMPACT_ENV) $(COMPACT_BANDS) CAPTURE_SDC=$(COMPACT_CAPTURE_SDC) $(PNR_RUN) -log $(COMPACT_BUILD)/eco.log flow/compact/eco.tcl \
+	$(COMPACT_ENV) $(COMPACT_BANDS) CAPTURE_SDC=$(COMPACT_CAPTURE_SDC) $(PNR_RUN) -log $(COMPACT_BUILD)/eco.log $(COMPACT_ECO_SCRIPT) \
 		> /dev/null \
 		|| (tail -20 $(COMPACT_BUILD)/eco.log; exit 1)
 

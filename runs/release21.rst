@@ -1,0 +1,226 @@
+Clock of release 2.1
+====================
+
+Release 2.1 keeps release 2.0's RTL, outlines and pins and changes only the clock distribution of the partition
+(eoc_colgroup) and of the compact top (eoc_top). The design is described in the plan (Clock of release 2.1) and was
+reviewed in the design review (Review of release 2.1's clock, K1 to K5). This record tells how the distribution
+was found and what each run gave. The top's aim for its own clock network is 6.29 mW.
+
+The trials stop at the clock stage and start from release 2.0's placed database. Their clock power is OpenROAD's
+``report_power`` Clock group at the typical corner on the placement estimate, with the activity of sign-off's
+workload run in close-11. Measured the same way, release 2.0's own clock stage gives 4.10 mW in the partition and
+8.58 mW at the top, where sign-off later read 4.054 mW and 8.389 mW on the routed layouts. A trial's figure is
+therefore compared with the clock stage, never with a signed-off one.
+
+The partition
+-------------
+
+Trials at the clock stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  ====================================================  ========  ==============  ============
+Run                What changed                                          Clock     Arrivals at     Worst clock
+                                                                         power     ss (ns)         slew at tt
+                                                                         (mW)                      (ns)
+=================  ====================================================  ========  ==============  ============
+release 2.0        release 2.0's own clock stage                         4.10      not measured    not measured
+r21-colgroup-t1    spine groups with repeaters in the groups' middles,   not       2.629 to 3.290  not measured
+                   and the tree builder below plain taps and gates       measured
+                   with clkbuf_4 and clkbuf_8
+r21-colgroup-t2    gates (sdlclkp_1) drive one level of leaves that we   not       2.721 to 3.855  not measured
+                   place ourselves, clkbuf_8 on 14 registers each        measured
+r21-colgroup-t3    gates sized up to sdlclkp_4                           3.00      2.432 to 2.920  not measured
+r21-colgroup-t4    plain leaves of clkbuf_16 on 26 registers             3.12      not measured    not measured
+r21-colgroup-t5    plain leaves of clkbuf_4 on 8 registers               2.97      not measured    0.182
+r21-colgroup-t6    taps at the centre of their loads, clkbuf_8 on 14     2.95      not measured    not measured
+r21-colgroup-t7    gate taps of clkbuf_8 instead of clkbuf_16            2.83      not measured    0.159
+r21-colgroup-t8    clusters split by estimated load, to 60 fF (clkbuf_8  2.93      2.555 to 3.142  0.133
+                   plain leaves) and 100 fF (clkbuf_16 gated leaves)
+=================  ====================================================  ========  ==============  ============
+
+The slowest arrivals of t2 came from the gates. A sdlclkp_1 gave its leaves a 0.82 ns edge, and three leaf inputs
+saw 0.85 ns, so the leaves below them ran late. Sized up to sdlclkp_4 (t3), the gates brought the latest register
+from 3.855 to 2.920 ns.
+
+Larger plain leaves cost power (t4) and smaller ones saved little (t5). The cheapest trial, t7, missed the slew
+target. It left 908 register clock pins over 0.12 ns at tt, the worst at 0.159 ns, because clusters cut by register
+count came out long and thin. One leaf of 12 registers spanned 317 by 35 um. In t8 a cluster is halved until its
+estimated load, 2 fF a pin plus 0.14 fF a micron of Steiner length, is within what its cell drives. That costs a
+little power against t7 and brings the worst clock slew to 0.133 ns at tt on the estimate. The clock stage of t8
+went into the layouts below (commit 4161692).
+
+Layouts
+~~~~~~~
+
+Each layout ran the full flow to GDS. The first, r21-colgroup-1, had a whole sign-off, which passed 28 checks
+and failed only ``record``, since ``runs/signoff.csv`` had no row for it yet. Its clock network drew 2.895 mW.
+
+The review then found a 0.48 ns edge at ss on each half's driver net (K1). The repeaters now stand at the near
+ends of their groups instead of the middles (r21-colgroup-2). The clocks came earlier, and the port
+skew at ss rose from 0.286 ns to 0.298 ns against sign-off's bar of 0.3 ns, at the same receiver register:
+
+.. code-block:: text
+
+   port_skew/func/ss_100C_1v60/clk  0.29823 ns (at most 0.3),
+       u_column[11].u_receiver.receive_data[17]$_DFF_P_/CLK at 2.517, mean 2.815
+
+The cause lies within a gated tap. A FIFO entry's gate drives three leaves, where a receiver's drives two, and its
+``GCLK`` comes 0.23 ns later at ss (2.53 against 2.30 ns). The FIFO entry's registers then arrive at 2.98 to
+3.06 ns and the receiver's at 2.62 ns. Each early gate now gets padding behind it, on its gated net, 26 cells in
+all (r21-colgroup-3). The skew fell to 0.228 ns, and the extreme port register is now a late receiver:
+
+.. code-block:: text
+
+   port_skew/func/ss_100C_1v60/clk  0.22822 ns (at most 0.3),
+       u_column[9].u_receiver.receive_data[3]$_DFF_P_/CLK at 3.091, mean 2.863
+
+Run r21-colgroup-4 used the same scripts in the release build folder, and its DEF is identical to r21-colgroup-3's.
+Its whole sign-off with ``--record`` gave SIGNOFF PASS with 28 checks.
+
+=====================  ============  ==============  ==============  ==============  ================
+Figure                 close-11      r21-colgroup-1  r21-colgroup-2  r21-colgroup-3  r21-colgroup-4
+=====================  ============  ==============  ==============  ==============  ================
+sign-off               release 2.0   whole, failed   partial         partial         whole, SIGNOFF
+                                     ``record``                                      PASS
+clock power            4.054 mW      2.895 mW        2.864 mW        2.863 mW        as r21-colgroup-3
+power                  7.122 mW      5.948 mW        5.930 mW        5.926 mW        5.926 mW
+setup at ss            +1.486 ns     +1.833 ns       +2.077 ns       +1.681 ns       +1.681 ns
+hold at ff             +0.096 ns     +0.113 ns       +0.101 ns       +0.102 ns       +0.102 ns
+clock slew (bar 150)   102.4 ps      140.0 ps        140.7 ps        141.6 ps        as r21-colgroup-3
+port skew at ss        0.189 ns      0.286 ns        0.298 ns        0.228 ns        as r21-colgroup-3
+(bar 0.3)
+mean arrival           3.042 ns      2.957 ns        2.815 ns        2.863 ns        as r21-colgroup-3
+arrival spread         0.422 ns      0.651 ns        0.631 ns        0.519 ns        as r21-colgroup-3
+=====================  ============  ==============  ==============  ==============  ================
+
+The partial sign-offs of r21-colgroup-2 and r21-colgroup-3 ran power, clocks, electrical and slack only.
+The cell area of r21-colgroup-4 is 219,380 um2. Release 2.0's cell area is in close-11's own record. The clock
+network now draws 2.86 mW against release 2.0's 4.05 mW, under the aim of 3.04 mW (29% less), and the mean
+arrival is earlier. The clock slew is closer to its bar than release 2.0's, and the spread is wider.
+
+The top
+-------
+
+Trials at the clock stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These trials ran on release 2.0's placed top with the views of the first partition layout.
+
+=============  ================================================================  ================
+Run            What changed                                                      Clock power (mW)
+=============  ================================================================  ================
+release 2.0    release 2.0's own clock stage                                     8.58
+r21-top-t1     inverter spine (a clkinv_16 root and repeaters, and clkinv_4 or   7.41
+               clkinv_8 for the loads on inverted segments), padding cells
+               fitted to the gap, tree builder with clkbuf_4 and clkbuf_8 only
+r21-top-t2     leaves of clkbuf_4 alone                                          7.58
+r21-top-t3     trees of our own below each tap, clkbuf_8 leaves to 60 fF and     7.19
+               clkbuf_16 branches to 200 fF
+=============  ================================================================  ================
+
+In t1 the taps took 45 padding cells, where release 2.0's took 179. On the placement estimate at ss the far
+partitions' pins came at 2.18 ns, and their registers at 5.07 ns against about 7.0 ns in release 2.0. Leaves of
+clkbuf_4 alone drew more (t2). Our own trees drew 3% less than t1 at the same stage (t3).
+
+r21-top-1
+~~~~~~~~~
+
+Run r21-top-1 took t1's clock stage on r21-colgroup-1's views to GDS. The closing stage's first run stopped on one
+antenna net, ``net10965``, which the second electrical round had rerouted over met5. The landing buffers were then
+placed once more after that round. The partial sign-off ran power, slack, clocks, electrical and antenna, and all
+five passed:
+
+.. code-block:: text
+
+   nets                    0 nets break an antenna rule
+   slew/func/tt_025C_1v80  113.12 ps (at most 150), u_sram_1.word1_sampled$_DFF_PP0_/CLK
+
+The column-bus balance on extracted wires found every top tap 0.05 to 0.17 ns past the hold need at ff, so it
+added no padding. The edges at the SRAMs' ``clk1`` pins were 0.069 to 0.082 ns at tt.
+
+======================  =====================  =====================
+Figure                  close-11               r21-top-1
+======================  =====================  =====================
+clock power             8.389 mW               7.017 mW
+mean clock latency      7.198 ns               5.348 ns
+clock spread            1.503 ns               1.252 ns
+clock slew at tt        124.3 ps               113.1 ps
+setup at ss             +0.356 ns              +0.604 ns
+hold at ff              +0.053 ns              +0.094 ns
+antenna nets            none                   none
+======================  =====================  =====================
+
+The latency and spread are sign-off's, over the top's own registers. The flat insertion to the latest register was
+not measured on this layout, which the later runs replaced in the build folder.
+
+r21-top-2
+~~~~~~~~~
+
+Run r21-top-2 took t3's own trees on r21-colgroup-4's views. Its first global route stopped with GRT-0116.
+Three gcell edges below SRAM 2's lower left corner were one track over, and the router judged the area unlikely
+to close. We then tried release 2.0's trees from the tree builder with ``clk1`` padding of clkbuf_4, and the same
+stop came back. It came back again with the delay cells restored. The stop therefore follows the top's placement on the new
+partition's views and not the clock's trees. Given a hundred rounds of rip-up, the router left 224 edges over.
+
+r21-top-3
+~~~~~~~~~
+
+Run r21-top-3 accepts the first global route with its overflow. Release 2.0's first route also ends with three
+edges one track over, at SRAM 1's corner, which the router let pass. The global route then repaired to setup
++0.878 ns and hold +0.102 ns, and the detailed route closed.
+
+The closing stage stopped twice. First its antenna check left one net: a clkdlybuf4s50_1 pad whose input hung on
+the spine's own net, ``clock_spine_right_1_net``, broke the via4 gate ratio by 0.2% (6.01 against 6.00), which no
+diode repair mended. Release 2.0 put a clkbuf_16 as the first pad on a spine net for this reason, and release 2.1
+now puts a clkbuf_8 there. On the second try the column-bus balance on extracted wires again added no padding
+(target 1.780 ns at ff, every tap later), but the first sizing round, which routed 22 nets again, left the router
+with 874 markers, and four passes over the marked nets ended with 30 shorts:
+
+.. code-block:: text
+
+   eco: sizing round 1, 22 nets to route again
+   eco: sizing round 1, pass 0: 874 markers, 671 shorts, 388 nets to route again
+   eco: sizing round 1, pass 3: 37 markers, 30 shorts, 9 nets to route again
+
+So release 2.1's top has no layout on its final partition yet. The overflow that the first route was allowed to
+keep is the likely cause, since it lies where the router could no longer close, and the next step is room at SRAM 2's
+lower left corner rather than an accepted overflow.
+
+The floor of the top's clock power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Part of the top's clock power does not depend on the distribution (plan, The top). Its 2,751 ungated registers
+carry about 6 pF of clock pins.
+
+=============================================================  ==============
+Part                                                           Power
+=============================================================  ==============
+registers' clock pins at the full rate                         1.6 mW
+leaves' internal power, about 0.45 uW a register               1.3 mW
+leaf level alone, in the trials                                3.9 to 4.0 mW
+spine                                                          0.81 mW
+SRAM clock pin buffers                                         0.40 mW
+=============================================================  ==============
+
+Three attempts missed the aim of 6.29 mW:
+
+=====================  ==============  =============================================
+Attempt                Clock power     Outcome
+=====================  ==============  =============================================
+t1 and r21-top-1       7.02 mW         sign-off's power check on the routed layout
+r21-top-t2             7.58 mW         estimate at the clock stage, worse than t1
+r21-top-t3             7.19 mW         estimate, 3% under t1 at the same stage, but
+                                       its layout (r21-top-2) could not be routed
+=====================  ==============  =============================================
+
+What failed or went unchecked
+-----------------------------
+
+- The clock power of r21-colgroup-t1 and t2 and the slew of most partition trials were not measured.
+- Runs r21-colgroup-2 and r21-colgroup-3 had partial sign-offs (power, clocks, electrical, slack).
+- Run r21-top-1 stands on the first partition's views, not on r21-colgroup-4's, and had a partial sign-off.
+- Run r21-top-2 stopped at its first global route and gave no layout.
+- Run r21-top-3 stopped in the closing stage, so release 2.1's top has no layout on its final partition, no
+  whole sign-off and no own checks. The top's clock power aim is not met, and the flat insertion aim was not
+  measured.
+- This record holds no flat figures over both levels.
