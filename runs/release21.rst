@@ -94,6 +94,14 @@ arrival spread         0.422 ns      0.651 ns        0.631 ns        0.519 ns   
 =====================  ============  ==============  ==============  ==============  ================
 
 The partial sign-offs of r21-colgroup-2 and r21-colgroup-3 ran power, clocks, electrical and slack only.
+The partition's own scan and reset simulations passed on r21-colgroup-4's final netlist (run r21-colgroup-sims-1,
+``make check-scan-colgroup check-reset-colgroup`` on its build folder):
+
+.. code-block:: text
+
+   SCAN PASS: 4 chains of 1359 to 1360 flops
+   RESET PASS: col_ready, pkt_valid and pkt_idle known for 400 cycles after a 4-cycle reset
+
 The cell area of r21-colgroup-4 is 219,380 um2. Release 2.0's cell area is in close-11's own record. The clock
 network now draws 2.86 mW against release 2.0's 4.05 mW, under the aim of 3.04 mW (29% less), and the mean
 arrival is earlier. The clock slew is closer to its bar than release 2.0's, and the spread is wider.
@@ -183,8 +191,9 @@ with 874 markers, and four passes over the marked nets ended with 30 shorts:
    eco: sizing round 1, pass 3: 37 markers, 30 shorts, 9 nets to route again
 
 So release 2.1's top has no layout on its final partition yet. The overflow that the first route was allowed to
-keep is the likely cause, since it lies where the router could no longer close, and the next step is room at SRAM 2's
-lower left corner rather than an accepted overflow.
+keep is the likely cause, although the markers that stayed lay under SRAM 1's lower right corner, in the lower band's rows
+against the macro, among the repair buffers and read-capture registers there. The next step is to find what
+crowds those rows on this placement and give them room, not to accept more overflow.
 
 The floor of the top's clock power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
