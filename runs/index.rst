@@ -150,3 +150,5 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    r21-top-2, not committed, top, "own trees on r21-colgroup-4's views (failed: first global route stopped with GRT-0116 below SRAM 2's lower left corner; also with the builder's trees)", -, -, -, "3 edges", not run, 14080 x 598.40, release21
    r21-top-3, not committed, top, "r21-colgroup-4's views, first global route accepted with its three edges over; closing stage stopped, first on one via4 antenna ratio at a pad on the spine's net, then with 30 shorts after its first sizing round (no layout)", +0.878 (global route), 0, +0.102 (global route), "3 edges (first route)", 30 shorts, 14080 x 598.40, release21
    r21-colgroup-sims-1, 33d6efc (r21-colgroup-4's netlist), colgroup, "scan flush and four-state reset of release 2.1's partition netlist (SCAN PASS, 4 chains of 1359 to 1360 flops; RESET PASS)", -, -, -, -, -, -, release21
+   r21-top-4, not committed (taken back), top, "repair cells kept out of the lower band 80 um under the inner SRAMs' inner corners, no overflow allowed (failed: first global route overflowed 10 edges along the lower band under SRAM 1)", -, -, -, "10 edges", not run, 14080 x 598.40, release21
+   ci-8, f3d7622, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in about 12 minutes at four threads)", -, -, -, -, -, -, -

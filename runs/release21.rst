@@ -195,6 +195,17 @@ keep is the likely cause, although the markers that stayed lay under SRAM 1's lo
 against the macro, among the repair buffers and read-capture registers there. The next step is to find what
 crowds those rows on this placement and give them room, not to accept more overflow.
 
+r21-top-4
+~~~~~~~~~
+
+Run r21-top-4 kept the clock stage's and the global route's repair cells out of the lower band up to 80 um under
+each inner SRAM's inner corner, with the first route no longer allowed to keep overflow. The first route then
+overflowed ten gcell edges instead of three, spread along the lower band under SRAM 1 and at the blockage's end
+under SRAM 2 (7,438 um), so the cells had only moved along a band that is full on this placement. The change was
+taken back. The lower band under the inner SRAMs carried 112 of the placement's slew buffers in the box
+7,300 to 8,100 by 0 to 60 um against 86 in release 2.0's placement, although the placement scripts are release
+2.0's, since the top's placement and its repair follow the partition's timing views.
+
 The floor of the top's clock power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -229,7 +240,7 @@ What failed or went unchecked
 - Runs r21-colgroup-2 and r21-colgroup-3 had partial sign-offs (power, clocks, electrical, slack).
 - Run r21-top-1 stands on the first partition's views, not on r21-colgroup-4's, and had a partial sign-off.
 - Run r21-top-2 stopped at its first global route and gave no layout.
-- Run r21-top-3 stopped in the closing stage, so release 2.1's top has no layout on its final partition, no
+- Runs r21-top-3 and r21-top-4 stopped, so release 2.1's top has no layout on its final partition, no
   whole sign-off and no own checks. The top's clock power aim is not met, and the flat insertion aim was not
   measured.
 - This record holds no flat figures over both levels.
