@@ -152,3 +152,4 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    r21-colgroup-sims-1, 33d6efc (r21-colgroup-4's netlist), colgroup, "scan flush and four-state reset of release 2.1's partition netlist (SCAN PASS, 4 chains of 1359 to 1360 flops; RESET PASS)", -, -, -, -, -, -, release21
    r21-top-4, not committed (taken back), top, "repair cells kept out of the lower band 80 um under the inner SRAMs' inner corners, no overflow allowed (failed: first global route overflowed 10 edges along the lower band under SRAM 1)", -, -, -, "10 edges", not run, 14080 x 598.40, release21
    ci-8, f3d7622, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in about 12 minutes at four threads)", -, -, -, -, -, -, -
+   r21-top-t5, "not committed (scratch, on close-11's placed top)", top, "release 2.1's clock stage and a global route that keeps no overflow on release 2.0's placement (first route without overflow; setup -1.647 ns at ss after repair, on one capture-to-ECC net left at 2.29 ns slew)", -1.647 (global route), -3.872, +0.098 (global route), 0, not run, 14080 x 598.40, release21

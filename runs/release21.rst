@@ -206,6 +206,20 @@ taken back. The lower band under the inner SRAMs carried 112 of the placement's 
 7,300 to 8,100 by 0 to 60 um against 86 in release 2.0's placement, although the placement scripts are release
 2.0's, since the top's placement and its repair follow the partition's timing views.
 
+Trial r21-top-t5 then ran release 2.1's clock stage and a global route that keeps no overflow on release 2.0's own
+placed top (build folder of close-11's layout, with release 2.1's partition timing views). Its first route
+finished without overflow, and the stage ended at setup -1.647 ns at ss and hold +0.098 ns at ff on the global
+route's estimate. The worst path runs from SRAM 3's read capture to ECC lane 3 through a ``buf_4`` that drives
+0.54 pF with a 2.29 ns edge, which the stage's repair left:
+
+.. code-block:: text
+
+   1    0.54    2.29    1.71   16.50 ^ load_slew12806/X (sky130_fd_sc_hd__buf_4)
+                                 -1.65   slack (VIOLATED)
+
+So release 2.0's placement leaves room in the lower band for release 2.1's clock, and the next layout of the top
+can start from it, once that repair miss is understood.
+
 The floor of the top's clock power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
