@@ -477,6 +477,10 @@ the same placement, so their routing was not judged.
 ``clk0``'s way from its leaf gets a clkbuf_8 every 300 um instead of 150, and ``clk1``'s padding takes the
 double-drive clkdlybuf4s15_2, since each padding cell in turn drives the pin (design review K3).
 
+The top keeps release 2.0's floorplan and placement, read from its placed DEF with release 2.1's partition views
+and a grid of its own, since the placement scripts run again on the new views crowded the lower band under the
+inner SRAMs past what the global route could take (runs r21-top-2 to r21-top-6 in the run record).
+
 The column bus is balanced once more after routing, on extracted parasitics, in the closing stage: the top's taps get
 padding until their registers meet the column inputs' hold need at ff, and the global route's stage pads only to the
 placement figure and leaves the column-bus inputs out of its hold repair. In the first top layout (run r21-top-1) the

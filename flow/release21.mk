@@ -10,7 +10,7 @@ R21_VARS = COLGROUP_BUILD=$(R21_COLGROUP_BUILD) \
 	COLGROUP_CTS_SCRIPT=flow/colgroup/cts_r21.tcl \
 	COLGROUP_CTS_INPUTS="flow/clock_spine.tcl flow/clock_leaves.tcl flow/colgroup/settings_r21.tcl flow/colgroup/cts_r21.tcl flow/colgroup/reports.tcl" \
 	COLGROUP_LEF=$(R21_COLGROUP_BUILD)/views/eoc_colgroup_top.lef \
-	COMPACT_BUILD=$(R21_COMPACT_BUILD) \
+	COMPACT_BUILD=$(R21_COMPACT_BUILD) COMPACT_PLACE_FROM=build/compact \
 	COMPACT_CTS_SCRIPT=flow/compact/cts_r21.tcl \
 	COMPACT_GR_SCRIPT=flow/compact/global_route_r21.tcl \
 	COMPACT_ECO_SCRIPT=flow/compact/eco_r21.tcl \
@@ -26,7 +26,8 @@ signoff-colgroup-r21: colgroup-r21
 	signoff run signoff/eoc_colgroup_r21.toml $(SIGNOFF_FLAGS)
 
 .PHONY: compact-r21 signoff-compact-r21
-compact-r21: colgroup-r21
+# The top keeps release 2.0's floorplan, grid and placement, which this make builds first
+compact-r21: colgroup-r21 build/compact/place.def build/compact/scan_chains.txt
 	$(MAKE) $(R21_VARS) compact
 
 signoff-compact-r21: compact-r21

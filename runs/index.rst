@@ -153,3 +153,5 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    r21-top-4, not committed (taken back), top, "repair cells kept out of the lower band 80 um under the inner SRAMs' inner corners, no overflow allowed (failed: first global route overflowed 10 edges along the lower band under SRAM 1)", -, -, -, "10 edges", not run, 14080 x 598.40, release21
    ci-8, f3d7622, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in about 12 minutes at four threads)", -, -, -, -, -, -, -
    r21-top-t5, "not committed (scratch, on close-11's placed top)", top, "release 2.1's clock stage and a global route that keeps no overflow on release 2.0's placement (first route without overflow; setup -1.647 ns at ss after repair, on one capture-to-ECC net left at 2.29 ns slew)", -1.647 (global route), -3.872, +0.098 (global route), 0, not run, 14080 x 598.40, release21
+   r21-top-5, not committed, top, "release 2.0's placed DEF with its grid, read with release 2.1's partition views (failed: 15 shorts between VDD's met4 and the new partition abstract at y = 590 um after the route)", -, -, -, -, 15 shorts, 14080 x 598.40, release21
+   r21-top-6, working copy after 4327efd, top, "release 2.0's placement with release 2.1's own grid spliced in (first global route without overflow; setup -1.394 ns at global route on detoured capture-to-ECC nets; closing stage's second round diverged to 1,548 markers)", -1.394 (global route), -10.288, +0.085 (global route), 0, "1,548 (closing stage)", 14080 x 598.40, release21

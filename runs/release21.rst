@@ -217,8 +217,30 @@ route's estimate. The worst path runs from SRAM 3's read capture to ECC lane 3 t
    1    0.54    2.29    1.71   16.50 ^ load_slew12806/X (sky130_fd_sc_hd__buf_4)
                                  -1.65   slack (VIOLATED)
 
-So release 2.0's placement leaves room in the lower band for release 2.1's clock, and the next layout of the top
-can start from it, once that repair miss is understood.
+So release 2.0's placement leaves room in the lower band for release 2.1's clock.
+
+r21-top-5 and r21-top-6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's top now keeps release 2.0's placement: its placed DEF is read with release 2.1's partition views
+(``flow/compact/place_reuse.tcl``), the scan chains and placement regions are copied, and every stage from the
+clock on is release 2.1's. In r21-top-5 the DEF kept release 2.0's grid too, and the route stage left 15 shorts
+between VDD's met4 and the partitions at y = 590 um, since the new partition's abstract has other met4 shapes
+along its edge. In r21-top-6 the grid is release 2.1's own, built against that abstract, and spliced into the
+placed DEF in place of the old one (``scripts/def_sections.py``, VIAS and SPECIALNETS). Its first global route
+finished without overflow, and the global-route stage ended at setup -1.394 ns at ss on the estimate, on long
+capture-to-ECC nets with edges of 1.3 to 2.1 ns that the router had detoured. The route closed with four spacing
+markers. The closing stage's second electrical round then rerouted 187 nets, and each pass over the marked nets
+made things worse:
+
+.. code-block:: text
+
+   eco: second round, 187 nets to route again
+   eco: second round, pass 0: 20 markers, 12 shorts, 32 nets to route again
+   eco: second round, pass 2: 1681 markers, 1173 shorts, 447 nets to route again
+
+The same growth of markers under the marked nets' reroute ended r21-top-3, so the next step is the closing
+stage's handling of its second round on this crowded lower band, not the placement.
 
 The floor of the top's clock power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,7 +276,7 @@ What failed or went unchecked
 - Runs r21-colgroup-2 and r21-colgroup-3 had partial sign-offs (power, clocks, electrical, slack).
 - Run r21-top-1 stands on the first partition's views, not on r21-colgroup-4's, and had a partial sign-off.
 - Run r21-top-2 stopped at its first global route and gave no layout.
-- Runs r21-top-3 and r21-top-4 stopped, so release 2.1's top has no layout on its final partition, no
+- Runs r21-top-3 to r21-top-6 stopped, so release 2.1's top has no layout on its final partition, no
   whole sign-off and no own checks. The top's clock power aim is not met, and the flat insertion aim was not
   measured.
 - This record holds no flat figures over both levels.

@@ -32,6 +32,8 @@ COMPACT_CTS_SCRIPT = $(if $(filter even,$(COMPACT_SPINE_PLAN)),flow/top/cts.tcl,
 COMPACT_GR_SCRIPT ?= flow/compact/global_route.tcl
 COMPACT_ECO_SCRIPT ?= flow/compact/eco.tcl
 COMPACT_CLOCK_INPUTS ?=
+# Build folder whose placement a release keeps, if any
+COMPACT_PLACE_FROM ?=
 # The centre of the die in the pictures: the four SRAMs, the bays and the central block
 COMPACT_CENTRE_AREA = 3900 0 10180 600
 
@@ -89,6 +91,7 @@ $(COMPACT_BUILD)/pdn.def: $(COMPACT_BUILD)/pdn.key $(COMPACT_BUILD)/floorplan.de
 # Global placement, scan stitching, repair and detailed placement
 # The partition's chain list is read into the key, so it is made first: in an empty build folder the key was
 # otherwise taken before the list existed, and the next make laid the top out again from placement (close-10).
+ifeq ($(COMPACT_PLACE_FROM),)
 $(COMPACT_BUILD)/place.key: $(COMPACT_BUILD)/pdn.key $(COLGROUP_BUILD)/scan_chains.txt FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(DONT_USE_CELLS)" $< $(TOP_LAYOUT_INPUTS) flow/compact/place.tcl flow/top/scan_stitch.tcl \
 		$(COLGROUP_BUILD)/scan_chains.txt
@@ -97,6 +100,23 @@ $(COMPACT_BUILD)/place.def $(COMPACT_BUILD)/scan_chains.txt &: $(COMPACT_BUILD)/
 		$(COLGROUP_BUILD)/scan_chains.txt
 	$(COMPACT_ENV) $(PNR_RUN) -log $(COMPACT_BUILD)/place.log flow/compact/place.tcl > /dev/null \
 		|| (tail -20 $(COMPACT_BUILD)/place.log; exit 1)
+else
+# A release that keeps another build's placement reads its placed DEF with this build's partition views, and takes
+# its scan chains and placement regions (flow/release21.mk). The grid is this build's own, made against its
+# partition's abstract, whose met4 edge shapes differ: release 2.0's grid shorted them at 15 places (r21-top-5).
+$(COMPACT_BUILD)/place.key: $(COMPACT_BUILD)/pdn.key $(COLGROUP_LEF) $(COLGROUP_LIBS) $(COMPACT_CELL_LEF) FORCE
+	@$(STAGE_KEY) $@ "$(PNR)" $< $(COMPACT_PLACE_FROM)/place.def $(COMPACT_PLACE_FROM)/scan_chains.txt \
+		$(COMPACT_PLACE_FROM)/regions.tcl $(COLGROUP_LEF) $(COLGROUP_LIBS) $(TOP_LAYOUT_INPUTS) $(COMPACT_CELL_LEF) \
+		flow/compact/place_reuse.tcl scripts/def_sections.py
+
+$(COMPACT_BUILD)/place.def $(COMPACT_BUILD)/scan_chains.txt &: $(COMPACT_BUILD)/place.key $(COMPACT_BUILD)/pdn.def
+	mkdir -p $(COMPACT_BUILD)
+	cp $(COMPACT_PLACE_FROM)/scan_chains.txt $(COMPACT_PLACE_FROM)/regions.tcl $(COMPACT_BUILD)/
+	python3 scripts/def_sections.py $(COMPACT_PLACE_FROM)/place.def $(COMPACT_BUILD)/pdn.def \
+		$(COMPACT_BUILD)/place_kept.def VIAS SPECIALNETS
+	$(COMPACT_ENV) COMPACT_PLACE_FROM=$(COMPACT_PLACE_FROM) $(PNR_RUN) -log $(COMPACT_BUILD)/place.log \
+		flow/compact/place_reuse.tcl > /dev/null || (tail -20 $(COMPACT_BUILD)/place.log; exit 1)
+endif
 
 # Placed timing, one session a mode
 $(COMPACT_BUILD)/report.key: $(COMPACT_BUILD)/place.key FORCE
