@@ -239,8 +239,11 @@ made things worse:
    eco: second round, pass 0: 20 markers, 12 shorts, 32 nets to route again
    eco: second round, pass 2: 1681 markers, 1173 shorts, 447 nets to route again
 
-The same growth of markers under the marked nets' reroute ended r21-top-3, so the next step is the closing
-stage's handling of its second round on this crowded lower band, not the placement.
+Of the 1,603 markers left in the last report, 1,597 lie in the lower band between x = 6,500 and 7,500 um, under
+SRAM 1's inner corner and in the central channel beside it, where release 2.0's global-route stage keeps the
+repair's new cells out by hard blockages and the closing stage sets none. The same growth of markers under the
+marked nets' reroute ended r21-top-3, so the next step is the closing stage's placement of its second round's
+cells on this crowded band, not the placement.
 
 The floor of the top's clock power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
