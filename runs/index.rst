@@ -155,3 +155,6 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    r21-top-t5, "not committed (scratch, on close-11's placed top)", top, "release 2.1's clock stage and a global route that keeps no overflow on release 2.0's placement (first route without overflow; setup -1.647 ns at ss after repair, on one capture-to-ECC net left at 2.29 ns slew)", -1.647 (global route), -3.872, +0.098 (global route), 0, not run, 14080 x 598.40, release21
    r21-top-5, not committed, top, "release 2.0's placed DEF with its grid, read with release 2.1's partition views (failed: 15 shorts between VDD's met4 and the new partition abstract at y = 590 um after the route)", -, -, -, -, 15 shorts, 14080 x 598.40, release21
    r21-top-6, working copy after 4327efd, top, "release 2.0's placement with release 2.1's own grid spliced in (first global route without overflow; setup -1.394 ns at global route on detoured capture-to-ECC nets; closing stage's second round diverged to 1,548 markers)", -1.394 (global route), -10.288, +0.085 (global route), 0, "1,548 (closing stage)", 14080 x 598.40, release21
+   r21-top-7, not committed (taken back), top, "r21-top-6 with the closing stage's new cells kept out of the lower band at the central channels by hard blockages (failed: 109 fixed tap cells under the blockages failed the placement check)", -, -, -, 0, -, 14080 x 598.40, release21
+   close-12, 4327efd, both, "make signoff of release 2.0 from an empty build folder beside the lock, after release 2.1's flow changes (PASS at eoc_colgroup and eoc_top_compact, all 14 own checks pass, 55 minutes; final DEF equal to close-11's)", "+1.486 colgroup, +0.356 top", 0, "+0.096 colgroup, +0.053 top", 0, 0, "3500 x 103.36, 14080 x 598.40", compact
+   releases-3, 4327efd, all, "make signoff-releases-1 from an empty build folder beside the lock (PASS at eoc_colgroup, eoc_top and eoc_top_eco1; every own check passes on both tops; 44 minutes)", "+1.486 colgroup, +0.525 top and ECO", 0, "+0.096 colgroup, +0.145 top and ECO", 0, 0, "3500 x 103.36, 14080 x 650.08", compact

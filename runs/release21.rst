@@ -245,6 +245,11 @@ repair's new cells out by hard blockages and the closing stage sets none. The sa
 marked nets' reroute ended r21-top-3, so the next step is the closing stage's placement of its second round's
 cells on this crowded band, not the placement.
 
+Run r21-top-7 kept the closing stage's new cells out of the lower band at the central channels and 80 um under
+the inner SRAMs with hard blockages. Its first legalization stopped, since 109 fixed tap cells lie under those
+blockages and the placement check fails on them (DPL-0033). The change was taken back. A bound that leaves the
+taps alone, a soft blockage or a region for the new cells, is still to be tried.
+
 The floor of the top's clock power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -279,7 +284,7 @@ What failed or went unchecked
 - Runs r21-colgroup-2 and r21-colgroup-3 had partial sign-offs (power, clocks, electrical, slack).
 - Run r21-top-1 stands on the first partition's views, not on r21-colgroup-4's, and had a partial sign-off.
 - Run r21-top-2 stopped at its first global route and gave no layout.
-- Runs r21-top-3 to r21-top-6 stopped, so release 2.1's top has no layout on its final partition, no
+- Runs r21-top-3 to r21-top-7 stopped, so release 2.1's top has no layout on its final partition, no
   whole sign-off and no own checks. The top's clock power aim is not met, and the flat insertion aim was not
   measured.
 - This record holds no flat figures over both levels.
