@@ -547,7 +547,10 @@ land_long_met5 $reports/eco_antenna_landing2.txt "second round"
 # A repeater or a larger driver changes the wires that it drives, so each sizing is extracted and read again, up to
 # sizing_rounds times, until no pin is near a limit or nothing is left to change. In compact-14 repeaters that went
 # in unread broke the limit on three other pins.
-set sizing_rounds 3
+# A repeater goes in at buf_8 and grows one size a round, so a driver of the largest size took three rounds to
+# its repeater's buf_16: in r21-top-8 the third round ended there with one pin at 0.50 ns, and sign-off read it at
+# 0.504 ns. Two more rounds give such a repeater a repeater of its own. A round that changes nothing ends the loop.
+set sizing_rounds 5
 set repeaters 0
 for {set sizing_round 1} {$sizing_round <= $sizing_rounds} {incr sizing_round} {
     set_max_transition $max_slew_limit [current_design]
@@ -587,6 +590,7 @@ for {set sizing_round 1} {$sizing_round <= $sizing_rounds} {incr sizing_round} {
         set report_file $reports/eco_round2_electrical.txt
         report_check_types -max_slew -max_capacitance -violators > $report_file
         set drivers {}
+        set near_loads [dict create]
         set report [open $report_file]
         while {[gets $report line] >= 0} {
             if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
@@ -596,10 +600,16 @@ for {set sizing_round 1} {$sizing_round <= $sizing_rounds} {incr sizing_round} {
             if {$inst eq "NULL"} {
                 continue
             }
-            set net [[$inst findITerm $pin] getNet]
+            set iterm_near [$inst findITerm $pin]
+            set net [$iterm_near getNet]
             foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal] && [[$iterm getInst] getName] ni $drivers} {
-                    lappend drivers [[$iterm getInst] getName]
+                if {[$iterm isOutputSignal]} {
+                    if {[[$iterm getInst] getName] ni $drivers} {
+                        lappend drivers [[$iterm getInst] getName]
+                    }
+                    if {[$iterm_near isInputSignal]} {
+                        dict lappend near_loads [[$iterm getInst] getName] $name/$pin
+                    }
                 }
             }
         }
@@ -652,12 +662,20 @@ for {set sizing_round 1} {$sizing_round <= $sizing_rounds} {incr sizing_round} {
                     set net [[$inst findITerm Y] getNet]
                 }
                 lassign [$inst getLocation] driver_x driver_y
+                # The repeater takes the loads near the limit, where the report names them, and the driver keeps
+                # the rest. In trial r21-top-t7 a repeater at the middle of all loads stood 130 um from its
+                # driver, since one of the two loads lay beside it, and the far load 670 um away read 0.54 ns.
+                set wanted {}
+                if {[dict exists $near_loads $name]} {
+                    set wanted [dict get $near_loads $name]
+                }
                 set loads {}
                 set load_x 0
                 set load_y 0
                 foreach iterm [$net getITerms] {
-                    if {[$iterm isInputSignal]} {
-                        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                    if {[$iterm isInputSignal] && ($wanted eq {} || $pin_name in $wanted)} {
+                        lappend loads [get_pins $pin_name]
                         lassign [[$iterm getInst] getLocation] x y
                         set load_x [expr {$load_x + $x}]
                         set load_y [expr {$load_y + $y}]

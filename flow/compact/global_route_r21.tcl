@@ -130,6 +130,20 @@ global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 place_new_cells $placed_masters
 global_route -end_incremental
+
+# Full route after the repairs
+# The first route is accepted with its overflow, and the incremental routes of the repairs keep the overflow
+# that they find and route each new net around it. In r21-top-6 they left the lower band's nets detoured: the
+# stage ended at setup -1.394 ns at ss on the estimate with 137 pins over the slew or capacitance limit, and the
+# closing stage's first repair on the extracted wires then put 202 buffers into that band, whose route did not
+# close. Routing every net again once the cells stand, and repairing once more on those routes, ended the stage
+# at setup +0.337 ns with 2 such pins (trial r21-top-t6).
+global_route -congestion_report_file $reports/congestion_full.rpt -verbose -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+place_new_cells $placed_masters
+global_route -end_incremental -congestion_report_file $reports/congestion_full_repair.rpt
 foreach blockage $channel_blocks {
     odb::dbBlockage_destroy $blockage
 }
