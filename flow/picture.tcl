@@ -11,8 +11,19 @@ proc draw {} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
 
-    # One highlight colour for each instance pattern, in the order given
+    # The clock alone: the nets that match PICTURE_CLOCK, one highlight colour for each pattern in the order
+    # given, with the signal wires and the cells left out
     set colour 0
+    if {[info exists ::env(PICTURE_CLOCK)]} {
+        gui::set_display_controls "Nets/Signal" visible false
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        foreach pattern $::env(PICTURE_CLOCK) {
+            select -type Net -name $pattern -highlight $colour
+            incr colour
+        }
+    }
+
+    # One highlight colour for each instance pattern, in the order given
     if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
         foreach pattern $::env(PICTURE_HIGHLIGHT) {
             select -type Inst -name $pattern -highlight $colour

@@ -20,7 +20,20 @@ R21_VARS = COLGROUP_BUILD=$(R21_COLGROUP_BUILD) \
 
 .PHONY: colgroup-r21 signoff-colgroup-r21
 colgroup-r21:
-	$(MAKE) $(R21_VARS) colgroup $(R21_COLGROUP_BUILD)/scan_chains.txt
+	$(MAKE) $(R21_VARS) colgroup $(R21_COLGROUP_BUILD)/scan_chains.txt $(R21_COLGROUP_BUILD)/final_clock.png \
+		$(R21_COLGROUP_BUILD)/final_clock_centre.png
+
+# Pictures of the partition's clock: the whole strip, and the four column slots at the centre
+R21_COLGROUP_CLOCK_NETS = clk clock_spine_* clock_tap_* clock_gate_* clock_leaf_*
+$(R21_COLGROUP_BUILD)/final_clock.png: $(R21_COLGROUP_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CLOCK="$(R21_COLGROUP_CLOCK_NETS)" \
+		$(PICTURE_RUN) flow/picture.tcl > $(R21_COLGROUP_BUILD)/picture_final_clock.log 2>&1 && test -s $@ \
+		|| (tail -20 $(R21_COLGROUP_BUILD)/picture_final_clock.log; exit 1)
+
+$(R21_COLGROUP_BUILD)/final_clock_centre.png: $(R21_COLGROUP_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_CLOCK="$(R21_COLGROUP_CLOCK_NETS)" PICTURE_AREA="1530 0 1970 1000" \
+		$(PICTURE_RUN) flow/picture.tcl > $(R21_COLGROUP_BUILD)/picture_final_clock_centre.log 2>&1 && test -s $@ \
+		|| (tail -20 $(R21_COLGROUP_BUILD)/picture_final_clock_centre.log; exit 1)
 
 signoff-colgroup-r21: colgroup-r21
 	signoff run signoff/eoc_colgroup_r21.toml $(SIGNOFF_FLAGS)
@@ -49,3 +62,13 @@ signoff-compact-r21-only: compact-r21
 
 own-checks-r21: compact-r21
 	$(MAKE) $(R21_VARS) compact-own-checks
+
+# Hand-off views of release 2.1: the compact top and the partition of release 2.1, each view in a session of its own
+.PHONY: handoff-r21
+handoff-r21: compact-r21
+	$(MAKE) $(R21_VARS) HANDOFF_DIR=build/handoff_r21 handoff
+
+# Clock arrivals of release 2.1, flat over both levels, for the integration notes' latency table
+.PHONY: compact-clock-arrivals-r21
+compact-clock-arrivals-r21: compact-r21
+	$(MAKE) $(R21_VARS) compact-clock-arrivals
