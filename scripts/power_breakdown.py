@@ -131,16 +131,21 @@ def read_activity(path):
 
 
 def read_macro_power(path):
-    """macro_mw of the sign-off configuration and every file that it includes."""
+    """macro_mw of the sign-off configuration and every file that it includes, and the report of each [[macro]]
+    that names one."""
     adders = {}
+    reports = {}
     pending = [path]
     while pending:
         current = need(pending.pop())
         config = tomllib.load(open(current, "rb"))
         adders.update(config.get("power", {}).get("macro_mw", {}))
+        for macro in config.get("macro", []):
+            if "report" in macro:
+                reports[macro["name"]] = Path(macro["report"])
         included = config.get("include", [])
         pending.extend(Path(name) for name in ([included] if isinstance(included, str) else included))
-    return adders
+    return adders, reports
 
 
 def short(cell):
@@ -346,11 +351,12 @@ def check_inputs(folder, config_path):
     # Sign-off adds macro_mw to each instance of a macro, and a hardened block's own run to each of its copies.
     macros = {name for name, row in rows.items() if not is_kit(row["cell"])}
     config = config_path or Path("signoff") / f"{report.get('name')}.toml"
-    adders = read_macro_power(config) if macros and (config_path or config.is_file()) else {}
+    adders, reports = read_macro_power(config) if macros and (config_path or config.is_file()) else ({}, {})
     added = {}
     for name in macros:
         cell = rows[name]["cell"]
-        block = folder.parent / cell / "report.json"
+        # A hardened block's own run is the report that the configuration names, else the folder beside this one
+        block = reports.get(cell, folder.parent / cell / "report.json")
         if cell in adders:
             added[name] = float(adders[cell])
         elif block.is_file():
