@@ -625,12 +625,25 @@ for {set sizing_round 1} {$sizing_round <= $sizing_rounds} {incr sizing_round} {
                 puts "eco: $name ($master) drives a pin near the limit from inside a macro or partition"
                 continue
             }
-            # The clock spine and the tree are kept as built: this stage does no clock-tree surgery
+            # The clock spine, taps, pads and gates are kept as built: this stage does no clock-tree surgery
             set output_net NULL
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                     set output_net [$iterm getNet]
                 }
+            }
+            # A buffer of the tree builder's trees below the taps is sized up, a size a round: in r21-top-9 a
+            # clkbuf_4 of the gated tap by SRAM 1 drove its net with an edge near the limit and took 0.67 ns,
+            # and the SRAM's read-capture registers behind it were clocked 6.008 ns after clk at ss, over the
+            # aim of 6.0 ns. The spine, taps, pads and gates are dont_touch and stay as built.
+            if {![$inst isDoNotTouch] && $output_net ne "NULL" && ![$output_net isDoNotTouch]
+                    && [$output_net getSigType] eq "CLOCK" && [string match clkbuf_* $name]
+                    && [regexp {^sky130_fd_sc_hd__clkbuf_([0-9]+)$} $master -> size] && $size < 16} {
+                set larger sky130_fd_sc_hd__clkbuf_[expr {$size * 2}]
+                replace_cell $inst $larger
+                incr changed
+                puts "eco: $name from $master to $larger on the clock tree"
+                continue
             }
             if {[$inst isDoNotTouch] || ($output_net ne "NULL" && ([$output_net isDoNotTouch]
                     || [$output_net getSigType] eq "CLOCK"))} {
