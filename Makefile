@@ -50,6 +50,8 @@ ci-signoff: $(ECO1_SRC)/design.json
 	signoff run signoff/eoc_colgroup.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_colgroup
 	signoff run signoff/eoc_top_eco1.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top_eco1
 	signoff run signoff/eoc_top_compact.toml --only lock --out build/signoff/ci_top_compact
+	signoff run signoff/eoc_colgroup_r21.toml --only lock --out build/signoff/ci_colgroup_r21
+	signoff run signoff/eoc_top_r21.toml --only lock --out build/signoff/ci_top_r21
 
 # Whole sign-off of release 2.0 from a clean build: the partition and the compact top, then the project's own
 # checks across them
