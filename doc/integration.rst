@@ -26,6 +26,21 @@ views of runs handoff-3 (compact-7) and handoff-4 (compact-13) are superseded.
 HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc`` writes release 1.1's top instead (run handoff-2, commit 0ebc60b), and
 ``HANDOFF_TOP_BUILD=build/top`` with the same chain list writes release 1.0's (run handoff-1, commit 6a01410).
 
+``make handoff-r21`` writes release 2.1's views of both levels into ``build/handoff_r21/`` in the same way, with
+the partition of release 2.1. Run handoff-r21-1 wrote them at commit 4cca45a with a clean tree, in the fresh
+checkout of run close-13, from that run's layouts, whose final DEFs equal those of r21-colgroup-4 and r21-top-10;
+their checksums are in that run's ``MANIFEST.txt`` (``eoc_top.gds`` f0933fe2..., ``eoc_top.lef`` 4f3d1bd5...,
+``eoc_colgroup.gds`` e292649b...). Release 2.1 keeps
+release 2.0's outlines, pins, grid feed points and function. For integration it differs from release 2.0 in the
+clock alone, and in what a new layout changes with it:
+
+- The block's clock latency is about 1.9 ns shorter at ss and 0.6 ns at ff (Clocks and resets below), so a
+  matrix that launches and captures the column bus against the block's clock must be balanced again.
+- The LEF abstract, Liberty views, netlist, SPEF and GDS are new at both levels, with new cell names for every
+  clock and repair buffer. The partitions stand where release 2.0's stand.
+- The top's placement is release 2.0's, with the clock stages and every later stage run again, so the routing
+  room left for a metal ECO differs in detail from release 2.0's.
+
 For integration, release 2.0 differs from 1.1 in its layout and in one timing mode, and a chip team must redo
 whatever it placed or timed against release 1.1's block:
 
@@ -338,6 +353,29 @@ a partition's registers, from its pin   2.67 to 3.09         0.99 to 1.13
 the partitions' registers               6.09 to 7.28         2.22 to 2.66
 the top's own registers                 6.47 to 7.72         2.32 to 2.77
 ======================================  ===================  ===================
+
+Release 2.1 changes these figures, since its clock distribution is new at both levels (Plan of driffield-eoc, Clock
+of release 2.1). The same script gives on its layout (run r21-top-10, ``make compact-clock-arrivals-r21``), and
+``make handoff-r21`` writes the pin figures into the same files:
+
+======================================  ===================  ===================
+Point, release 2.1                      ss_100C_1v60         ff_n40C_1v95
+======================================  ===================  ===================
+``u_colgroup_0`` ``clk`` pin            2.16 to 2.38         0.84 to 0.93
+``u_colgroup_1`` ``clk`` pin            2.27 to 2.51         0.87 to 0.96
+``u_colgroup_2`` ``clk`` pin            2.38 to 2.63         0.92 to 1.01
+``u_colgroup_3`` ``clk`` pin            2.30 to 2.55         0.90 to 1.00
+a partition's registers, from its pin   2.35 to 3.25         0.85 to 1.13
+the partitions' registers               4.58 to 5.79         1.71 to 2.13
+the top's own registers                 4.84 to 5.75         1.78 to 2.12
+======================================  ===================  ===================
+
+The column bus is still timed from the mean arrival at the top's own registers, 5.53 ns at ss and 2.06 ns at ff.
+Release 2.1 balances the top's taps after routing on extracted parasitics, against each partition's ``clk`` pin and
+the hold checks of its timing view's column inputs, rather than on the global route's estimate. The mean then no
+longer comes after every receive register of the partitions (their late arrivals are 5.11 to 5.73 ns at ss and
+1.90 to 2.11 ns at ff), but the column inputs meet hold at ff in sign-off without delay cells: none of the 9,728
+column-bus nets of the final netlist carries a hold buffer or delay cell (run r21-top-10).
 
 The partitions' own figure is the minimum and maximum clock tree path of their timing views.
 A matrix clock that reaches the column bus registers at the block's mean arrival sees the 5 ns budgets as

@@ -397,6 +397,16 @@ The clock power aims are goals of release 2.1's sign-off configurations (``clock
 spread come from the project's flat timing script. Every locked limit, the column bus's hold at ff without delay
 cells, scan, BIST, the drop and the outlines stay as in release 2.0.
 
+The release layouts (runs r21-colgroup-4 and r21-top-10, rebuilt from a clean checkout in close-13) meet four
+aims and miss two. The partition's clock network draws 2.863 mW, under 3.04 mW. The latest register is clocked
+5.79 ns after ``clk`` at ss, under 6.0 ns, and the spread is 1.069 ns, under 1.50 ns. Setup at ss and hold at ff
+at each level, the SRAM write side and read capture are all better than release 2.0's. The top's own clock
+network draws 7.209 mW against 6.29 mW, and three attempts have missed it (The top, below). The total falls from
+96.78 to 90.93 mW, by 5.851 mW where the clocks save 5.944 mW, so the other classes grew by 0.093 mW. The flat
+hold at ff on partition 0's ``col_ready`` outputs (+0.038 ns) and the read capture's clock margin against ``clk1``
+on SRAM 3 (0.062 ns at ff) lost 15 ps and 5 ps against release 2.0's worst; the run record Clock of release 2.1
+names both paths.
+
 Cells for the clock
 ~~~~~~~~~~~~~~~~~~~
 
@@ -480,11 +490,16 @@ double-drive clkdlybuf4s15_2, since each padding cell in turn drives the pin (de
 The top keeps release 2.0's floorplan and placement, read from its placed DEF with release 2.1's partition views
 and a grid of its own, since the placement scripts run again on the new views crowded the lower band under the
 inner SRAMs past what the global route could take (runs r21-top-2 to r21-top-6 in the run record).
+Its global-route stage accepts the first route with its overflow and, once its repairs stand, routes every net
+again and repairs once more on those routes. Routed only incrementally, the repairs' buffers had been led round the
+overflow, and the lower band's nets came out long enough that the closing stage's repair of them did not route
+(r21-top-6 against r21-top-8).
 
 The column bus is balanced once more after routing, on extracted parasitics, in the closing stage: the top's taps get
 padding until their registers meet the column inputs' hold need at ff, and the global route's stage pads only to the
 placement figure and leaves the column-bus inputs out of its hold repair. In the first top layout (run r21-top-1) the
-extracted taps were already 0.05 to 0.17 ns past the need at ff, so no pad was added.
+extracted taps were already 0.05 to 0.17 ns past the need at ff, so no pad was added, and in the release layout
+(r21-top-10) they were 0.11 to 0.17 ns past its target of 1.740 ns, again with no pad.
 
 The top's clock power has a floor that the distribution cannot move. Its 2,751 ungated registers present about 6 pF
 of clock pins, 1.6 mW at the full rate, and the leaves that drive them at the slew bar take about 0.45 uW of

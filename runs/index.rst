@@ -158,3 +158,16 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    r21-top-7, not committed (taken back), top, "r21-top-6 with the closing stage's new cells kept out of the lower band at the central channels by hard blockages (failed: 109 fixed tap cells under the blockages failed the placement check)", -, -, -, 0, -, 14080 x 598.40, release21
    close-12, 4327efd, both, "make signoff of release 2.0 from an empty build folder beside the lock, after release 2.1's flow changes (PASS at eoc_colgroup and eoc_top_compact, all 14 own checks pass, 55 minutes; final DEF equal to close-11's)", "+1.486 colgroup, +0.356 top", 0, "+0.096 colgroup, +0.053 top", 0, 0, "3500 x 103.36, 14080 x 598.40", compact
    releases-3, 4327efd, all, "make signoff-releases-1 from an empty build folder beside the lock (PASS at eoc_colgroup, eoc_top and eoc_top_eco1; every own check passes on both tops; 44 minutes)", "+1.486 colgroup, +0.525 top and ECO", 0, "+0.096 colgroup, +0.145 top and ECO", 0, 0, "3500 x 103.36, 14080 x 650.08", compact
+   r21-top-t6, "not committed (scratch, on r21-top-6's clock database)", top, "global-route stage that routes every net again after its repairs and repairs once more (setup +0.337 ns at global route, 2 pins over a limit against 137); route closed with 4 markers at the top edge's pins; closing stage's first round closed", +0.337 (global route), 0, +0.080 (global route), "313 edges", 4 (route), 14080 x 598.40, release21
+   r21-top-8, fb8737f, top, "t6's global route and the grid via stacks off the top edge's pins taken out; route closed; sign-off FAIL on one pin at 0.504 ns slew, the partition's GDS written after its sign-off, and the missing record row", +1.013, 0, +0.079, 0, 0, 14080 x 598.40, release21
+   r21-colgroup-signoff-2, fb8737f (r21-colgroup-4's build), colgroup, "whole sign-off of the partition again after its GDS was written again (SIGNOFF PASS, 29 checks)", +1.681, 0, +0.102, 0, 0, 3500 x 103.36, release21
+   r21-top-t7, "not committed (scratch, on r21-top-8's route)", top, "closing stage with five sizing rounds, repeater at the middle of all loads (far pin 0.54 ns)", -, -, -, 0, 0, 14080 x 598.40, release21
+   r21-top-t8, "not committed (scratch, on r21-top-8's route)", top, "closing stage with the repeater halfway to the loads near the limit (no pin over the limit)", -, -, +0.057 (closing stage), 0, 0, 14080 x 598.40, release21
+   r21-top-9, fb8737f, top, "t8's closing stage to GDS; whole sign-off with --record (SIGNOFF OPEN, 29 checks pass, clock power goal open at 7.206 mW); own checks 14 of 16, the insertion 6.008 ns against 6.0 and the IR check run while the sign-off folder was emptied", +1.013, 0, +0.079, 0, 0, 14080 x 598.40, release21
+   r21-top-10, c012850, top, "the closing stage sizes up the tree builder's buffers near the slew limit; whole sign-off with --record (SIGNOFF OPEN, 29 checks pass, clock power goal open at 7.209 mW); own checks 16 of 16 (latest register 5.792 ns)", +1.030, 0, +0.079, 0, 0, 14080 x 598.40, release21
+   close-14, 2f49bc3, both, "make signoff of release 2.0 from an empty build folder beside the lock, at the end of release 2.1's work (PASS at eoc_colgroup and eoc_top_compact, all 14 own checks pass, 72 minutes beside other runs; final DEF equal to close-11's)", "+1.486 colgroup, +0.356 top", 0, "+0.096 colgroup, +0.053 top", 0, 0, "3500 x 103.36, 14080 x 598.40", compact
+   releases-4, 2f49bc3, all, "make signoff-releases-1 from an empty build folder beside the lock, at the end of release 2.1's work (PASS at eoc_colgroup, eoc_top and eoc_top_eco1; every own check passes on both tops; 57 minutes beside other runs)", "+1.486 colgroup, +0.525 top and ECO", 0, "+0.096 colgroup, +0.145 top and ECO", 0, 0, "3500 x 103.36, 14080 x 650.08", compact
+   close-13, 4cca45a, both, "make signoff-r21 of release 2.1 from an empty build folder beside the lock (eoc_colgroup_r21 SIGNOFF PASS with 29 checks; eoc_top_r21 SIGNOFF OPEN with 30 checks passing and the clock power goal open at 7.209 mW; own checks 16 of 16; 54 minutes; final DEFs equal to r21-colgroup-4's and r21-top-10's)", "+1.681 colgroup, +1.030 top", 0, "+0.102 colgroup, +0.079 top", 0, 0, "3500 x 103.36, 14080 x 598.40", release21
+   handoff-r21-1, 4cca45a (clean tree), both, "make handoff-r21 in close-13's checkout: release 2.1's views of both levels at three corners, plain SDCs and the flat clock latency at the partitions' pins", -, -, -, -, -, -, release21
+   ci-9, 52c1742, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 12 min 47 s at four threads)", -, -, -, -, -, -, -
+   release-r21-1, 4cca45a (close-13's checkout), both, "signoff run --release on eoc_colgroup_r21 (SIGNOFF PASS, 29 checks) and eoc_top_r21 (SIGNOFF FAIL on the open clock power goal alone, 30 checks passing)", "+1.681 colgroup, +1.030 top", 0, "+0.102 colgroup, +0.079 top", 0, 0, "3500 x 103.36, 14080 x 598.40", release21

@@ -248,7 +248,201 @@ cells on this crowded band, not the placement.
 Run r21-top-7 kept the closing stage's new cells out of the lower band at the central channels and 80 um under
 the inner SRAMs with hard blockages. Its first legalization stopped, since 109 fixed tap cells lie under those
 blockages and the placement check fails on them (DPL-0033). The change was taken back. A bound that leaves the
-taps alone, a soft blockage or a region for the new cells, is still to be tried.
+taps alone, a soft blockage or a region for the new cells, was not tried, since the cause lay in the global-route
+stage (below).
+
+Trials r21-top-t6 to t8 and r21-top-8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The closing stage of r21-top-6 was run again on its routed database in a scratch folder, with the same script
+and thread count. Its first round already went wrong there: the stage started from 128 pins over the slew or
+capacitance limit, up to 2.56 ns, put 202 buffers into 104 nets, and the router's incremental route of the 369
+changed nets left 572 tracks of overflow, with 1,904 markers in the first detailed pass. So the cause lies before
+the closing stage. The global-route stage had ended with 137 pins over a limit against release 2.0's 11, and at
+setup -1.394 ns against -0.348 ns before its repairs. Its first route is accepted with its overflow, and the
+router warned at the repairs' first incremental route that the overflow in memory, 545 tracks, would remain,
+since an incremental route reroutes only the nets that change. Every buffer of the repairs was therefore routed
+around the overflow, and the lower band's nets came out long.
+
+The cells are not the cause: in the lower band between x = 6,400 and 7,500 um the two layouts' global-route
+databases hold 1,221 and 1,181 cells other than taps, fill and decap, 3% apart. The wires differ. Seven nets
+between the bay left of SRAM 1 and the central channel crossed SRAM 1 on met5 between 6 and 72 um, where release
+2.0's route had two. The gcells over their capacity lie at x = 6,650 to 6,715 um and 7,355 to 7,390 um below 27.6
+um, where the band under SRAM 1 meets the central channel and at SRAM 2's lower left corner.
+
+Trial r21-top-t6 routed every net again once the stage's repairs stood, repaired once more on those routes
+(56 pins, 67 buffers in 52 nets), and routed the changes incrementally. The stage then ended at setup +0.337 ns
+at ss and hold +0.080 ns at ff on the estimate, with 2 pins over a limit, and 313 gcell edges over their capacity
+against release 2.0's 440. The route stage closed with four spacing markers, and the closing stage's first round
+put in 54 buffers for 41 pins and closed with them. The four markers were the same in every run since r21-top-5:
+met2 spacing of 0.08 um between the pins of ``col_data[804]``, ``[924]``, ``[973]`` and ``[974]`` on the top edge
+and the fill shapes of three grid via stacks on the top row's upper rail. Release 2.1's grid reaches that rail at
+other places than release 2.0's, since the new abstract ends the short met4 pieces between the partitions and the
+die edge elsewhere. The stage that reads the kept placement now takes out a via stack on that rail that comes
+within 0.3 um of a pin on the top edge, with its fill shapes (three stacks, 15 shapes). The met4 pieces keep their
+vias to the rails below.
+
+Run r21-top-8 (``make compact-r21`` with both changes) closed its route with two markers, which the closing
+stage's pass over the marked nets cleared. Its closing stage ended with no marker, no antenna net and one pin at
+0.50 ns, and sign-off then read that pin at 0.504 ns:
+
+.. code-block:: text
+
+   FAIL  electrical   33 of 37 items passed
+         fail slew/func/ss_100C_1v60: 1 pins over; worst load_slew6479/A 0.5042 ns (at most 0.5)
+
+The pin hangs on a 1,075 um net from a clkbuf_16 in the upper band. The stage had given that driver a buf_8
+repeater, grown it one size a round to buf_16 in its last round, and stopped. Trial r21-top-t7 gave the stage two
+more rounds. The repeater's own repeater then went to the middle of its two loads, 130 um from it, since one load
+lay beside the driver, and the far pin read 0.54 ns. Trial r21-top-t8 puts a repeater halfway to the loads that
+are near the limit. It stood at 7,799 um, halfway to the far pin, and the stage ended with no pin over the limit.
+
+Sign-off's other findings on r21-top-8 were the partition's GDS, which had been written again after the
+partition's sign-off (lvs and levels), and the record row that a first run of a configuration lacks. The
+partition was signed off again on the same build (SIGNOFF PASS, 29 checks). On r21-top-8 the top's clock network
+drew 7.206 mW at the workload, setup was +1.013 ns at ss and hold +0.079 ns at ff.
+
+r21-top-9 and r21-top-10
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r21-top-9 took t8's closing stage to GDS, and its whole sign-off with ``--record`` gave SIGNOFF OPEN: 29
+checks passed, and only the goal of the top's clock power failed, which stands in ``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN  goals        11 of 12 items passed
+         fail clock_power_mw: 7.2057 (at most 6.29) [open: ...]
+   SIGNOFF OPEN eoc_top_r21 (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+The own checks passed but for two. ``compact-ir`` found no sign-off report, because it ran while the sign-off was
+emptying its folder, and ``compact-clock-insertion`` failed by 8 ps:
+
+.. code-block:: text
+
+   FAIL clock insertion: latest register u_sram_1.capture_word0[31]$_DFF_P_/CLK at 6.008 ns late, aim 6.000 ns
+
+The way to that register runs from the gated tap by SRAM 1 through three levels of the tree builder's buffers, the
+SRAM's capture gate and two more levels. One of them, a clkbuf_4, drove its net with an edge near the slew limit
+and took 0.67 ns. The closing stage had kept it as built, as every clock cell. It now sizes up a buffer of the
+tree builder's trees whose net is near the limit, a size a round, and keeps the spine, taps, pads and gates as
+built. In run r21-top-10 that buffer became a clkbuf_8. The top's registers then came at 5.354 to 5.749 ns (late,
+ss), against 5.341 to 6.008 ns in r21-top-9, and the latest register of the die is a partition's, at 5.792 ns:
+
+.. code-block:: text
+
+   PASS clock insertion: latest register u_colgroup_3/u_column[12].u_fifo.u_entry[0].data[16]$_DFF_P_/CLK at 5.792 ns late, aim 6.000 ns
+
+The closing stage read hold at ff in the capture constraints at +0.057 ns in both runs.
+
+The whole sign-off of r21-top-10 with ``--record`` gave SIGNOFF OPEN again, with the same 29 checks passing and
+the clock power goal open at 7.209 mW (excerpt below). Every own check of the top then passed on its database,
+16 of 16, the insertion check and its deliberate fault among them:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  goals        11 of 12 items passed
+         fail clock_power_mw: 7.2093 (at most 6.29) [open: ...]
+   SIGNOFF OPEN eoc_top_r21 (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+   pass check-flat-timing         pass check-scan-colgroup
+   pass compact-flat-capture      pass check-reset-colgroup
+   pass compact-flat-sdc-fault    pass compact-utilization
+   pass check-sram-slack          pass compact-floorplan-check
+   pass check-skew                pass compact-floorplan-fault
+   pass check-scan-chains         pass compact-ir
+   pass check-scan-top            pass compact-clock-insertion
+   pass check-reset-top           pass compact-clock-insertion-fault
+
+close-13: release 2.1 from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff-r21`` in a fresh checkout of 4cca45a beside the lock, with an empty build folder, rebuilt the
+partition, release 2.0's placed top that release 2.1 keeps, and release 2.1's top in 54 minutes. Both final DEFs
+equal those of r21-colgroup-4 and r21-top-10. The partition gave SIGNOFF PASS, the top SIGNOFF OPEN with 30
+checks passing, its record row now compared, and every own check of the top passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS eoc_colgroup_r21: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF OPEN eoc_top_r21 (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+   make signoff-r21:
+   pass signoff-colgroup-r21
+   pass signoff-compact-r21-only
+   pass own-checks-r21
+
+In the same checkout ``signoff run --release`` gave SIGNOFF PASS on the partition's configuration and SIGNOFF FAIL
+on the top's, whose only failure is the open clock power goal, which the release bars do not accept, and ``make
+handoff-r21`` wrote release 2.1's views (run handoff-r21-1).
+
+.. code-block:: text
+
+   FAIL  goals        11 of 12 items passed
+         fail clock_power_mw: 7.2093 (at most 6.29) [open: ...]
+   SIGNOFF FAIL eoc_top_r21 (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+Release 2.1 against release 2.0
+-------------------------------
+
+Release 2.0's figures are those of run close-14, a fresh checkout of 2f49bc3 whose ``make signoff`` rebuilt
+release 2.0 with the same final DEF as close-11. Release 2.1's are those of r21-colgroup-4 and r21-top-10, which
+the clean-checkout run close-13 repeated (see the run index). Power is sign-off's at the workload, by class, as
+``scripts/power_breakdown.py`` adds it up from each level's sign-off folder (every sum within 0.5% of
+report.json).
+
+===================================  ==============  ==============  ==========
+Power at the workload (mW)           release 2.0     release 2.1     change
+===================================  ==============  ==============  ==========
+partition: clock network             4.054           2.863           -1.191
+partition: sequential                2.516           2.515           -0.001
+partition: combinational             0.552           0.547           -0.005
+partition: total, each of four       7.122           5.926           -1.197
+top: clock network                   8.389           7.209           -1.180
+top: sequential                      10.841          10.866          +0.025
+top: combinational                   11.243          11.305          +0.062
+top: SRAMs, Liberty                  17.817          17.846          +0.029
+top: SRAMs, added 5 mW each          20.000          20.000          0
+top: four partitions                 28.489          23.703          -4.786
+total                                96.781          90.930          -5.851
+===================================  ==============  ==============  ==========
+
+The clock networks save 5.944 mW, 1.180 at the top and 1.191 in each partition. The total falls by 5.851 mW, so
+the other classes grew by 0.093 mW in all, and the aim that the total fall by at least the clock's saving is
+missed by that much: the top's combinational cells by 0.062 mW (internal power up 0.55 mW and switching down
+0.48 mW, with 21,461 cells against 23,749; the change was not broken down by cell), its registers by 0.025 mW and
+the SRAMs' Liberty power by 0.029 mW, all of it switching at their pins. One layout was judged against this aim,
+not three.
+
+============================================  ==================  ==================
+Figure                                        release 2.0         release 2.1
+============================================  ==================  ==================
+top: mean clock arrival at ss (sign-off)      7.198 ns            5.291 ns
+top: spread of arrivals with derates          1.503 ns            1.069 ns
+top: clock slew at tt                         124.3 ps            104.4 ps
+latest register after ``clk``, ss, flat       7.72 ns             5.79 ns
+partition: mean clock arrival at ss           3.042 ns            2.863 ns
+top: setup at ss / hold at ff (sign-off)      +0.356 / +0.053 ns  +1.030 / +0.079 ns
+partition: setup at ss / hold at ff           +1.486 / +0.096 ns  +1.681 / +0.102 ns
+flat: setup at ss (func)                      +0.356 ns           +1.029 ns
+flat: hold at ff (func; shift and capture)    +0.053; +0.053 ns   +0.046; +0.038 ns
+SRAM write side, worst (flat, ss)             2.062 ns            3.341 ns
+SRAM read capture, worst (flat, ss)           1.990 ns            2.082 ns
+read capture clock before ``clk1``, worst     0.067 ns at ff      0.062 ns at ff
+top: IR drop, worse rail (sign-off)           1.86%               1.57%
+top: cell area                                267,410 um2         269,884 um2
+============================================  ==================  ==================
+
+Two margins are smaller than release 2.0's. The flat hold at ff now ends on the ``col_ready`` outputs of
+partition 0's receivers (+0.046 ns in func and bist, +0.038 ns in shift and capture, against release 2.0's worst
++0.053 ns elsewhere and +0.083 ns on ``col_ready``). Their 0 ns minimum output delay counts from the top's
+reference register. On ``col_ready[16]`` of release 2.1 the receiver is clocked 0.31 ns before that register at
+ff (1.75 against 2.06 ns) and the path from its clock pin to the port takes 0.39 ns, while on release 2.0's
+``col_ready[14]`` the gap was 0.34 ns and the path 0.50 ns (slack +0.13 ns). Which part of the shorter output
+path comes from the partition's new clock tree and which from the top's routing was not broken down. The read
+capture's clock margin against ``clk1`` is 0.062 ns at ff on SRAM 3 against release 2.0's worst of 0.067 ns on
+SRAM 0. ``clk1``'s padding is fitted at the clock stage on the placement estimate, and the routed margins moved
+by up to 35 ps either way (SRAM 0 gained 31 ps). Both checks pass.
 
 The floor of the top's clock power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,7 +478,10 @@ What failed or went unchecked
 - Runs r21-colgroup-2 and r21-colgroup-3 had partial sign-offs (power, clocks, electrical, slack).
 - Run r21-top-1 stands on the first partition's views, not on r21-colgroup-4's, and had a partial sign-off.
 - Run r21-top-2 stopped at its first global route and gave no layout.
-- Runs r21-top-3 to r21-top-7 stopped, so release 2.1's top has no layout on its final partition, no
-  whole sign-off and no own checks. The top's clock power aim is not met, and the flat insertion aim was not
-  measured.
-- This record holds no flat figures over both levels.
+- Runs r21-top-3 to r21-top-7 stopped. The release layout of the top is r21-top-10.
+- The top's clock power aim is not met after three attempts (7.209 mW in the release layout against 6.29 mW), and
+  the item stands in ``signoff/pending``, so the top's sign-off is OPEN and ``--release`` cannot pass on it.
+- The aim that the total fall by at least the clock's saving is missed by 0.093 mW, on one layout.
+- The flat hold at ff and the read capture's clock margin are 7 to 15 ps and 5 ps under release 2.0's (above).
+- Trials r21-top-t6 to t8 ran in scratch folders on the routed databases of r21-top-6 and r21-top-8, with the
+  committed scripts of their time or a copy of the closing stage that only wrote more reports.

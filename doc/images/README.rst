@@ -22,6 +22,14 @@ Picture                         Content                                         
 ``compact_trial_low_*.png``     the same for the dropped 576.64 um column           compact-trial-11, by hand
 ``colgroup_r21_final.png``      the routed partition of release 2.1, whole strip    ``make colgroup-r21``,
                                                                                     r21-colgroup-4
+``colgroup_r21_final_clock*``   release 2.1's partition clock alone (``clk``,       ``make colgroup-r21``,
+                                spine, taps, gates, pads and leaf nets), whole      r21-colgroup-4's DEF
+                                strip and the four column slots at the centre
+``compact_r21_final.png``       the whole routed compact top of release 2.1         ``make compact-r21``, r21-top-10
+``compact_r21_final_centre``    its centre: SRAMs, bays, channels, central block    ``make compact-r21``, r21-top-10
+``compact_r21_final_clock*``    release 2.1's top spine of inverters over the       ``make compact-r21``, r21-top-10
+                                whole die and around the central block: root,
+                                spine segments, pin and tap nets
 ``top_final_centre.png``        the centre of the routed top: SRAMs, central        ``make signoff``, close-2
                                 block, bands and the inner ends of partitions 1
                                 and 2
