@@ -72,3 +72,8 @@ handoff-r21: compact-r21
 .PHONY: compact-clock-arrivals-r21
 compact-clock-arrivals-r21: compact-r21
 	$(MAKE) $(R21_VARS) compact-clock-arrivals
+
+# Power and static drop of release 2.1 in each mode, for the integration notes
+.PHONY: compact-mode-power-r21
+compact-mode-power-r21: compact-r21
+	$(MAKE) $(R21_VARS) compact-mode-power
