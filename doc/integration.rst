@@ -258,6 +258,10 @@ above, and the drop in the partition from its met4 power pins.
    "BIST, engine busy (5,124 cycles)", 80 MHz, 20.16, 24.75, 37.75, 82.66, "1.24% (22.3 mV)", "1.61% (29.0 mV)", 0.059%, 0.057%, mode-power-1
    "shift, random data (1,600 cycles)", 20 MHz, 15.34, 54.17, 24.49, 94.00, "2.64% (47.6 mV)", "3.36% (60.5 mV)", 0.031%, 0.029%, mode-power-1
    "workload, whole run, sign-off", 80 MHz, 30.47, 28.49, 37.82, 96.78, "1.43% (25.7 mV)", "1.86% (33.4 mV)", 0.060%, 0.058%, close-11
+   "release 2.1: workload, whole run", 80 MHz, 28.94, 23.73, 37.79, 90.46, "1.21% (21.7 mV)", "1.57% (28.2 mV)", 0.076%, 0.071%, mode-power-2
+   "release 2.1: workload, saturated", 80 MHz, 30.21, 24.43, 37.79, 92.42, "1.24% (22.3 mV)", "1.61% (29.0 mV)", 0.076%, 0.071%, mode-power-2
+   "release 2.1: BIST, engine busy", 80 MHz, 19.03, 20.17, 37.75, 76.94, "1.02% (18.4 mV)", "1.33% (24.0 mV)", 0.073%, 0.070%, mode-power-2
+   "release 2.1: shift, random data", 20 MHz, 15.22, 46.78, 24.49, 86.48, "2.30% (41.4 mV)", "2.91% (52.5 mV)", 0.028%, 0.036%, mode-power-2
 
 The shares are 2% at the top and 1% in the partition. The workload and BIST stay within both. In scan shift at
 20 MHz with random data the top drops 3.36% on VSS and 2.64% on VDD, over its share, and with the partition's
@@ -273,6 +277,13 @@ that shifts patterns with random fill at 20 MHz therefore takes the block past i
 
 BIST draws 82.7 mW. The partitions are idle during BIST and still draw 6.19 mW each, against 7.13 mW in the
 workload, because their clock spines and leaf trees run at 80 MHz whatever the traffic.
+
+Release 2.1's layouts (runs r21-colgroup-4 and r21-top-10, measured the same way by ``make compact-mode-power-r21``,
+run mode-power-2) draw less in every mode, since the clock at both levels draws less. Shift still drops the top
+2.91% on VSS, over its 2% share but within the 3% per rail with the partition's 0.04% (2.95%); at the same
+proportion, with the SRAMs' fixed 0.03% as in release 2.0, it stays within the share up to a shift clock of about
+13.7 MHz. The partitions draw 5.04 mW each in
+BIST, against 5.93 mW in the workload.
 
 How the figures are made
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -171,3 +171,4 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    handoff-r21-1, 4cca45a (clean tree), both, "make handoff-r21 in close-13's checkout: release 2.1's views of both levels at three corners, plain SDCs and the flat clock latency at the partitions' pins", -, -, -, -, -, -, release21
    ci-9, 52c1742, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 12 min 47 s at four threads)", -, -, -, -, -, -, -
    release-r21-1, 4cca45a (close-13's checkout), both, "signoff run --release on eoc_colgroup_r21 (SIGNOFF PASS, 29 checks) and eoc_top_r21 (SIGNOFF FAIL on the open clock power goal alone, 30 checks passing)", "+1.681 colgroup, +1.030 top", 0, "+0.102 colgroup, +0.079 top", 0, 0, "3500 x 103.36, 14080 x 598.40", release21
+   mode-power-2, c012850's layouts (working copy after 2f64c9c), top, "make compact-mode-power-r21: power of the workload, BIST and scan shift at 20 MHz on release 2.1's final netlists, and the static drop at it (workload 90.46 mW; shift puts the top's drop at 2.91% on VSS, over its 2% share)", -, -, -, -, -, -, release21

@@ -483,5 +483,7 @@ What failed or went unchecked
   the item stands in ``signoff/pending``, so the top's sign-off is OPEN and ``--release`` cannot pass on it.
 - The aim that the total fall by at least the clock's saving is missed by 0.093 mW, on one layout.
 - The flat hold at ff and the read capture's clock margin are 7 to 15 ps and 5 ps under release 2.0's (above).
+- Scan shift at 20 MHz with random data still drops the top 2.91% on VSS on release 2.1's layouts, over its 2%
+  share (run mode-power-2, Integration notes for driffield-eoc, Power by mode).
 - Trials r21-top-t6 to t8 ran in scratch folders on the routed databases of r21-top-6 and r21-top-8, with the
   committed scripts of their time or a copy of the closing stage that only wrote more reports.
