@@ -409,10 +409,16 @@ total                                96.781          90.930          -5.851
 
 The clock networks save 5.944 mW, 1.180 at the top and 1.191 in each partition. The total falls by 5.851 mW, so
 the other classes grew by 0.093 mW in all, and the aim that the total fall by at least the clock's saving is
-missed by that much: the top's combinational cells by 0.062 mW (internal power up 0.55 mW and switching down
-0.48 mW, with 21,461 cells against 23,749; the change was not broken down by cell), its registers by 0.025 mW and
-the SRAMs' Liberty power by 0.029 mW, all of it switching at their pins. One layout was judged against this aim,
-not three.
+missed by that much: the top's combinational cells by 0.062 mW, its registers by 0.025 mW and the SRAMs' Liberty
+power by 0.029 mW, all of it switching at their pins. One layout was judged against this aim, not three.
+
+The top's combinational cells moved by more than their sum shows. Taken by the names that the repair steps give
+their cells, in the sign-off folders of close-14 and r21-top-10, release 2.1 has 3,900 fewer setup rebuffers
+(``rebuffer*``, 4,630 against 600 cells, -3.46 mW), since its shorter insertion left the clock stage's setup repair
+little to do, and 1,800 more of the placement's slew buffers kept (``load_slew*``, 3,264 against 5,048 cells,
++2.85 mW). Both start from the same placed database with 4,350 slew buffers; release 2.0's clock stage left
+2,916 of them beside its 4,630 rebuffers, and release 2.1's kept 4,430. The synthesized logic draws 0.55 mW more, mostly in
+switching, and the hold buffers 0.05 mW less.
 
 ============================================  ==================  ==================
 Figure                                        release 2.0         release 2.1
