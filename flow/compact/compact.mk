@@ -11,7 +11,8 @@ COMPACT_PLAN ?=
 # met5 nets passed the flow and failed sign-off (compact-7). The compact top's layout reads a copy of the cells'
 # LEF without that line, made here from the kit's.
 COMPACT_CELL_LEF = $(COMPACT_BUILD)/views/sky130_fd_sc_hd.lef
-COMPACT_ENV = TOP_BUILD=$(COMPACT_BUILD) COMPACT_PLAN=$(COMPACT_PLAN) CELL_LEF=$(COMPACT_CELL_LEF) EXTRACT_RUN="$(EXTRACT_RUN)"
+COMPACT_ENV = TOP_BUILD=$(COMPACT_BUILD) COMPACT_PLAN=$(COMPACT_PLAN) CELL_LEF=$(COMPACT_CELL_LEF) EXTRACT_RUN="$(EXTRACT_RUN)" \
+	RECOVER_RUN="$(PNR_RUN)"
 COMPACT_MODES = func bist shift capture
 COMPACT_CAPTURE_SDC = constraints/capture.sdc
 # The floorplan's key holds the capture constraints, which the closing ECO stage reads
@@ -32,6 +33,8 @@ COMPACT_CTS_SCRIPT = $(if $(filter even,$(COMPACT_SPINE_PLAN)),flow/top/cts.tcl,
 COMPACT_GR_SCRIPT ?= flow/compact/global_route.tcl
 COMPACT_ECO_SCRIPT ?= flow/compact/eco.tcl
 COMPACT_CLOCK_INPUTS ?=
+# Further inputs of the closing stage, such as release 2.1's power recovery session
+COMPACT_ECO_INPUTS ?=
 # Build folder whose placement a release keeps, if any
 COMPACT_PLACE_FROM ?=
 # The centre of the die in the pictures: the four SRAMs, the bays and the central block
@@ -156,7 +159,7 @@ $(COMPACT_BUILD)/route.def: $(COMPACT_BUILD)/route.key $(COMPACT_BUILD)/global_r
 $(COMPACT_BUILD)/eco.key: $(COMPACT_BUILD)/route.key FORCE
 	@$(STAGE_KEY) $@ "$(PNR) $(EXTRACT_RUN) $(DONT_USE_CELLS)" $< $(TOP_TIMED_INPUTS) $(TOP_RC_RULES) \
 		$(COMPACT_SETTINGS) $(COMPACT_CAPTURE_SDC) $(COMPACT_ECO_SCRIPT) flow/compact/spine.tcl flow/clock_spine.tcl \
-		flow/compact/extract.tcl scripts/extract.tcl $(COMPACT_CLOCK_INPUTS)
+		flow/compact/extract.tcl scripts/extract.tcl $(COMPACT_CLOCK_INPUTS) $(COMPACT_ECO_INPUTS)
 
 $(COMPACT_BUILD)/eco.def: $(COMPACT_BUILD)/eco.key $(COMPACT_BUILD)/route.def
 	$(COMPACT_ENV) $(COMPACT_BANDS) CAPTURE_SDC=$(COMPACT_CAPTURE_SDC) $(PNR_RUN) -log $(COMPACT_BUILD)/eco.log $(COMPACT_ECO_SCRIPT) \

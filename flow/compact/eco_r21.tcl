@@ -177,6 +177,62 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Sizes chosen on the flow's constraints
+# This stage times the capture mode, whose 50 ns clock would give the functional paths' slack away, so cell sizes
+# for power or setup are chosen in a session of its own on the flow's constraints (flow/compact/recover_r21.tcl),
+# on the database and parasitics that this stage gives it, and applied here. Returns the number of cells resized.
+proc sizes_on_flow_constraints {step db spef_stage margin} {
+    if {![info exists ::env(RECOVER_RUN)] || $::env(RECOVER_RUN) eq ""} {
+        error "eco: RECOVER_RUN is not set"
+    }
+    set block [ord::get_db_block]
+    set list $::build/eco_${step}_sizes.txt
+    set log $::build/eco_${step}_sizes.log
+    file delete -force $list
+    set settings [list RECOVER_STEP=$step RECOVER_DB=$db RECOVER_SPEF_SLOW=$::build/${spef_stage}_slow.spef \
+        RECOVER_SPEF_FAST=$::build/${spef_stage}_fast.spef RECOVER_MARGIN=$margin RECOVER_LIST=$list]
+    if {[catch {exec env {*}$settings {*}$::env(RECOVER_RUN) flow/compact/recover_r21.tcl > $log 2>@1} message]} {
+        error "eco: the $step sizing session failed, see $log: $message"
+    }
+    set text [read [set channel [open $log]]]
+    close $channel
+    if {![regexp "(?n)^recover: $step: (\\d+) cells to resize" $text -> expected] || ![file exists $list]} {
+        error "eco: the $step sizing session wrote no list, see $log"
+    }
+    set channel [open $list]
+    set resized 0
+    while {[gets $channel line] >= 0} {
+        lassign $line name master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: the $step sizing session names $name, which the database does not hold"
+        }
+        replace_cell $inst $master
+        incr resized
+    }
+    close $channel
+    if {$resized != $expected} {
+        error "eco: the $step sizing session listed $expected cells and $resized were read"
+    }
+    foreach line [regexp -all -inline {(?n)^recover: .*$} $text] {
+        puts "eco: $line"
+    }
+    return $resized
+}
+
+# Power recovery on the extracted wires
+# Release 2.1's shorter insertion left the routed top +1.03 ns of setup slack at ss (r21-top-10), and its logic
+# kept the sizes that the placement's repairs gave it for the longer insertion of release 2.0, so the top's
+# combinational cells drew 0.06 mW more than release 2.0's (run record Clock of release 2.1). Cells on paths with
+# slack take a smaller size here, down to recover_power_margin of setup slack at the slow corner, on the route
+# stage's database and the parasitics just extracted. The legalization and the reroute below take the resized
+# cells with the rest, and the electrical and hold repairs that follow mend any pin that a smaller driver left
+# near a limit.
+if {$recover_power_margin ne ""} {
+    sizes_on_flow_constraints power $build/route.odb eco_before $recover_power_margin
+    report_stage eco_recovered
+}
+
 # Column-bus balance on the extracted wires
 # The column bus is timed from the mean arrival at the top's registers, and its hold at ff is met when the top's
 # registers arrive no earlier than each partition's late clk pin arrival plus the largest hold check of the view's
@@ -305,14 +361,18 @@ hold_test_mode 0
 
 # Legalize only new and resized cells
 # The padding of the earlier stages lives only in their sessions. It is set again so that no new cell takes the
-# free sites beside conb_1 and and2_0.
+# free sites beside conb_1 and and2_0. Those two stay free to move as well: the electrical repair can push a
+# neighbour aside to make room for its buffer, and in r21-top-11's first closing stage it moved a conb_1 one site
+# onto the next cell, against its padding, where a locked conb_1 failed the placement check.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [[$inst getMaster] getName] ni $padded_masters} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -537,6 +597,27 @@ if {$violations > 0} {
 # The second round's new wires can land met5 on a small gate again (net10965 in the first layout of release 2.1),
 # so the landing buffers are placed once more
 land_long_met5 $reports/eco_antenna_landing2.txt "second round"
+
+# Setup on the flow's constraints
+# The electrical repairs of this stage are timed in the capture mode and blind to the functional clock. After the
+# power recovery they buffered the long reset path to partition 3 with small cells, and r21-top-11's first
+# complete closing stage ended at -0.174 ns of setup at ss on it, against +0.532 ns when the sizes were chosen.
+# Once the repairs stand, the database and its extracted wires go to the sizing session once more, which sizes
+# up the cells of each path under setup_repair_margin, and the resized cells' nets are routed again. The sizing
+# rounds below then judge the slews of the new wires.
+if {$recover_power_margin ne ""} {
+    extract_corners eco_setup
+    write_db $build/eco_setup.odb
+    set before [net_signatures]
+    set masters [cell_masters]
+    global_route -start_incremental
+    if {[sizes_on_flow_constraints setup $build/eco_setup.odb eco_setup $setup_repair_margin] > 0} {
+        reroute_changed $before $masters "setup sizing"
+    } else {
+        global_route -end_incremental
+    }
+    file delete $build/eco_setup.odb
+}
 
 # Last violations
 # A third full round left two shorts that the router could not open, so what remains is mended by sizing alone: the

@@ -46,3 +46,10 @@ set pad_cells {
     {sky130_fd_sc_hd__clkdlybuf4s15_1 0.39}
     {sky130_fd_sc_hd__clkbuf_2 0.22}
 }
+
+# Power recovery and setup sizing in the closing stage
+# Setup slack at ss that every path keeps when cells are sized down on the extracted wires, and the slack up to
+# which the paths are sized up again once the closing stage's repairs stand. Release 2.0's top signed off at
+# +0.356 ns at ss, which release 2.1 must not fall under.
+set recover_power_margin 0.5
+set setup_repair_margin 0.45
