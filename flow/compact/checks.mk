@@ -131,6 +131,27 @@ compact-clock-insertion-fault: compact-clock-segments-ss_100C_1v60
 	! python3 scripts/clock_insertion_check.py $(COMPACT_CHECKS)/faults/clock_segments_late.txt $(COMPACT_INSERTION_AIM)
 	@echo "compact-clock-insertion-fault: the deliberate fault was found"
 
+# Total power against a baseline release: the total at the workload falls by at least what the clock networks
+# save, from the sign-off reports of both levels, so it runs after sign-off. The same check runs once on a copy of
+# the top's report whose total is raised, which it must fail.
+COMPACT_POWER_BASELINE ?=
+COMPACT_PARTITIONS = 4
+compact_power_aim = python3 scripts/power_aim_check.py --top $(1) \
+	--partition $(SIGNOFF_REPORTS)/$(COMPACT_COLGROUP_SIGNOFF)/report.json --partitions $(COMPACT_PARTITIONS) \
+	--baseline $(COMPACT_POWER_BASELINE)
+
+.PHONY: compact-power-aim compact-power-aim-fault
+compact-power-aim:
+	$(call compact_power_aim,$(SIGNOFF_REPORTS)/$(COMPACT_TOP_SIGNOFF)/report.json)
+
+compact-power-aim-fault:
+	mkdir -p $(COMPACT_CHECKS)/faults
+	sed -E -f tests/cases/power_aim_fault.sed $(SIGNOFF_REPORTS)/$(COMPACT_TOP_SIGNOFF)/report.json \
+		> $(COMPACT_CHECKS)/faults/power_report.json
+	! cmp -s $(SIGNOFF_REPORTS)/$(COMPACT_TOP_SIGNOFF)/report.json $(COMPACT_CHECKS)/faults/power_report.json
+	! $(call compact_power_aim,$(COMPACT_CHECKS)/faults/power_report.json)
+	@echo "compact-power-aim-fault: the deliberate fault was found"
+
 # Outline, partitions, SRAMs, blockages, pins and layers of the routed top
 compact-floorplan-check: $(COMPACT_BUILD)/final.def
 	python3 scripts/check_floorplan.py compact $< flow/top/settings.tcl --lef $(COMPACT_FLOORPLAN_LEFS)
