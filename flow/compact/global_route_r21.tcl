@@ -106,14 +106,30 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The cells on those nets are held out as well: with the nets alone, the repair sized the input buffers of two
+# column inputs of partition 3 into dlygate4sd1_1 delay cells, which stood in the final layouts of r21-top-10 and
+# r21-top-11 against the column bus's target of no delay cells (row H of the design review).
 set column_nets [lsort -unique $column_nets]
+set column_cells {}
 foreach net $column_nets {
     $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $colgroup_master && ![$inst isDoNotTouch] && $inst ni $column_cells} {
+            lappend column_cells $inst
+        }
+    }
 }
-puts "hold repair: [llength $column_nets] column-bus nets held out"
+foreach inst $column_cells {
+    $inst setDoNotTouch 1
+}
+puts "hold repair: [llength $column_nets] column-bus nets and their [llength $column_cells] cells held out"
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 foreach net $column_nets {
     $net setDoNotTouch 0
+}
+foreach inst $column_cells {
+    $inst setDoNotTouch 0
 }
 # A hold buffer on a long wire broke the slew limit, so the electrical repair runs once more after them.
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
