@@ -809,6 +809,25 @@ for {set sizing_round 1} {$sizing_round <= $sizing_rounds} {incr sizing_round} {
 }
 set_max_transition $max_slew_limit [current_design]
 
+# Antennas after the sizing rounds
+# A sizing round reroutes the nets of the cells that it changes, and in r21-top-12 the rerouted net of a tree
+# buffer that it sized up reached a side-area ratio of 405 against 400 at a clkbuf_4's input, which the finish
+# stage's check stops on. The diode repair of the first round runs again here, up to three rounds, and the nets
+# that it changes are routed again; markers of the route are mended as after every route of this stage.
+for {set round 0} {$round < 3} {incr round} {
+    set violations [check_antennas]
+    puts "eco: antenna round $round after the sizing rounds, $violations nets over their ratio"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas $diode_master -iterations 3 -ratio_margin $antenna_margin
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -bridge_antennas -verbose 1
+    if {[route_marked $reports/eco_drc.rpt "antenna round $round after the sizing rounds"] > 0} {
+        error "shorts left after the antenna round $round after the sizing rounds, see $reports/eco_drc.rpt"
+    }
+}
+
 # Decap and fill
 # Each and2_0 gets a plain fill cell in the free site on either side first, since a decap cell against its npc
 # notch broke npc.2.

@@ -50,6 +50,8 @@ set pad_cells {
 # Power recovery and setup sizing in the closing stage
 # Setup slack at ss that every path keeps when cells are sized down on the extracted wires, and the slack up to
 # which the paths are sized up again once the closing stage's repairs stand. Release 2.0's top signed off at
-# +0.356 ns at ss, which release 2.1 must not fall under.
+# +0.356 ns at ss, which release 2.1 must not fall under. The closing stage's last sizing rounds and antenna
+# round took 0.11 ns of the setup sizing's margin in r21-top-12 (+0.461 to +0.349 ns at 0.45 ns), so the setup
+# sizing aims at 0.55 ns.
 set recover_power_margin 0.5
-set setup_repair_margin 0.45
+set setup_repair_margin 0.55
