@@ -17,7 +17,7 @@ R21_VARS = COLGROUP_BUILD=$(R21_COLGROUP_BUILD) \
 	COMPACT_CLOCK_INPUTS="flow/compact/settings_r21.tcl flow/clock_leaves.tcl" \
 	COMPACT_ECO_INPUTS=flow/compact/recover_r21.tcl \
 	COMPACT_COLGROUP_SIGNOFF=eoc_colgroup_r21 COMPACT_TOP_SIGNOFF=eoc_top_r21 \
-	COMPACT_AIM_CHECKS="compact-clock-insertion compact-clock-insertion-fault compact-power-aim compact-power-aim-fault" \
+	COMPACT_AIM_CHECKS="compact-clock-insertion compact-clock-insertion-fault compact-power-aim compact-power-aim-fault compact-column-bus compact-column-bus-fault" \
 	COMPACT_POWER_BASELINE="close-11 96.781 8.389 4.054"
 
 .PHONY: colgroup-r21 signoff-colgroup-r21

@@ -152,6 +152,21 @@ compact-power-aim-fault:
 	! $(call compact_power_aim,$(COMPACT_CHECKS)/faults/power_report.json)
 	@echo "compact-power-aim-fault: the deliberate fault was found"
 
+# No delay cell on the column bus's inputs (row H of the design review), read from the final DEF, and the same
+# check once on a copy whose input buffer of col_data[0] is made a delay cell, which it must fail
+COMPACT_COLUMN_NETS = 9728
+
+.PHONY: compact-column-bus compact-column-bus-fault
+compact-column-bus: $(COMPACT_BUILD)/final.def
+	python3 scripts/column_bus_check.py $< --expect-nets $(COMPACT_COLUMN_NETS)
+
+compact-column-bus-fault: $(COMPACT_BUILD)/final.def
+	mkdir -p $(COMPACT_CHECKS)/faults
+	sed -E -f tests/cases/column_bus_fault.sed $< > $(COMPACT_CHECKS)/faults/column_bus.def
+	! cmp -s $< $(COMPACT_CHECKS)/faults/column_bus.def
+	! python3 scripts/column_bus_check.py $(COMPACT_CHECKS)/faults/column_bus.def --expect-nets $(COMPACT_COLUMN_NETS)
+	@echo "compact-column-bus-fault: the deliberate fault was found"
+
 # Outline, partitions, SRAMs, blockages, pins and layers of the routed top
 compact-floorplan-check: $(COMPACT_BUILD)/final.def
 	python3 scripts/check_floorplan.py compact $< flow/top/settings.tcl --lef $(COMPACT_FLOORPLAN_LEFS)
