@@ -82,16 +82,16 @@ eoc_top_r21,bench_bist_cycles,5248
 eoc_top_r21,bench_latency_cycles,14
 eoc_top_r21,bench_payload_bits_per_cycle,63.92
 eoc_top_r21,bench_payload_bits_three_groups,63.91
-eoc_top_r21,cell_area_um2,257182
+eoc_top_r21,cell_area_um2,256839
 eoc_top_r21,core_area_um2,8.37548e+06
 eoc_top_r21,die_area_um2,8.42547e+06
 eoc_top_r21,excepted_endpoints,784
 eoc_top_r21,exceptions,14
-eoc_top_r21,hold_slack_ns,0.082949
+eoc_top_r21,hold_slack_ns,0.081037
 eoc_top_r21,max_delays_ns,12.5
 eoc_top_r21,period_ns,12.5
-eoc_top_r21,power_mw,90.2819
-eoc_top_r21,setup_slack_ns,0.385631
+eoc_top_r21,power_mw,90.2857
+eoc_top_r21,setup_slack_ns,0.455243
 eoc_top_r21,synth_cells,12872
 eoc_top_r21,timed_endpoints,51651
-eoc_top_r21,wire_length_um,2.15834e+06
+eoc_top_r21,wire_length_um,2.15851e+06
