@@ -397,15 +397,16 @@ The clock power aims are goals of release 2.1's sign-off configurations (``clock
 spread come from the project's flat timing script. Every locked limit, the column bus's hold at ff without delay
 cells, scan, BIST, the drop and the outlines stay as in release 2.0.
 
-The release layouts (runs r21-colgroup-4 and r21-top-10, rebuilt from a clean checkout in close-13) meet four
-aims and miss two. The partition's clock network draws 2.863 mW, under 3.04 mW. The latest register is clocked
-5.79 ns after ``clk`` at ss, under 6.0 ns, and the spread is 1.069 ns, under 1.50 ns. Setup at ss and hold at ff
-at each level, the SRAM write side and read capture are all better than release 2.0's. The top's own clock
-network draws 7.209 mW against 6.29 mW, and three attempts have missed it (The top, below). The total falls from
-96.78 to 90.93 mW, by 5.851 mW where the clocks save 5.944 mW, so the other classes grew by 0.093 mW. The flat
-hold at ff on partition 0's ``col_ready`` outputs (+0.038 ns) and the read capture's clock margin against ``clk1``
-on SRAM 3 (0.062 ns at ff) lost 15 ps and 5 ps against release 2.0's worst; the run record Clock of release 2.1
-names both paths.
+The release layouts (runs r21-colgroup-4 and r21-top-13) meet five aims and miss one. The partition's clock
+network draws 2.863 mW, under 3.04 mW. The latest register is clocked 5.80 ns after ``clk`` at ss, under 6.0 ns,
+and the spread is 1.063 ns, under 1.50 ns. The total falls from 96.78 to 90.29 mW, by 6.495 mW where the clocks
+save 5.929 mW, so the other classes fell by 0.567 mW; before the top's power recovery (r21-top-10) they had grown
+by 0.093 mW. Setup at ss and hold at ff at each level and the SRAM write side are no worse than release 2.0's.
+The top's own clock network draws 7.223 mW against 6.29 mW, and three attempts have missed it (The top, below).
+Three margins are under release 2.0's worst, each check passing: the SRAM read capture on SRAM 1 (1.794 against
+1.990 ns), the flat hold at ff on partition 0's ``col_ready`` outputs (+0.050 against +0.053 ns) and the read
+capture's clock margin against ``clk1`` on SRAM 3 (0.064 against 0.067 ns at ff); the run record Clock of
+release 2.1 names the paths.
 
 Cells for the clock
 ~~~~~~~~~~~~~~~~~~~
@@ -494,6 +495,17 @@ Its global-route stage accepts the first route with its overflow and, once its r
 again and repairs once more on those routes. Routed only incrementally, the repairs' buffers had been led round the
 overflow, and the lower band's nets came out long enough that the closing stage's repair of them did not route
 (r21-top-6 against r21-top-8).
+
+The shorter insertion left the routed top's logic with the sizes that the placement's repairs had chosen for
+release 2.0's longer insertion, and +1.03 ns of setup slack at ss (r21-top-10), while its combinational cells drew
+0.06 mW more than release 2.0's. The closing stage therefore sizes cells down on paths with slack, to 0.5 ns of
+setup slack at ss on the extracted wires, and sizes the paths up again to 0.45 ns once its electrical repairs
+stand, since those are timed in the capture mode and blind to the functional clock. Both sizings are chosen in a
+session of their own on the flow's constraints. In r21-top-13 the first resized 3,325 cells and the second 26, the
+top's combinational power fell from 11.31 to 10.67 mW and its cell area from 269,884 to 256,839 um2, and setup
+ended at +0.455 ns at ss against release 2.0's +0.356 ns. The power recovery times the flow's constraints only, so
+it also took the worst SRAM read capture from 2.08 to 1.79 ns (SRAM 1), above the project's 1.25 ns and under
+release 2.0's 1.99 ns.
 
 The column bus is balanced once more after routing, on extracted parasitics, in the closing stage: the top's taps get
 padding until their registers meet the column inputs' hold need at ff, and the global route's stage pads only to the

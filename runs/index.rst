@@ -172,3 +172,7 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    ci-9, 52c1742, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 12 min 47 s at four threads)", -, -, -, -, -, -, -
    release-r21-1, 4cca45a (close-13's checkout), both, "signoff run --release on eoc_colgroup_r21 (SIGNOFF PASS, 29 checks) and eoc_top_r21 (SIGNOFF FAIL on the open clock power goal alone, 30 checks passing)", "+1.681 colgroup, +1.030 top", 0, "+0.102 colgroup, +0.079 top", 0, 0, "3500 x 103.36, 14080 x 598.40", release21
    mode-power-2, c012850's layouts (working copy after 2f64c9c), top, "make compact-mode-power-r21: power of the workload, BIST and scan shift at 20 MHz on release 2.1's final netlists, and the static drop at it (workload 90.46 mW; shift puts the top's drop at 2.91% on VSS, over its 2% share)", -, -, -, -, -, -, release21
+   r21-top-11, ccb7b89 (record at c7795e0), top, "the closing stage sizes cells down for power on paths with slack and up again for setup, both chosen on the flow's constraints in a session of their own; whole sign-off with --record (SIGNOFF OPEN, 29 checks pass, clock power goal open at 7.235 mW, total 90.28 mW); own checks 18 of 18; two delay cells on the column bus's inputs, found later", +0.386, 0, +0.083, 0, 0, 14080 x 598.40, release21
+   close-15, c7795e0, both, "make signoff-r21 of r21-top-11's commit from an empty build folder beside the lock (stopped in the top's closing stage when the column bus's delay cells were found; the partition had given SIGNOFF PASS)", -, -, -, -, -, -, release21
+   r21-top-12, 1dd81ba (working copy), top, "the global route holds the column-bus inputs' cells out of its hold repair too (no delay cell on the column bus); the finish stage stopped on a tree net's antenna ratio of 405 against 400; with antenna rounds after the sizing rounds, setup +0.349 ns at the finish stage (no sign-off)", +0.349 (finish stage), 0, +0.067 (finish stage), 0, -, 14080 x 598.40, release21
+   r21-top-13, 8daef7b (record at c1e6809), top, "the setup sizing aims at 0.55 ns; whole sign-off with --record (SIGNOFF OPEN, 29 checks pass, clock power goal open at 7.223 mW, total 90.29 mW); own checks 20 of 20 (latest register 5.798 ns, total-power aim, column bus without delay cells)", +0.455, 0, +0.081, 0, 0, 14080 x 598.40, release21

@@ -382,73 +382,168 @@ handoff-r21`` wrote release 2.1's views (run handoff-r21-1).
          fail clock_power_mw: 7.2093 (at most 6.29) [open: ...]
    SIGNOFF FAIL eoc_top_r21 (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
 
+r21-top-11 to r21-top-13: power recovery in the closing stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Against release 2.0 the top's combinational cells of r21-top-10 drew 0.062 mW more, and the aim that the total
+fall by at least the clock's saving was missed by 0.093 mW (below). Its setup slack was +1.030 ns at ss, where
+release 2.0 signed off at +0.356 ns, and its logic kept the sizes that the placement's repairs had chosen for
+release 2.0's longer insertion. Sizing cells down on paths with slack is a change on the routed database that
+the layout's aims allow, so the closing stage of run r21-top-11 does it, on the same route stage as r21-top-10.
+
+The closing stage times the capture mode, whose clock has a 50 ns period, which would give the functional paths'
+slack away. The sizes are therefore chosen in a session of their own (``flow/compact/recover_r21.tcl``) on the
+flow's constraints at 12.5 ns and the closing stage's extracted parasitics, and the closing stage applies the list.
+On the route stage's database the session took setup at ss from +1.155 to +0.532 ns with a margin of 0.5 ns:
+3,327 cells changed size, 2,842 of them to a narrower cell, and no buffer went in or out. Four runs of the stage
+came before the one that was kept:
+
+- In the first, the sizing turned 14 hold cells into clkbuf_1, and the removal check of the register port's reset
+  synchronizer from ``reg_rst_n`` missed by 1.45 ns in capture mode at ss until the stage's own hold repair mended
+  it. Hold and delay cells (543) now keep their size, and the session gives no cell and2_0 or conb_1.
+- The first and the second failed the placement check: the electrical repair had pushed a conb_1 one site onto
+  its neighbour, against its padding, and the legalization kept it there, locked. The third put every cell that
+  had kept its master back where it stood before the repairs, and 28 cells then failed the check for standing off
+  their rows; that change was dropped. The legalization now leaves conb_1 and and2_0 free to move too.
+- The fourth completed and ended at -0.174 ns of setup at ss, on the reset path from the top's synchronizer to
+  partition 3: the electrical repair, which is blind to the functional clock, had buffered it with small cells
+  where the recovery had left 0.53 ns. Once the repairs stand, the stage now sends the database and its extracted
+  wires to the same session for a setup sizing up to +0.45 ns. In r21-top-11 it sized up 23 cells (-0.160 to
+  +0.470 ns), and the stage's last sizing rounds left +0.384 ns.
+
+The whole sign-off of r21-top-11 with ``--record`` gave SIGNOFF OPEN with the same 29 checks passing and the clock
+power goal open at 7.235 mW, 0.026 mW over r21-top-10's. Every own check of the top passed, 18 of 18, among
+them the new check of the total-power aim (``compact-power-aim``) and its deliberate fault:
+
+.. code-block:: text
+
+   PASS  slack        96 of 96 items passed
+   OPEN  goals        11 of 12 items passed
+         fail clock_power_mw: 7.2351 (at most 6.29) [open: ...]
+   SIGNOFF OPEN eoc_top_r21 (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+   figures: ... cell_area_um2=2.5718e+05 ... power_mw=90.282 ... setup_slack_ns=0.38563 hold_slack_ns=0.082949
+
+   FIGURE power_other_classes_mw 71.594 (baseline 72.176, close-11)
+   PASS power aim: the total falls by 6.499 mW, the clocks save 5.917 mW, and the other classes fell by 0.582 mW
+   PASS clock insertion: latest register u_sram_1.capture_word0[31]$_DFF_P_/CLK at 5.935 ns late, aim 6.000 ns
+
+The same check on r21-top-10's reports had failed: the other classes were 72.268 mW against 72.176 mW. The top's
+combinational power fell from 11.305 to 10.654 mW and its cell area from 269,884 to 257,182 um2. The latest
+register moved from 5.792 to 5.935 ns, 65 ps inside the aim, and the clock slew at tt from 104.4 to 114.2 ps,
+within the bar of 150 ps; the cause of either was not traced.
+
+The column bus's inputs were then read for delay cells (row H of the design review), by a check that this
+release adds (``compact-column-bus``, with a deliberate fault on ``col_data[0]``). It failed on r21-top-10's
+final DEF, as close-13 rebuilt it, and on r21-top-11's: the global route's hold repair had sized the input
+buffers of ``col_data[3828]`` and ``col_data[4083]`` into partition 3 (``input3142``, ``input3426``) from buf_1
+into dlygate4sd1_1 delay cells. That stage held the column-bus nets out of the repair, but not their cells. The
+integration notes had stated for r21-top-10 that none of these nets carried a hold buffer or delay cell, which
+was wrong. On release 2.0's layout the check passes, with 129 hold buffers (clkbuf_1 and buf_2) and no delay cell.
+
+Run r21-top-12 holds the cells out of the global route's hold repair as well, and the check passes on it with
+no hold buffer and no delay cell. Its closing stage's last sizing round rerouted the net of a tree buffer that
+it had sized up to a side-area ratio of 405 against 400 at a clkbuf_4's input, which stopped the finish stage,
+so the closing stage now repairs antennas once more after its sizing rounds (one diode, one round). Those last
+rounds took setup from +0.461 ns after the setup sizing to +0.349 ns at ss, under release 2.0's +0.356 ns, so run
+r21-top-13 aims the setup sizing at 0.55 ns.
+
+The whole sign-off of r21-top-13 with ``--record`` gave SIGNOFF OPEN with the same 29 checks passing and the
+clock power goal open at 7.223 mW, and every own check of the top passed, 20 of 20, the column-bus check and its
+fault among them:
+
+.. code-block:: text
+
+   OPEN  goals        11 of 12 items passed
+         fail clock_power_mw: 7.223 (at most 6.29) [open: ...]
+   SIGNOFF OPEN eoc_top_r21 (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+   figures: ... cell_area_um2=2.5684e+05 ... power_mw=90.286 ... setup_slack_ns=0.45524 hold_slack_ns=0.081037
+
+   PASS power aim: the total falls by 6.495 mW, the clocks save 5.929 mW, and the other classes fell by 0.567 mW
+   PASS clock insertion: latest register u_colgroup_3/u_column[12].u_fifo.u_entry[0].data[16]$_DFF_P_/CLK at 5.798 ns late, aim 6.000 ns
+   PASS column bus: no delay cell on the 9728 column-bus nets, 0 hold buffers
+
+In r21-top-13 the setup sizing resized 26 cells (-0.183 to +0.551 ns) and the stage ended at +0.456 ns. Its
+release layout is the top of release 2.1 below.
+
 Release 2.1 against release 2.0
 -------------------------------
 
 Release 2.0's figures are those of run close-14, a fresh checkout of 2f49bc3 whose ``make signoff`` rebuilt
-release 2.0 with the same final DEF as close-11. Release 2.1's are those of r21-colgroup-4 and r21-top-10, which
-the clean-checkout run close-13 repeated (see the run index). Power is sign-off's at the workload, by class, as
+release 2.0 with the same final DEF as close-11. Release 2.1's are those of r21-colgroup-4 and r21-top-13, and
+the column r21-top-10 gives the top before the power recovery. Power is sign-off's at the workload, by class, as
 ``scripts/power_breakdown.py`` adds it up from each level's sign-off folder (every sum within 0.5% of
 report.json).
 
-===================================  ==============  ==============  ==========
-Power at the workload (mW)           release 2.0     release 2.1     change
-===================================  ==============  ==============  ==========
-partition: clock network             4.054           2.863           -1.191
-partition: sequential                2.516           2.515           -0.001
-partition: combinational             0.552           0.547           -0.005
-partition: total, each of four       7.122           5.926           -1.197
-top: clock network                   8.389           7.209           -1.180
-top: sequential                      10.841          10.866          +0.025
-top: combinational                   11.243          11.305          +0.062
-top: SRAMs, Liberty                  17.817          17.846          +0.029
-top: SRAMs, added 5 mW each          20.000          20.000          0
-top: four partitions                 28.489          23.703          -4.786
-total                                96.781          90.930          -5.851
-===================================  ==============  ==============  ==========
+===================================  ==============  ==============  ==============  ==========
+Power at the workload (mW)           release 2.0     r21-top-10      release 2.1     change
+===================================  ==============  ==============  ==============  ==========
+partition: clock network             4.054           2.863           2.863           -1.191
+partition: sequential                2.516           2.515           2.515           -0.001
+partition: combinational             0.552           0.547           0.547           -0.005
+partition: total, each of four       7.122           5.926           5.926           -1.197
+top: clock network                   8.389           7.209           7.223           -1.166
+top: sequential                      10.841          10.866          10.843          +0.002
+top: combinational                   11.243          11.305          10.670          -0.573
+top: SRAMs, Liberty                  17.817          17.846          17.847          +0.030
+top: SRAMs, added 5 mW each          20.000          20.000          20.000          0
+top: four partitions                 28.489          23.703          23.703          -4.786
+total                                96.781          90.930          90.286          -6.495
+===================================  ==============  ==============  ==============  ==========
 
-The clock networks save 5.944 mW, 1.180 at the top and 1.191 in each partition. The total falls by 5.851 mW, so
-the other classes grew by 0.093 mW in all, and the aim that the total fall by at least the clock's saving is
-missed by that much: the top's combinational cells by 0.062 mW, its registers by 0.025 mW and the SRAMs' Liberty
-power by 0.029 mW, all of it switching at their pins. One layout was judged against this aim, not three.
+In release 2.1 the clock networks save 5.929 mW, 1.166 at the top and 1.191 in each partition, and the total
+falls by 6.495 mW, so the other classes together fell by 0.567 mW and the aim that the total fall by at least the
+clock's saving is met (``compact-power-aim``). The top's registers draw 0.002 mW more and the SRAMs' Liberty power
+0.030 mW more, both switching at their pins, while its combinational cells draw 0.573 mW less.
 
-The top's combinational cells moved by more than their sum shows. Taken by the names that the repair steps give
-their cells, in the sign-off folders of close-14 and r21-top-10, release 2.1 has 3,900 fewer setup rebuffers
-(``rebuffer*``, 4,630 against 600 cells, -3.46 mW), since its shorter insertion left the clock stage's setup repair
-little to do, and 1,800 more of the placement's slew buffers kept (``load_slew*``, 3,264 against 5,048 cells,
-+2.85 mW). Both start from the same placed database with 4,350 slew buffers; release 2.0's clock stage left
-2,916 of them beside its 4,630 rebuffers, and release 2.1's kept 4,430. The synthesized logic draws 0.55 mW more, mostly in
-switching, and the hold buffers 0.05 mW less.
+Before the power recovery (r21-top-10) the clocks saved 5.944 mW and the total fell by 5.851 mW, so the other
+classes had grown by 0.093 mW, and the aim was missed. Taken by the names that the repair steps give their cells,
+in the sign-off folders of close-14 and r21-top-10, release 2.1 had 3,900 fewer setup rebuffers (``rebuffer*``,
+4,630 against 600 cells, -3.46 mW), since its shorter insertion left the clock stage's setup repair little to do,
+and 1,800 more of the placement's slew buffers kept (``load_slew*``, 3,264 against 5,048 cells, +2.85 mW). Both
+start from the same placed database with 4,350 slew buffers; release 2.0's clock stage left 2,916 of them beside
+its 4,630 rebuffers, and release 2.1's kept 4,430. The synthesized logic drew 0.55 mW more, mostly in switching,
+and the hold buffers 0.05 mW less. The power recovery resized cells of all these kinds and was not broken down by
+kind.
 
-============================================  ==================  ==================
-Figure                                        release 2.0         release 2.1
-============================================  ==================  ==================
-top: mean clock arrival at ss (sign-off)      7.198 ns            5.291 ns
-top: spread of arrivals with derates          1.503 ns            1.069 ns
-top: clock slew at tt                         124.3 ps            104.4 ps
-latest register after ``clk``, ss, flat       7.72 ns             5.79 ns
-partition: mean clock arrival at ss           3.042 ns            2.863 ns
-top: setup at ss / hold at ff (sign-off)      +0.356 / +0.053 ns  +1.030 / +0.079 ns
-partition: setup at ss / hold at ff           +1.486 / +0.096 ns  +1.681 / +0.102 ns
-flat: setup at ss (func)                      +0.356 ns           +1.029 ns
-flat: hold at ff (func; shift and capture)    +0.053; +0.053 ns   +0.046; +0.038 ns
-SRAM write side, worst (flat, ss)             2.062 ns            3.341 ns
-SRAM read capture, worst (flat, ss)           1.990 ns            2.082 ns
-read capture clock before ``clk1``, worst     0.067 ns at ff      0.062 ns at ff
-top: IR drop, worse rail (sign-off)           1.86%               1.57%
-top: cell area                                267,410 um2         269,884 um2
-============================================  ==================  ==================
+============================================  ==================  ==================  ==================
+Figure                                        release 2.0         r21-top-10          release 2.1
+============================================  ==================  ==================  ==================
+top: mean clock arrival at ss (sign-off)      7.198 ns            5.291 ns            5.284 ns
+top: spread of arrivals with derates          1.503 ns            1.069 ns            1.063 ns
+top: clock slew at tt                         124.3 ps            104.4 ps            112.7 ps
+latest register after ``clk``, ss, flat       7.72 ns             5.79 ns             5.80 ns
+partition: mean clock arrival at ss           3.042 ns            2.863 ns            2.863 ns
+top: setup at ss / hold at ff (sign-off)      +0.356 / +0.053 ns  +1.030 / +0.079 ns  +0.455 / +0.081 ns
+partition: setup at ss / hold at ff           +1.486 / +0.096 ns  +1.681 / +0.102 ns  +1.681 / +0.102 ns
+flat: setup at ss (func)                      +0.356 ns           +1.029 ns           +0.510 ns
+flat: hold at ff (func; shift and capture)    +0.053; +0.053 ns   +0.046; +0.038 ns   +0.050; +0.069 ns
+SRAM write side, worst (flat, ss)             2.062 ns            3.341 ns            3.407 ns
+SRAM read capture, worst (flat, ss)           1.990 ns            2.082 ns            1.794 ns
+read capture clock before ``clk1``, worst     0.067 ns at ff      0.062 ns at ff      0.064 ns at ff
+top: IR drop, worse rail (sign-off)           1.86%               1.57%               1.56%
+top: cell area                                267,410 um2         269,884 um2         256,839 um2
+column-bus inputs: delay cells; hold buffers  0; 129              2; 0                0; 0
+============================================  ==================  ==================  ==================
 
-Two margins are smaller than release 2.0's. The flat hold at ff now ends on the ``col_ready`` outputs of
-partition 0's receivers (+0.046 ns in func and bist, +0.038 ns in shift and capture, against release 2.0's worst
-+0.053 ns elsewhere and +0.083 ns on ``col_ready``). Their 0 ns minimum output delay counts from the top's
-reference register. On ``col_ready[16]`` of release 2.1 the receiver is clocked 0.31 ns before that register at
-ff (1.75 against 2.06 ns) and the path from its clock pin to the port takes 0.39 ns, while on release 2.0's
-``col_ready[14]`` the gap was 0.34 ns and the path 0.50 ns (slack +0.13 ns). Which part of the shorter output
-path comes from the partition's new clock tree and which from the top's routing was not broken down. The read
-capture's clock margin against ``clk1`` is 0.062 ns at ff on SRAM 3 against release 2.0's worst of 0.067 ns on
-SRAM 0. ``clk1``'s padding is fitted at the clock stage on the placement estimate, and the routed margins moved
-by up to 35 ps either way (SRAM 0 gained 31 ps). Both checks pass.
+The power recovery gave back most of the setup slack that the shorter insertion had won, down to +0.455 ns at
+ss in sign-off against release 2.0's +0.356 ns. Three margins are smaller than release 2.0's, all three checks
+passing:
+
+- The SRAM read capture: SRAM 1's path from ``dout1[0]`` to ``capture_word0[0]`` has 1.794 ns at ss against
+  release 2.0's worst of 1.990 ns (the check asks for 1.25 ns). Two buffers of its data path were resized by the
+  power recovery (``max_cap596`` to buf_6, ``max_cap5243`` to buf_12), whose session timed the flow's constraints
+  to 0.5 ns and not the project's 1.25 ns for these paths. How much of the loss comes from them and how much from
+  the clock to ``clk1`` was not broken down. In r21-top-11 the worst read capture was 2.331 ns.
+- The flat hold at ff ends on the ``col_ready`` outputs of partition 0's receivers (+0.050 ns in func and bist,
+  +0.069 ns in shift and capture, against release 2.0's worst +0.053 ns elsewhere and +0.083 ns on
+  ``col_ready``). Their 0 ns minimum output delay counts from the top's reference register. On ``col_ready[16]``
+  of r21-top-10 the receiver was clocked 0.31 ns before that register at ff (1.75 against 2.06 ns) and the path
+  from its clock pin to the port took 0.39 ns, while on release 2.0's ``col_ready[14]`` the gap was 0.34 ns and
+  the path 0.50 ns (slack +0.13 ns); r21-top-13's path was not broken down the same way, nor which part of the
+  shorter output path comes from the partition's new clock tree and which from the top's routing.
+- The read capture's clock margin against ``clk1`` is 0.064 ns at ff on SRAM 3 against release 2.0's worst of
+  0.067 ns on SRAM 0. ``clk1``'s padding is fitted at the clock stage on the placement estimate, and the routed
+  margins moved by up to 35 ps either way (SRAM 0 gained 31 ps in r21-top-10).
 
 The floor of the top's clock power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,11 +579,19 @@ What failed or went unchecked
 - Runs r21-colgroup-2 and r21-colgroup-3 had partial sign-offs (power, clocks, electrical, slack).
 - Run r21-top-1 stands on the first partition's views, not on r21-colgroup-4's, and had a partial sign-off.
 - Run r21-top-2 stopped at its first global route and gave no layout.
-- Runs r21-top-3 to r21-top-7 stopped. The release layout of the top is r21-top-10.
-- The top's clock power aim is not met after three attempts (7.209 mW in the release layout against 6.29 mW), and
+- Runs r21-top-3 to r21-top-7 stopped. The release layout of the top is r21-top-13.
+- The top's clock power aim is not met after three attempts (7.223 mW in the release layout against 6.29 mW), and
   the item stands in ``signoff/pending``, so the top's sign-off is OPEN and ``--release`` cannot pass on it.
-- The aim that the total fall by at least the clock's saving is missed by 0.093 mW, on one layout.
-- The flat hold at ff and the read capture's clock margin are 7 to 15 ps and 5 ps under release 2.0's (above).
+- The aim that the total fall by at least the clock's saving was missed by 0.093 mW on r21-top-10 and is met on
+  r21-top-13, after a power recovery in the closing stage that took four runs of the stage to work (above).
+- The layouts r21-top-10 and r21-top-11 carried two delay cells on the column bus's inputs, which the integration
+  notes had denied for r21-top-10; r21-top-13 carries none.
+- The SRAM read capture, the flat hold at ff and the read capture's clock margin are 196 ps, 3 ps and 3 ps under
+  release 2.0's (above).
+- In r21-top-11 the latest register came 0.143 ns later than in r21-top-10 (5.935 against 5.792 ns); in r21-top-13
+  it is 5.798 ns. The top's clock slew at tt rose from 104.4 to 112.7 ps. Neither change was traced to its cause.
+- Run close-15, a clean-checkout run of r21-top-11's commit, and a first mode power run on r21-top-11 were stopped
+  when the column bus's delay cells were found.
 - Scan shift at 20 MHz with random data still drops the top 2.91% on VSS on release 2.1's layouts, over its 2%
   share (run mode-power-2, Integration notes for driffield-eoc, Power by mode).
 - Trials r21-top-t6 to t8 ran in scratch folders on the routed databases of r21-top-6 and r21-top-8, with the

@@ -25,9 +25,9 @@ Picture                         Content                                         
 ``colgroup_r21_final_clock*``   release 2.1's partition clock alone (``clk``,       ``make colgroup-r21``,
                                 spine, taps, gates, pads and leaf nets), whole      r21-colgroup-4's DEF
                                 strip and the four column slots at the centre
-``compact_r21_final.png``       the whole routed compact top of release 2.1         ``make compact-r21``, r21-top-10
-``compact_r21_final_centre``    its centre: SRAMs, bays, channels, central block    ``make compact-r21``, r21-top-10
-``compact_r21_final_clock*``    release 2.1's top spine of inverters over the       ``make compact-r21``, r21-top-10
+``compact_r21_final.png``       the whole routed compact top of release 2.1         ``make compact-r21``, r21-top-13
+``compact_r21_final_centre``    its centre: SRAMs, bays, channels, central block    ``make compact-r21``, r21-top-13
+``compact_r21_final_clock*``    release 2.1's top spine of inverters over the       ``make compact-r21``, r21-top-13
                                 whole die and around the central block: root,
                                 spine segments, pin and tap nets
 ``top_final_centre.png``        the centre of the routed top: SRAMs, central        ``make signoff``, close-2
