@@ -27,10 +27,10 @@ HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc`` writes release 1.1's top instead (run
 ``HANDOFF_TOP_BUILD=build/top`` with the same chain list writes release 1.0's (run handoff-1, commit 6a01410).
 
 ``make handoff-r21`` writes release 2.1's views of both levels into ``build/handoff_r21/`` in the same way, with
-the partition of release 2.1. Run handoff-r21-1 wrote them at commit 4cca45a with a clean tree, in the fresh
-checkout of run close-13, from that run's layouts, whose final DEFs equal those of r21-colgroup-4 and r21-top-10;
-their checksums are in that run's ``MANIFEST.txt`` (``eoc_top.gds`` f0933fe2..., ``eoc_top.lef`` 4f3d1bd5...,
-``eoc_colgroup.gds`` e292649b...). Release 2.1 keeps
+the partition of release 2.1. Run handoff-r21-2 wrote them at commit 8daef7b with a clean tree, in the fresh
+checkout of run close-16, from that run's layouts, whose final DEFs equal those of r21-colgroup-4 and r21-top-13;
+their checksums are in that run's ``MANIFEST.txt`` (``eoc_top.gds`` f0380ee0..., ``eoc_top.lef`` 9db4b450...,
+``eoc_colgroup.gds`` 8d4c370e...). The views of run handoff-r21-1 (r21-top-10) are superseded. Release 2.1 keeps
 release 2.0's outlines, pins, grid feed points and function. For integration it differs from release 2.0 in the
 clock alone, and in what a new layout changes with it:
 
@@ -258,10 +258,10 @@ above, and the drop in the partition from its met4 power pins.
    "BIST, engine busy (5,124 cycles)", 80 MHz, 20.16, 24.75, 37.75, 82.66, "1.24% (22.3 mV)", "1.61% (29.0 mV)", 0.059%, 0.057%, mode-power-1
    "shift, random data (1,600 cycles)", 20 MHz, 15.34, 54.17, 24.49, 94.00, "2.64% (47.6 mV)", "3.36% (60.5 mV)", 0.031%, 0.029%, mode-power-1
    "workload, whole run, sign-off", 80 MHz, 30.47, 28.49, 37.82, 96.78, "1.43% (25.7 mV)", "1.86% (33.4 mV)", 0.060%, 0.058%, close-11
-   "release 2.1: workload, whole run", 80 MHz, 28.94, 23.73, 37.79, 90.46, "1.21% (21.7 mV)", "1.57% (28.2 mV)", 0.076%, 0.071%, mode-power-2
-   "release 2.1: workload, saturated", 80 MHz, 30.21, 24.43, 37.79, 92.42, "1.24% (22.3 mV)", "1.61% (29.0 mV)", 0.076%, 0.071%, mode-power-2
-   "release 2.1: BIST, engine busy", 80 MHz, 19.03, 20.17, 37.75, 76.94, "1.02% (18.4 mV)", "1.33% (24.0 mV)", 0.073%, 0.070%, mode-power-2
-   "release 2.1: shift, random data", 20 MHz, 15.22, 46.78, 24.49, 86.48, "2.30% (41.4 mV)", "2.91% (52.5 mV)", 0.028%, 0.036%, mode-power-2
+   "release 2.1: workload, whole run", 80 MHz, 28.29, 23.73, 37.79, 89.81, "1.20% (21.7 mV)", "1.57% (28.2 mV)", 0.076%, 0.071%, mode-power-3
+   "release 2.1: workload, saturated", 80 MHz, 29.50, 24.43, 37.79, 91.72, "1.24% (22.3 mV)", "1.61% (29.0 mV)", 0.076%, 0.071%, mode-power-3
+   "release 2.1: BIST, engine busy", 80 MHz, 18.91, 20.17, 37.75, 76.82, "1.02% (18.4 mV)", "1.33% (23.9 mV)", 0.073%, 0.070%, mode-power-3
+   "release 2.1: shift, random data", 20 MHz, 14.72, 46.78, 24.49, 85.99, "2.30% (41.4 mV)", "2.91% (52.4 mV)", 0.028%, 0.036%, mode-power-3
 
 The shares are 2% at the top and 1% in the partition. The workload and BIST stay within both. In scan shift at
 20 MHz with random data the top drops 3.36% on VSS and 2.64% on VDD, over its share, and with the partition's
@@ -278,8 +278,10 @@ that shifts patterns with random fill at 20 MHz therefore takes the block past i
 BIST draws 82.7 mW. The partitions are idle during BIST and still draw 6.19 mW each, against 7.13 mW in the
 workload, because their clock spines and leaf trees run at 80 MHz whatever the traffic.
 
-Release 2.1's layouts (runs r21-colgroup-4 and r21-top-10, measured the same way by ``make compact-mode-power-r21``,
-run mode-power-2) draw less in every mode, since the clock at both levels draws less. Shift still drops the top
+Release 2.1's layouts (runs r21-colgroup-4 and r21-top-13, measured the same way by ``make compact-mode-power-r21``,
+run mode-power-3) draw less in every mode, since the clock at both levels draws less and the top's logic was
+sized down for power. Run mode-power-2 had measured release 2.1's earlier top r21-top-10 the same way (workload
+90.46 mW, BIST 76.94 mW, shift 86.48 mW). Shift still drops the top
 2.91% on VSS, over its 2% share but within the 3% per rail with the partition's 0.04% (2.95%); at the same
 proportion, with the SRAMs' fixed 0.03% as in release 2.0, it stays within the share up to a shift clock of about
 13.7 MHz. The partitions draw 5.04 mW each in
@@ -366,27 +368,30 @@ the top's own registers                 6.47 to 7.72         2.32 to 2.77
 ======================================  ===================  ===================
 
 Release 2.1 changes these figures, since its clock distribution is new at both levels (Plan of driffield-eoc, Clock
-of release 2.1). The same script gives on its layout (run r21-top-10, ``make compact-clock-arrivals-r21``), and
-``make handoff-r21`` writes the pin figures into the same files:
+of release 2.1). The same script gives on its layout (run r21-top-13, ``make compact-clock-arrivals-r21``), and
+``make handoff-r21`` writes the pin figures into the same files (run handoff-r21-2):
 
 ======================================  ===================  ===================
 Point, release 2.1                      ss_100C_1v60         ff_n40C_1v95
 ======================================  ===================  ===================
 ``u_colgroup_0`` ``clk`` pin            2.16 to 2.38         0.84 to 0.93
 ``u_colgroup_1`` ``clk`` pin            2.27 to 2.51         0.87 to 0.96
-``u_colgroup_2`` ``clk`` pin            2.38 to 2.63         0.92 to 1.01
-``u_colgroup_3`` ``clk`` pin            2.30 to 2.55         0.90 to 1.00
+``u_colgroup_2`` ``clk`` pin            2.37 to 2.62         0.92 to 1.01
+``u_colgroup_3`` ``clk`` pin            2.31 to 2.56         0.91 to 1.00
 a partition's registers, from its pin   2.35 to 3.25         0.85 to 1.13
-the partitions' registers               4.58 to 5.79         1.71 to 2.13
-the top's own registers                 4.84 to 5.75         1.78 to 2.12
+the partitions' registers               4.59 to 5.80         1.72 to 2.13
+the top's own registers                 4.85 to 5.78         1.78 to 2.12
 ======================================  ===================  ===================
 
-The column bus is still timed from the mean arrival at the top's own registers, 5.53 ns at ss and 2.06 ns at ff.
+The column bus is still timed from the mean arrival at the top's own registers, 5.52 ns at ss and 2.06 ns at ff.
 Release 2.1 balances the top's taps after routing on extracted parasitics, against each partition's ``clk`` pin and
 the hold checks of its timing view's column inputs, rather than on the global route's estimate. The mean then no
-longer comes after every receive register of the partitions (their late arrivals are 5.11 to 5.73 ns at ss and
+longer comes after every receive register of the partitions (their late arrivals are 5.12 to 5.74 ns at ss and
 1.90 to 2.11 ns at ff), but the column inputs meet hold at ff in sign-off without delay cells: none of the 9,728
-column-bus nets of the final netlist carries a hold buffer or delay cell (run r21-top-10).
+column-bus nets of the final netlist carries a hold buffer or delay cell (run r21-top-13, own check
+``compact-column-bus``). An earlier version of these notes said the same of run r21-top-10, wrongly: in that
+layout and in r21-top-11 two inputs of partition 3, ``col_data[3828]`` and ``col_data[4083]``, had their input
+buffers sized into delay cells by the global route's hold repair (run record Clock of release 2.1).
 
 The partitions' own figure is the minimum and maximum clock tree path of their timing views.
 A matrix clock that reaches the column bus registers at the block's mean arrival sees the 5 ns budgets as

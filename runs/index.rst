@@ -176,3 +176,8 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    close-15, c7795e0, both, "make signoff-r21 of r21-top-11's commit from an empty build folder beside the lock (stopped in the top's closing stage when the column bus's delay cells were found; the partition had given SIGNOFF PASS)", -, -, -, -, -, -, release21
    r21-top-12, 1dd81ba (working copy), top, "the global route holds the column-bus inputs' cells out of its hold repair too (no delay cell on the column bus); the finish stage stopped on a tree net's antenna ratio of 405 against 400; with antenna rounds after the sizing rounds, setup +0.349 ns at the finish stage (no sign-off)", +0.349 (finish stage), 0, +0.067 (finish stage), 0, -, 14080 x 598.40, release21
    r21-top-13, 8daef7b (record at c1e6809), top, "the setup sizing aims at 0.55 ns; whole sign-off with --record (SIGNOFF OPEN, 29 checks pass, clock power goal open at 7.223 mW, total 90.29 mW); own checks 20 of 20 (latest register 5.798 ns, total-power aim, column bus without delay cells)", +0.455, 0, +0.081, 0, 0, 14080 x 598.40, release21
+   mode-power-3, 8daef7b's layouts (working copy at c1e6809), top, "make compact-mode-power-r21 on r21-top-13: workload 89.81 mW, BIST 76.82 mW, scan shift at 20 MHz 85.99 mW; shift puts the top's drop at 2.91% on VSS, over its 2% share", -, -, -, -, -, -, release21
+   close-16, 8daef7b, both, "make signoff-r21 of release 2.1 from an empty build folder beside the lock (eoc_colgroup_r21 SIGNOFF PASS with 29 checks; eoc_top_r21 SIGNOFF OPEN with 30 checks passing and the clock power goal open at 7.223 mW; own checks 20 of 20; 61 minutes; final DEFs equal to r21-colgroup-4's and r21-top-13's)", "+1.681 colgroup, +0.455 top", 0, "+0.102 colgroup, +0.081 top", 0, 0, "3500 x 103.36, 14080 x 598.40", release21
+   handoff-r21-2, 8daef7b (clean tree), both, "make handoff-r21 in close-16's checkout: release 2.1's views of both levels at three corners, plain SDCs and the flat clock latency at the partitions' pins", -, -, -, -, -, -, release21
+   release-r21-2, 8daef7b (close-16's checkout), both, "signoff run --release on eoc_colgroup_r21 (SIGNOFF PASS, 29 checks) and eoc_top_r21 (SIGNOFF FAIL on the open clock power goal alone, 30 checks passing)", "+1.681 colgroup, +0.455 top", 0, "+0.102 colgroup, +0.081 top", 0, 0, "3500 x 103.36, 14080 x 598.40", release21
+   ci-10, 783b909, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 11 min 42 s at four threads)", -, -, -, -, -, -, -

@@ -465,6 +465,39 @@ fault among them:
 In r21-top-13 the setup sizing resized 26 cells (-0.183 to +0.551 ns) and the stage ended at +0.456 ns. Its
 release layout is the top of release 2.1 below.
 
+close-16: release 2.1 from a clean checkout, after the power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff-r21`` in a fresh checkout of 8daef7b beside the lock, with an empty build folder, rebuilt the
+partition, release 2.0's placed top and release 2.1's top in 61 minutes, beside other runs. Both final DEFs equal
+those of r21-colgroup-4 and r21-top-13. The partition gave SIGNOFF PASS, the top SIGNOFF OPEN with 30 checks
+passing, its record compared against r21-top-11's row, which that commit held, and every own check of the top
+passed, 20 of 20:
+
+.. code-block:: text
+
+   SIGNOFF PASS eoc_colgroup_r21: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   OPEN  goals        11 of 12 items passed
+         fail clock_power_mw: 7.223 (at most 6.29) [open: ...]
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN eoc_top_r21 (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+   make signoff-r21:
+   pass signoff-colgroup-r21
+   pass signoff-compact-r21-only
+   pass own-checks-r21
+
+In the same checkout ``signoff run --release`` gave SIGNOFF PASS on the partition's configuration and SIGNOFF FAIL
+on the top's, whose only failure is the open clock power goal, and ``make handoff-r21`` wrote release 2.1's views
+with a clean tree (runs release-r21-2 and handoff-r21-2). A whole ``make ci`` through ``.ci/run`` in a fresh clone
+of 783b909 with an empty HOME passed in 11 min 42 s (run ci-10).
+
+.. code-block:: text
+
+   SIGNOFF PASS eoc_colgroup_r21: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   FAIL  goals        11 of 12 items passed
+         fail clock_power_mw: 7.223 (at most 6.29) [open: ...]
+   SIGNOFF FAIL eoc_top_r21 (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
 Release 2.1 against release 2.0
 -------------------------------
 
