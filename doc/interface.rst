@@ -18,7 +18,7 @@ Port                   Width   Direction   Clock      Function
 =====================  ======  ==========  =========  ====================================================
 ``clk``                1       in                     core clock, 80 MHz
 ``rst_n``              1       in          async      core reset, active low
-``reg_clk``            1       in                     register port clock, 10 MHz, asynchronous to clk
+``reg_clk``            1       in                     register port clock, 10 MHz at most, asynchronous to ``clk`` at any phase
 ``reg_rst_n``          1       in          async      register port reset, active low
 ``col_valid``          128     in          clk        packet valid, one bit per double column
 ``col_data``           4736    in          clk        37-bit packet per double column
@@ -47,6 +47,8 @@ Column bus
 A column transfers a packet in a cycle where ``col_valid[c]`` and ``col_ready[c]`` are both high at the rising
 edge of ``clk``.
 This is the accept edge.
+``col_valid`` may fall and ``col_data`` may change in a cycle where ``col_ready`` is low.
+The block takes the word on ``col_data`` at the accept edge.
 ``col_ready`` does not depend on ``col_valid`` in the same cycle, so a column can take one packet in every cycle.
 
 ==========  ===========================================
@@ -162,6 +164,9 @@ Three or four busy groups fill the links. One busy group delivers about 24 bits 
 
 Without contention a packet reaches a link 14 cycles after its accept edge: the link output register holds the
 first data symbol from the 14th rising edge after the accept edge.
+A packet meets no contention when no other packet of its group was accepted in the same or the previous cycle,
+at most one packet of another group was accepted in the same cycle, and an enabled link is idle when it reaches the
+link arbiter.
 The specification allows 16.
 Under load a packet waits in its column FIFO, the buffer or a link.
 No packet is lost or sent twice, however long the links are busy or disabled: the wait shows up as ``col_ready`` low.
@@ -178,6 +183,8 @@ A new request may start once ``reg_ack`` is low.
 ``reg_rdata`` holds the read value while ``reg_ack`` is high, and 0 for a write.
 An access takes between 3 and 8 ``reg_clk`` cycles from ``reg_req`` high to ``reg_ack`` high, because it is done
 in the core domain.
+A read returns the register's value in one ``clk`` cycle after ``reg_req`` rises and at least two ``reg_clk``
+cycles before ``reg_ack`` rises.
 Every access is acknowledged, including writes to unmapped addresses and writes that are refused.
 
 Addresses are register numbers: each address holds one 32-bit register.
@@ -234,8 +241,9 @@ ECC error injection
 -------------------
 
 A write to ``ECC_INJECT`` with ``arm`` set arms one injection.
-The next packet of group ``group`` that is written into its buffer after the access has codeword bit ``bit_a``
-inverted, and bit ``bit_b`` too if ``double`` is set.
+The next packet of group ``group`` that is written into its buffer after the core performs the write, which is
+between ``reg_req`` rising and ``reg_ack`` rising, has codeword bit ``bit_a`` inverted, and bit ``bit_b`` too if
+``double`` is set.
 ``arm`` then reads 0.
 Bit numbers run from 0 to 54 in the codeword. A number above 54 flips nothing.
 With ``double`` set and ``bit_a`` equal to ``bit_b`` the codeword is unchanged.
@@ -245,6 +253,8 @@ The checker corrects or flags the packet as the check-code table says, and count
 Each counter saturates at 0xFFFF.
 A write of any value to ``ECC_COUNTg`` clears both of its counters. An error counted in the same cycle as the clear
 is lost.
+An error is counted once, when the checker takes its packet, at least one cycle before the packet's first symbol is
+on its link.
 
 
 BIST
@@ -294,8 +304,8 @@ acknowledged.
 A write that the core performed before ``rst_n`` is lost with the other register contents.
 A write that the core performed before ``reg_rst_n`` stays done, and the master cannot tell whether it was.
 
-After ``rst_n`` ends, ``col_ready`` rises within 8 cycles for every enabled column, once ``CONTROL.enable`` is set
-again.
+After ``rst_n`` ends, ``col_ready`` stays low until a write sets ``CONTROL.enable``, and is high by that write's
+``reg_ack`` for every column whose FIFO has room.
 After ``reg_rst_n`` ends, an access may start in the first ``reg_clk`` cycle.
 After ``rst_n`` ends, an access may start in the first ``reg_clk`` cycle too, and is acknowledged once the core is
 out of reset.
@@ -354,6 +364,11 @@ Port                Width   Direction  Function
 ``scan_in``         4       in         four chains, one per quarter of the strip
 ``scan_out``        4       out
 ==================  ======  =========  ============================================================================
+
+Counting from the edge that registers the pin: ``col_ready`` follows ``cfg_enable`` one edge later, packets
+accepted from the second edge on follow a ``cfg_write``, ``pkt_valid`` can still rise up to two edges after
+``pkt_ready`` is registered low and rises at the third edge after it is registered high when a column holds a
+packet, and ``pkt_idle`` shows the state of the cycle before.
 
 ``pkt_valid`` is high for one cycle per packet and is a transfer in itself: the top takes every codeword that it
 marks and never pushes back on it.
