@@ -37,7 +37,8 @@ flat_run = $(PNR_RUN) -log $(2) $(1) > /dev/null 2>&1; status=$$?; \
 
 FLAT_RUNS = $(foreach mode,$(TOP_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
 
-.PHONY: check-flat-timing check-sram-slack check-skew check-flat-faults $(addprefix flat-timing-,$(FLAT_RUNS)) \
+.PHONY: check-flat-timing check-sram-slack check-skew check-flat-faults check-sram-slack-faults \
+	$(addprefix check-sram-slack-,func bist) $(addprefix flat-timing-,$(FLAT_RUNS)) \
 	$(addprefix check-skew-,$(FLAT_CORNERS))
 
 check-flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
@@ -47,9 +48,15 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%: $(FLAT_TOP_NETLIST) $(FLA
 	$(call flat_session,$(word 2,$(subst -, ,$*)),$(word 1,$(subst -, ,$*))) \
 		$(call flat_run,scripts/flat_timing.tcl,$(FLAT_OUT)/timing_$*.log)
 
-check-sram-slack: $(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST) $(FLAT_SDC_FILES)
+# In func the buffer controllers' paths into both ports, in bist the BIST engine's
+SRAM_SLACK_MODES = func bist
+
+check-sram-slack: $(addprefix check-sram-slack-,$(SRAM_SLACK_MODES))
+
+$(addprefix check-sram-slack-,$(SRAM_SLACK_MODES)): check-sram-slack-%: $(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST) \
+		$(FLAT_SDC_FILES)
 	mkdir -p $(FLAT_OUT)
-	$(call flat_session,ss_100C_1v60,func) $(call flat_run,scripts/sram_slack.tcl,$(FLAT_OUT)/sram_slack.log)
+	$(call flat_session,ss_100C_1v60,$*) $(call flat_run,scripts/sram_slack.tcl,$(FLAT_OUT)/sram_slack_$*.log)
 
 check-skew: $(addprefix check-skew-,$(FLAT_CORNERS))
 
@@ -84,3 +91,20 @@ check-flat-faults: $(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST)
 	$(call expect_failure,clock_skew,env $(call flat_session,ss_100C_1v60,func) \
 		FLAT_NETLISTS="$(FAULTS)/top_skew.v $(FLAT_COLGROUP_NETLIST)" FLAT_OUT=$(FAULTS)/flat \
 		$(PNR_RUN) scripts/clock_skew.tcl,SRAM 0 capture clock)
+
+# The SRAM slack check on views that ask 13 ns of setup: at the write side in func, and at the read port's address
+# and chip select in func and in bist, where the BIST engine drives them
+check-sram-slack-faults: $(FLAT_TOP_NETLIST) $(FLAT_COLGROUP_NETLIST) $(FLAT_SDC_FILES)
+	mkdir -p $(FAULTS)
+	sed -f tests/cases/sram_slack_fault.sed $(SRAM_LIB) > $(FAULTS)/sram.lib
+	! cmp -s $(SRAM_LIB) $(FAULTS)/sram.lib
+	sed -f tests/cases/sram_read_address_fault.sed $(SRAM_LIB) > $(FAULTS)/sram_read_address.lib
+	! cmp -s $(SRAM_LIB) $(FAULTS)/sram_read_address.lib
+	$(call expect_failure,sram_slack_write,env $(call flat_session,ss_100C_1v60,func) SRAM_LIB=$(FAULTS)/sram.lib \
+		FLAT_OUT=$(FAULTS)/flat $(PNR_RUN) scripts/sram_slack.tcl,SRAM 0 write side)
+	$(call expect_failure,sram_slack_read_address,env $(call flat_session,ss_100C_1v60,func) \
+		SRAM_LIB=$(FAULTS)/sram_read_address.lib FLAT_OUT=$(FAULTS)/flat \
+		$(PNR_RUN) scripts/sram_slack.tcl,SRAM 0 read address)
+	$(call expect_failure,sram_slack_bist,env $(call flat_session,ss_100C_1v60,bist) \
+		SRAM_LIB=$(FAULTS)/sram_read_address.lib FLAT_OUT=$(FAULTS)/flat \
+		$(PNR_RUN) scripts/sram_slack.tcl,SRAM 0 bist read address)
