@@ -1,4 +1,4 @@
-# Setup slack of the SRAM write side and read capture in func at the slow corner
+# Setup slack into both ports of every SRAM and of its read capture, in func or bist at the slow corner
 
 source scripts/flat_load.tcl
 set required 1.25
@@ -19,47 +19,81 @@ if {[llength $srams] != 4} {
     exit 1
 }
 
+# Pin groups of each macro, timed in func and in bist. In bist the buffer controllers' paths are false and the
+# BIST engine's are timed, in func the other way round.
+set groups {
+    write   {din0[*] addr0[*] csb0 web0 wmask0[*]}
+    address {addr1[*] csb1}
+}
+array set labels {write "write side" address "read address" capture "read capture"}
+set prefix [expr {$mode eq "bist" ? "bist_" : ""}]
+set title [expr {$mode eq "bist" ? "bist " : ""}]
+
+# In bist the inputs are timed from the BIST engine's own registers. Its select register steers the multiplexers
+# in every mode and would give the same worst path in both, so it is left to the func run.
+set from {}
+if {$mode eq "bist"} {
+    set engine {}
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match u_bist.* $name] && ![string match u_bist.select* $name]} {
+            lappend engine $pin
+        }
+    }
+    if {[llength $engine] == 0} {
+        puts "FAIL no register of the BIST engine found"
+        exit 1
+    }
+    set from [list -from $engine]
+}
+
 foreach sram $srams {
     set name [get_full_name $sram]
     regexp {u_sram_([0-9])} $name -> group
+    set slacks {}
 
-    # Write side, port 0
+    # Inputs of both ports
     # web0 and wmask0 are tied in the wrapper, so they carry no path and are listed instead.
-    set write_pins {}
-    foreach pattern {din0[*] addr0[*] csb0 web0 wmask0[*]} {
-        set pins [get_pins -quiet $name/$pattern]
-        if {[llength $pins] == 0} {
-            puts "FAIL $name/$pattern not found"
-            exit 1
-        }
-        foreach pin $pins {
-            if {[tied $pin]} {
-                puts "tied [get_full_name $pin]"
-            } else {
-                lappend write_pins $pin
+    foreach {side patterns} $groups {
+        set timed {}
+        foreach pattern $patterns {
+            set pins [get_pins -quiet $name/$pattern]
+            if {[llength $pins] == 0} {
+                puts "FAIL $name/$pattern not found"
+                exit 1
+            }
+            foreach pin $pins {
+                if {[tied $pin]} {
+                    puts "tied [get_full_name $pin]"
+                } else {
+                    lappend timed $pin
+                }
             }
         }
+        set figure [expr {$side eq "address" ? "read_address" : $side}]
+        lappend slacks $side [slack_figure sram_${prefix}${figure}_slack_$group \
+            [worst_path_slack -path_delay max {*}$from -to $timed]]
+        report_checks -path_delay max {*}$from -to $timed -format full_clock_expanded -fields {fanout cap slew} \
+            > $out/sram_${prefix}${figure}_$group.txt
     }
-    set write [slack_figure sram_write_slack_$group [worst_path_slack -path_delay max -to $write_pins]]
-    report_checks -path_delay max -to $write_pins -format full_clock_expanded -fields {fanout cap slew} \
-        > $out/sram_write_$group.txt
 
     # Read capture, dout1 to the capture registers
     set read_pins [get_pins $name/dout1[*]]
-    set read [slack_figure sram_read_slack_$group [worst_path_slack -path_delay max -through $read_pins]]
+    lappend slacks capture [slack_figure sram_${prefix}read_slack_$group \
+        [worst_path_slack -path_delay max -through $read_pins]]
     report_checks -path_delay max -through $read_pins -format full_clock_expanded -fields {fanout cap slew} \
-        > $out/sram_read_$group.txt
+        > $out/sram_${prefix}read_$group.txt
 
-    foreach {side slack} [list write $write read $read] {
+    foreach {side slack} $slacks {
         if {$slack < $required} {
-            lappend failures [format "SRAM %s %s side %.3f ns" $group $side $slack]
+            lappend failures [format "SRAM %s %s%s %.3f ns" $group $title $labels($side) $slack]
         }
     }
 }
 
 # Verdict
 if {[llength $failures] > 0} {
-    puts "FAIL SRAM slack under $required ns: [join $failures {, }]"
+    puts "FAIL SRAM slack in $mode under $required ns: [join $failures {, }]"
     exit 1
 }
-puts "PASS SRAM slack at least $required ns on every write and read-capture path"
+puts "PASS SRAM slack in $mode at least $required ns into both ports and on every read capture"
