@@ -22,6 +22,10 @@ TOP_SCAN_SOURCES = $(SIM_SRAM_MODEL) tests/scan/scan_flush.sv tests/scan/top_sca
 
 .PHONY: check-scan-colgroup check-scan-top check-reset-colgroup check-reset-top check-sim-faults
 
+# One run of testbench module $(1) on the sources $(2) after the kit's models, with plusargs $(3), into log $(4).
+# The exit code is the simulator's, so a caller that judges the bench's own verdict line reads the log.
+sim_run = $(SIM) sim $(SIM_OPTIONS) --top $(1) $(SIM_KIT_MODELS) $(2) $(3) > $(4) 2>&1
+
 # One run: $(1) log name, $(2) testbench module, $(3) sources after the kit's models, $(4) plusargs.
 # The testbench's own lines are shown and the simulator's exit code is kept.
 define simulate
