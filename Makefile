@@ -37,6 +37,7 @@ include tools/equiv.mk
 -include flow/compact/compact.mk
 -include flow/compact/checks.mk
 -include flow/release21.mk
+-include eco/eco2/eco2.mk
 include flow/checks.mk
 include tools/checks.mk
 include tools/sim.mk
@@ -45,10 +46,11 @@ include tools/sim.mk
 SIGNOFF_SOURCE_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci-signoff ci-faults
-ci-signoff: $(ECO1_SRC)/design.json
+ci-signoff: $(ECO1_SRC)/design.json $(ECO2_SRC)/design.json
 	signoff run signoff/eoc_top.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top
 	signoff run signoff/eoc_colgroup.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_colgroup
 	signoff run signoff/eoc_top_eco1.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top_eco1
+	signoff run signoff/eoc_top_eco2.toml --only $(SIGNOFF_SOURCE_CHECKS) --out build/signoff/ci_top_eco2
 	signoff run signoff/eoc_top_compact.toml --only lock --out build/signoff/ci_top_compact
 	signoff run signoff/eoc_colgroup_r21.toml --only lock --out build/signoff/ci_colgroup_r21
 	signoff run signoff/eoc_top_r21.toml --only lock --out build/signoff/ci_top_r21
@@ -76,6 +78,24 @@ signoff-compact-only: compact
 
 own-checks-compact: compact
 	$(MAKE) compact-own-checks
+
+# Whole sign-off of ECO 2 on release 2.0's compact top: the partition, the changed top, then the project's own
+# checks across them, each whatever the one before gave
+.PHONY: signoff-eco2 signoff-eco2-only own-checks-eco2
+signoff-eco2:
+	@mkdir -p $(ECO2_CHECKS); status=0; rm -f $(ECO2_CHECKS)/signoff_steps.txt.new; \
+	for step in signoff-colgroup signoff-eco2-only own-checks-eco2; do \
+		if $(MAKE) $$step; then result=pass; else result=FAIL; status=1; fi; \
+		echo "$$result $$step" >> $(ECO2_CHECKS)/signoff_steps.txt.new; \
+	done; \
+	echo "make signoff-eco2:"; cat $(ECO2_CHECKS)/signoff_steps.txt.new; \
+	mv $(ECO2_CHECKS)/signoff_steps.txt.new $(ECO2_CHECKS)/signoff_steps.txt; exit $$status
+
+signoff-eco2-only: eco2
+	signoff run signoff/eoc_top_eco2.toml $(SIGNOFF_FLAGS)
+
+own-checks-eco2: eco2
+	$(MAKE) eco2-own-checks
 
 # Whole sign-off of releases 1.0 and 1.1 from a clean build: both levels of release 1.0 and ECO 1, then the
 # project's own checks across them
@@ -106,7 +126,7 @@ release:
 # Deliberate faults of the project's own checks, and ECO 1's chip-select assertion and mutants on its patched RTL
 ci-faults: colgroup-equiv-selftest $(COLGROUP_BUILD)/place.def
 	sh tests/cases/floorplan_fault.sh $(COLGROUP_BUILD)/place.def flow/colgroup/settings.tcl $(CELL_LEF) build/faults/floorplan
-	$(MAKE) eco1-select-fault eco1-rtl-mutants compact-floorplan-fault
+	$(MAKE) eco1-select-fault eco1-rtl-mutants compact-floorplan-fault eco2-regport-fault
 
 # The top's constraints held to its limits on its synthesized netlist, which CI does not place
 .PHONY: top-early
@@ -127,10 +147,11 @@ HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES = func bist shift
 HANDOFF_LEVELS = eoc_top eoc_colgroup
 
-# Release 2.0 hands over the compact top with the unchanged partition. Release 1.1's views come from
-# HANDOFF_TOP_BUILD=build/eco1 HANDOFF_CHAINS=build/top/scan_chains.txt HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc,
-# and release 1.0's top from build/top.
-HANDOFF_TOP_BUILD ?= $(COMPACT_BUILD)
+# Release 2.0.1 hands over the compact top with ECO 2 on it and the unchanged partition. Release 2.0's views come
+# from HANDOFF_TOP_BUILD=build/compact, release 1.1's from HANDOFF_TOP_BUILD=build/eco1
+# HANDOFF_CHAINS=build/top/scan_chains.txt HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc, and release 1.0's top from
+# build/top.
+HANDOFF_TOP_BUILD ?= $(ECO2_BUILD)
 HANDOFF_CHAINS ?= $(COMPACT_BUILD)/scan_chains.txt
 HANDOFF_CAPTURE_SDC ?= $(COMPACT_CAPTURE_SDC)
 

@@ -78,6 +78,23 @@ eoc_top_eco1,setup_slack_ns,0.525178
 eoc_top_eco1,synth_cells,12872
 eoc_top_eco1,timed_endpoints,48804
 eoc_top_eco1,wire_length_um,1.86351e+06
+eoc_top_eco2,bench_bist_cycles,5248
+eoc_top_eco2,bench_latency_cycles,14
+eoc_top_eco2,bench_payload_bits_per_cycle,63.92
+eoc_top_eco2,bench_payload_bits_three_groups,63.91
+eoc_top_eco2,cell_area_um2,267408
+eoc_top_eco2,core_area_um2,8.37548e+06
+eoc_top_eco2,die_area_um2,8.42547e+06
+eoc_top_eco2,excepted_endpoints,784
+eoc_top_eco2,exceptions,14
+eoc_top_eco2,hold_slack_ns,0.053117
+eoc_top_eco2,max_delays_ns,12.5
+eoc_top_eco2,period_ns,12.5
+eoc_top_eco2,power_mw,96.7809
+eoc_top_eco2,setup_slack_ns,0.356114
+eoc_top_eco2,synth_cells,12809
+eoc_top_eco2,timed_endpoints,51651
+eoc_top_eco2,wire_length_um,2.18193e+06
 eoc_top_r21,bench_bist_cycles,5248
 eoc_top_r21,bench_latency_cycles,14
 eoc_top_r21,bench_payload_bits_per_cycle,63.92
