@@ -71,7 +71,7 @@ scheme = "qualified"
 from = ["u_regport.addr_hold", "u_regport.we_hold", "u_regport.wdata_hold"]
 to = ["u_regport.acc_addr", "u_regport.acc_we", "u_regport.acc_wdata"]
 modes = ["func", "bist"]
-reason = "held by the master until reg_ack and taken by the core only after its synchronized request is high"
+reason = "held by the master until reg_ack and taken by the core only after its synchronized request is high, except after a core reset in the setup window of the edge where they load, which can leave the request level raised over stale or mixed contents (Design review of driffield-eoc, F32, mended by ECO 2)"
 
 [[crossing]]
 scheme = "qualified"
@@ -84,7 +84,7 @@ reason = "registered before the done level rises and held until the request fall
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "bist"]
-reason = "both resets are asserted asynchronously and released by reset synchronizers on their own clocks"
+reason = "both resets are asserted asynchronously and released by reset synchronizers on their own clocks; the assertion of rst_n also clears the port's sampled request, which loads the hold registers and sets the request level that rst_n does not reset (Design review of driffield-eoc, F32, mended by ECO 2)"
 
 [[crossing]]
 scheme = "other"
