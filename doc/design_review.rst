@@ -7,8 +7,8 @@ Later changes to the architecture got the same review (S1 to S6), and so did ECO
 the specification and the change alone before its patch was written (E1 to E6). The compact top of release 2.0
 was reviewed from the specification and its floorplan section alone before its first placement (C1 to C9), and
 its first sign-off led to the findings A to G. Release 2.1's clock was reviewed the same way (K1 to K5).
-The bench, the project's own checks, the sign-off runs and the hand-off found further faults (F1 to F31), and
-the mutation check found mutants that no test killed (M1 to M6).
+The bench, the project's own checks, the sign-off runs, the hand-off and later readings of the RTL and the checks
+found further faults (F1 to F33), and the mutation check found mutants that no test killed (M1 to M6).
 
 A fault is serious when, left alone, it breaks the function, the timing or a sign-off check, and minor when it costs
 margin, reporting or the strength of a test.
@@ -792,6 +792,30 @@ Found by runs and tests
        1 ns early fails flat capture at ss (-0.743 ns on compact-13). Release 1.x's flat checks keep the source
        SDC, under which they passed.
      - compact-checks-6, compact-flat-sdc-fault
+   * - F32
+     - A register access whose ``reg_req`` stayed high through a core reset was performed twice after the release:
+       the request level and the withdrawn-request and acknowledge flags were reset by ``reg_rst_n`` alone, while
+       ``rst_n`` cleared the rest of the reg_clk side, so the stale level was performed and the still-high request
+       started again. A BIST start held through a 4-cycle ``rst_n`` pulse read ``STATUS`` 0x00000103 (a refused
+       second start) instead of 0x00000003. A reset asserted in the setup window of the edge where the hold
+       registers load could also leave a raised level over stale or mixed hold registers, and so perform an access
+       that software never issued. Releases 2.0 and 2.1 carry the fault.
+     - serious
+     - ECO 2 (release 2.0.1): the port's reset synchronizer takes the AND of both resets, so either reset clears
+       every register of the reg_clk side that has a reset, the request level included. On the layout the
+       synchronizer's two stages and its test-mode bypass move to the net of both resets, and the acknowledge
+       synchronizer stays as its clone.
+     - ``+test=reset_core`` (a BIST start held across ``rst_n`` at each reg_clk edge up to ``reg_ack``),
+       ``eco2-regport-fault``, eco2-signoff-1
+   * - F33
+     - The SRAM slack check timed the write side and the read capture in func alone. The read port's address and
+       ``csb1``, and the BIST engine's paths into the macros, which the plan holds to 1.25 ns, were in no check,
+       and in func the constraints make the BIST engine's paths false.
+     - minor
+     - The check also times ``addr1`` and ``csb1`` in func, and runs in bist from the BIST engine's registers into
+       both ports. Fault cases raise the read port's setup in the SRAM view and must fail in both modes. Every
+       figure of release 2.0's layout is above 1.25 ns.
+     - ``check-sram-slack``, ``check-sram-slack-faults``, eco2-checks-1
 
 
 Mutants that survived

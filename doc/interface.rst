@@ -299,8 +299,8 @@ They may be asserted alone or together, at any time and for any length from thei
 
 While either reset is asserted the port does not acknowledge, and no ``reg_ack`` rises for an access that the reset
 interrupted.
-An access whose ``reg_req`` is still high when both resets have ended is performed after the release and then
-acknowledged.
+An access whose ``reg_req`` is still high when both resets have ended is performed once after the release and
+then acknowledged.
 A write that the core performed before ``rst_n`` is lost with the other register contents.
 A write that the core performed before ``reg_rst_n`` stays done, and the master cannot tell whether it was.
 

@@ -350,8 +350,8 @@ hold time, and the project's flat timing script checks this skew for all four SR
 In run close-2 the capture registers are clocked 0.24 to 0.47 ns before ``clk1`` at the slow corner and 0.09 to
 0.15 ns before it at the fast corner.
 
-The SRAM's write side and read capture keep 1.25 ns of setup slack in func, because the SRAM Liberty is typical
-only.
+Every path into either port of an SRAM, and its read capture, keeps 1.25 ns of setup slack in func and in bist,
+because the SRAM Liberty is typical only. In bist the check times the BIST engine's registers into both ports.
 The read capture has half a cycle, from the falling edge, for the access and the capture register's setup.
 In run close-2 the worst write side keeps +2.082 ns and the worst read capture +1.617 ns.
 All SRAM timing figures, including the 1 ns above and the figures of this section, rest on the typical-only model
@@ -540,10 +540,13 @@ its contents, which the cleared pointers make unreachable.
    This makes the release inside a partition a short local path.
    While the core is held, ``col_ready`` is low and the link output registers hold K28.5 at negative disparity
    (``0x0FA``), with the disparity register at positive.
-   On the reg_clk side, ``rst_n`` sets a core-reset flag asynchronously, which clears the acknowledge path and holds
-   ``reg_ack`` low.
-   The flag is released by a reset synchronizer on reg_clk.
-   A request that is still high after the release is synchronized again, performed and then acknowledged.
+   On the reg_clk side the port's reset synchronizer takes the AND of both resets, so ``rst_n`` clears every
+   register there that has a reset, asynchronously: the sampled request, the request level, the withdrawn-request
+   and acknowledge flags, the done synchronizer, ``reg_ack`` and ``reg_rdata``.
+   They are released on the second port clock edge after both resets are high.
+   A request that is still high after the release is synchronized again, performed once and then acknowledged.
+   The address and data hold registers have no reset, and a core reset that meets the edge where they load can
+   leave them mixed. Nothing takes them, because the same reset clears the request level.
 
 ``reg_rst_n`` alone
    It clears the request level, the acknowledge synchronizer, ``reg_ack`` and ``reg_rdata`` on the reg_clk side.
@@ -557,7 +560,7 @@ Since assertion is asynchronous, neither reset needs a clock edge to clear its s
 The 4 cycles (50 ns) of ``rst_n`` only have to cover the spread of the assertion through the top's reset tree to
 the four partitions and the cells' minimum reset pulse width, which are a few nanoseconds at the slow corner.
 A core reset can be shorter than a reg_clk period and fall between two reg_clk edges, which is why it clears the
-reg_clk side through the asynchronous flag and does not wait for a reg_clk edge.
+reg_clk side through the synchronizer's asynchronous assertion and does not wait for a reg_clk edge.
 Besides the reg_clk side, ``reg_rst_n`` has to clear the handshake.
 While the reg_clk side holds its request low, the core must see it fall through its two-flop synchronizer and drop
 its acknowledge, which takes about 4 clk cycles (50 ns), well inside the 3 cycles (300 ns).
