@@ -51,8 +51,11 @@ synchronizer's two stages and its test-mode bypass ``_19810_`` hang on ``net4874
 ``reg_rst_n``, beside the AND gate ``_10974_`` that makes the acknowledge synchronizer's reset ``_01214_``. The
 script moves those three pins to ``_01214_``, so the layout keeps both synchronizers, the acknowledge one as a clone
 of the port one, which the equivalence check pairs. No cell is added, moved, resized or removed, and only
-``net4874`` and ``_01214_`` are routed again, with every other net held. The change is drawn in ``change.png`` of the
-ECO's build folder: the two synchronizers and the two nets beside the central block's lower edge.
+``net4874`` and ``_01214_`` are routed again, with every other net held. The picture shows the two synchronizers and the two nets
+beside the central block's lower edge, with the die's bottom edge below them.
+
+.. image:: ../doc/images/eco2_change.png
+   :width: 100%
 
 The new SRAM slack figures on the same layout (``check-sram-slack``, flat at ss, ns):
 

@@ -181,3 +181,9 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    handoff-r21-2, 8daef7b (clean tree), both, "make handoff-r21 in close-16's checkout: release 2.1's views of both levels at three corners, plain SDCs and the flat clock latency at the partitions' pins", -, -, -, -, -, -, release21
    release-r21-2, 8daef7b (close-16's checkout), both, "signoff run --release on eoc_colgroup_r21 (SIGNOFF PASS, 29 checks) and eoc_top_r21 (SIGNOFF FAIL on the open clock power goal alone, 30 checks passing)", "+1.681 colgroup, +0.455 top", 0, "+0.102 colgroup, +0.081 top", 0, 0, "3500 x 103.36, 14080 x 598.40", release21
    ci-10, 783b909, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 11 min 42 s at four threads)", -, -, -, -, -, -, -
+   rebuild-2.0-1, 1d53616 (working copy with the SRAM slack check of cca863a), both, "make signoff of release 2.0 in an empty build folder on a new machine (SIGNOFF PASS at eoc_colgroup with 29 checks and at eoc_top_compact with 31; all 14 own checks pass, the SRAM slack check in func and bist among them)", "+1.486 colgroup, +0.356 top", 0, "+0.096 colgroup, +0.053 top", 0, 0, "3500 x 103.36, 14080 x 598.40", eco2
+   eco2-sweep-1, not committed (copies of the bench), top, "the held BIST start of ECO 2's reset_core case at every clk cycle from the request level's edge to reg_ack, at two phases, on the mended and the release's register port (0x00000003 at all 48 points; 0x00000103 at all 46 points before reg_ack), and the twelve bench runs timed (11.6 s with the case, 9.3 s without)", -, -, -, -, -, -, eco2
+   eco2-1, 5b1ca6c (working copy), top, "ECO 2 on rebuild-2.0-1's final database: three pins of the port's reset synchronizer moved to the net of both resets, two nets routed again, no cell added, moved, resized or removed", +0.356, 0, +0.053, 0, 0 (router), 14080 x 598.40, eco2
+   eco2-signoff-1, 5b1ca6c (working copy), top, "signoff run signoff/eoc_top_eco2.toml --record on eco2-1 (SIGNOFF PASS, 31 checks, frozen and equivalence among them)", +0.356, 0, +0.053, 0, 0, 14080 x 598.40, eco2
+   eco2-checks-1, 5b1ca6c (working copy), both, "make eco2-own-checks on eco2-1: all 14 pass (SRAM slack in func 1.990 ns worst and in bist 2.692 ns worst, with its fault cases; the reset case fails on release 2.0's port)", +0.356 (flat), 0, +0.053 (flat), -, -, 14080 x 598.40, eco2
+   ci-11, 175bd09, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 16 min 20 s at four threads, beside close-17)", -, -, -, -, -, -, -

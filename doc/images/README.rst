@@ -42,4 +42,8 @@ Picture                         Content                                         
 ``top_place_centre.png``        the centre of the placed top, before the clock      ``make signoff``, close-2
                                 tree
 ``colgroup_place.png``          the whole placed partition strip                    ``make signoff``, close-2
+``eco2_change.png``             ECO 2's two rerouted nets with the register port's  ``make eco2``, eco2-1's DEF
+                                two reset synchronizers, each pair of stages in a
+                                colour of its own, near the central block's lower
+                                edge, drawn by ``eco/eco2/picture.tcl``
 ==============================  ==================================================  ===================================

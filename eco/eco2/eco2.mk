@@ -7,6 +7,7 @@ ECO2_TOP_RTL = $(addprefix $(ECO2_SRC)/,$(ECO1_TOP_RTL))
 ECO2_MODES = func bist shift capture
 
 .PHONY: eco2 eco2-src eco2-synth eco2-layout eco2-timing eco2-pictures
+all: eco2
 eco2: $(ECO2_SRC)/design.json $(ECO2_BUILD)/synth.v $(ECO2_BUILD)/final.gds eco2-timing eco2-pictures
 eco2-src: $(ECO2_SRC)/design.json
 eco2-synth: $(ECO2_BUILD)/synth.v

@@ -24,6 +24,7 @@ proc draw {} {
     # Macros, the synchronizers and the rerouted nets only
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible false
     set colour 0
     foreach name $nets {
         select -type Net -name $name -highlight $colour
