@@ -15,13 +15,27 @@ Views
 ``make handoff`` builds the views of both levels from the committed files into ``build/handoff/``, together with
 ``MANIFEST.txt``, which gives the commit, whether the tree had uncommitted changes, and the SHA-256 of every file.
 The partition's GDS and timing views are the ones that the top was built and timed with.
-The views of release 2.0 come from the compact top, laid out again from release 1.1's patched RTL on a lower
-outline (Plan of driffield-eoc, Floorplan). The partition's views are those of release 1.0, unchanged.
-They were written by run handoff-5 at commit 24a24e3 with a clean tree, in the fresh checkout of the closing run
-close-11, from that run's layout (598.40 um, floorplan spine; the same final DEF as run compact-15); their
-checksums are in that run's ``MANIFEST.txt`` (``eoc_top.gds`` 2525dffe..., ``eoc_top.lef`` fe3d99a1...). The
-top's plain SDCs of that run are byte for byte the constraints that the flat checks of close-11 timed. The earlier
-views of runs handoff-3 (compact-7) and handoff-4 (compact-13) are superseded.
+The views of release 2.0.1 come from release 2.0's compact top with ECO 2 on it, and the partition's views are
+those of release 1.0, unchanged. They were written by run handoff-6 at commit 175bd09 with a clean tree, in the
+fresh checkout of the closing run close-17, from that run's layout; their checksums are in that run's
+``MANIFEST.txt`` (``eoc_top.gds`` 1fc4bdea..., ``eoc_top.lef`` fe3d99a1..., ``eoc_top.v`` ee68e587...).
+For integration, release 2.0.1 differs from 2.0 only at the register port's reset and in two nets:
+
+- Either reset now clears every register of the port's reg_clk side, the request level included, so an access
+  whose ``reg_req`` is still high when both resets have ended is performed once (Interface of driffield-eoc,
+  Resets). A master that holds ``reg_req`` through ``rst_n`` no longer sees a BIST start refused that it gave once.
+- The top's netlist, SPEF and timing views at each corner, and its GDS, are new, with the three moved pins and
+  the two nets routed again. The LEF abstract, the plain SDCs, the scan chain list and the clock latency files are
+  the same files as release 2.0's, and every cell keeps its name and place, so the pin, supply and routing-room
+  tables below hold for both (checksums of handoff-6 against release 2.0's views written again from the same
+  build, run handoff-2.0-2).
+
+``make handoff HANDOFF_TOP_BUILD=build/compact`` writes release 2.0's views instead. Release 2.0's views were
+written by run handoff-5 at commit 24a24e3 with a clean tree, in the fresh checkout of the closing run close-11, from
+that run's layout (598.40 um, floorplan spine; the same final DEF as run compact-15); their checksums are in that
+run's ``MANIFEST.txt`` (``eoc_top.gds`` 2525dffe..., ``eoc_top.lef`` fe3d99a1...). The top's plain SDCs of that run
+are byte for byte the constraints that the flat checks of close-11 timed. The earlier views of runs handoff-3
+(compact-7) and handoff-4 (compact-13) are superseded.
 ``make handoff HANDOFF_TOP_BUILD=build/eco1 HANDOFF_CHAINS=build/top/scan_chains.txt
 HANDOFF_CAPTURE_SDC=eco/eco1/capture.sdc`` writes release 1.1's top instead (run handoff-2, commit 0ebc60b), and
 ``HANDOFF_TOP_BUILD=build/top`` with the same chain list writes release 1.0's (run handoff-1, commit 6a01410).
@@ -344,6 +358,8 @@ the bottom edge.
 In scan shift, ``clk`` runs at 20 MHz and the register port's side runs on it through a clock mux.
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released inside the block through reset
 synchronizers. Their minimum lengths are 4 ``clk`` cycles and 3 ``reg_clk`` cycles.
+From release 2.0.1 ``rst_n`` also resets the register port's whole reg_clk side, which is released on the port
+clock once both resets are high.
 
 The column bus is timed against the mean clock arrival at the top's own registers, with 5.0 ns of input delay and
 5.0 ns of output delay on ``col_ready`` (0 ns minimum on both). On the compact top that mean comes after the

@@ -1220,3 +1220,20 @@ The targets of the change, set from this plan, are 36 added cells at most (20 ga
 rerouted nets at most (two for each gate, the ``test_mode`` tree and one neighbour for each new cell), and no start
 cell moved, removed or resized. The sign-off configuration of the ECO holds them, with the same limits as the
 release and its placement, pins, outline and clock tree frozen.
+
+
+ECO 2 and release 2.0.1
+-----------------------
+
+Release 2.0 is commit 24a24e3, and ECO 2 is a change on its routed compact top for release 2.0.1. It closes a fault
+of the register port (Design review, F32): the request level and the port's handshake flags were reset by
+``reg_rst_n`` alone, so a request held through ``rst_n`` was performed twice, and a core reset in the edge that loads
+the hold registers could leave a stale request. The port's reset synchronizer takes the AND of both resets, and
+every register of the reg_clk side that has a reset uses it (Resets above).
+
+The change is a patch of the RTL and the testbench, applied by make to a copy of release 1.1's patched sources, and
+a layout script on release 2.0's routed top. In the layout the acknowledge path's synchronizer already takes the
+AND of both resets, so the script moves the port synchronizer's two stages and its test-mode bypass from the raw
+``reg_rst_n`` to that net and keeps the acknowledge synchronizer as a clone. No cell is added, moved, resized or
+removed, and only the two nets whose pins changed are routed again. The sign-off configuration of the ECO holds
+these targets, with the same limits as the release and its placement, pins, outline and clock tree frozen.

@@ -96,6 +96,35 @@ as in release 2.0), the equivalence with the patched RTL's synthesis and the goa
 func and bist with its fault cases, read-capture clocking, scan chains and flush, reset simulations at both
 levels, utilization, floorplan, the IR drop shared between the levels, and the new case on the release's port.
 
+Closing run
+-----------
+
+Run close-17 is ``make signoff-eco2`` in a fresh checkout of commit 175bd09 beside the lock, with an empty build
+folder. It built the partition, release 2.0's compact top and ECO 2 from the committed files and ran the whole
+sign-off of the partition and the changed top and then the own checks, in 62 minutes beside ci-11. The partition
+gives SIGNOFF PASS with 29 checks, the changed top SIGNOFF PASS with 32 (eco2-signoff-1's record compared), and all
+14 own checks pass. The final DEFs of the compact top and of the change, and the final netlist, equal the working
+copy's. The top's GDS differs in its header alone. In the same checkout ``signoff run --release`` gave SIGNOFF PASS
+on ``eoc_colgroup.toml`` and ``eoc_top_eco2.toml`` (run release-2.0.1), and ``make handoff`` wrote the views with a
+clean tree (run handoff-6: ``eoc_top.gds`` 1fc4bdea..., ``eoc_top.lef`` fe3d99a1..., the same abstract as release
+2.0's). Some of the lines that the top's sign-off printed in close-17, with the figures cut (every check passed)::
+
+    signoff 1.6d: eoc_top_eco2 (block, sky130hd)
+    PASS  frozen       4 of 4 items passed, 207 s
+    PASS  equiv        6 of 6 items passed, 229 s
+    PASS  crossings    11 of 11 items passed, 124 s
+    PASS  slack        96 of 96 items passed, 134 s
+    PASS  ir           2 of 2 items passed, 428 s
+    PASS  lvs          11 of 11 items passed, 855 s
+    PASS  drc          3 of 3 items passed, 1400 s
+    PASS  goals        14 of 14 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: synth_cells=12809 cell_area_um2=2.6741e+05 power_mw=96.781 setup_slack_ns=0.35611 hold_slack_ns=0.053117
+    SIGNOFF PASS eoc_top_eco2: 32 passed; not applicable: rebuilt, faults
+
+The top's drop, summed with the partition's share in ``eco2-ir``, is 1.49% on VDD and 1.91% on VSS, with the top's
+own at 1.43% and 1.86%.
+
 What was not run: the test of ``reg_rst_n`` during an access that the core has already performed (the Interface
 lets such an access be performed again), and the mode power of the ECO's layout, whose change is two nets.
 Release 2.1's layouts keep release 2.0's register port, so they carry F32 too.

@@ -187,3 +187,7 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    eco2-signoff-1, 5b1ca6c (working copy), top, "signoff run signoff/eoc_top_eco2.toml --record on eco2-1 (SIGNOFF PASS, 31 checks, frozen and equivalence among them)", +0.356, 0, +0.053, 0, 0, 14080 x 598.40, eco2
    eco2-checks-1, 5b1ca6c (working copy), both, "make eco2-own-checks on eco2-1: all 14 pass (SRAM slack in func 1.990 ns worst and in bist 2.692 ns worst, with its fault cases; the reset case fails on release 2.0's port)", +0.356 (flat), 0, +0.053 (flat), -, -, 14080 x 598.40, eco2
    ci-11, 175bd09, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 16 min 20 s at four threads, beside close-17)", -, -, -, -, -, -, -
+   close-17, 175bd09, both, "make signoff-eco2 of release 2.0.1 from an empty build folder beside the lock (eoc_colgroup SIGNOFF PASS with 29 checks; eoc_top_eco2 SIGNOFF PASS with 32, the record compared; own checks 14 of 14; 62 minutes beside ci-11; final DEFs of the compact top and the change equal the working copy's)", "+1.486 colgroup, +0.356 top", 0, "+0.096 colgroup, +0.053 top", 0, 0, "3500 x 103.36, 14080 x 598.40", eco2
+   release-2.0.1, 175bd09 (close-17's checkout), both, "signoff run --release on eoc_colgroup (SIGNOFF PASS, 29 checks) and eoc_top_eco2 (SIGNOFF PASS, 32 checks)", "+1.486 colgroup, +0.356 top", 0, "+0.096 colgroup, +0.053 top", 0, 0, "3500 x 103.36, 14080 x 598.40", eco2
+   handoff-6, 175bd09 (clean tree), both, "make handoff in close-17's checkout: release 2.0.1's views of both levels at three corners, plain SDCs and the flat clock latency at the partitions' pins", -, -, -, -, -, -, eco2
+   handoff-2.0-2, 12dd897 (working copy), both, "make handoff HANDOFF_TOP_BUILD=build/compact in rebuild-2.0-1's build folder, to compare release 2.0's views with handoff-6's by checksum (top netlist, SPEF, timing views and GDS differ; LEF, SDCs, chains and clock latency files are the same)", -, -, -, -, -, -, eco2
