@@ -191,3 +191,4 @@ corner. From the clock tree on, hold is at ff_n40C_1v95. Area is the die in um.
    release-2.0.1, 175bd09 (close-17's checkout), both, "signoff run --release on eoc_colgroup (SIGNOFF PASS, 29 checks) and eoc_top_eco2 (SIGNOFF PASS, 32 checks)", "+1.486 colgroup, +0.356 top", 0, "+0.096 colgroup, +0.053 top", 0, 0, "3500 x 103.36, 14080 x 598.40", eco2
    handoff-6, 175bd09 (clean tree), both, "make handoff in close-17's checkout: release 2.0.1's views of both levels at three corners, plain SDCs and the flat clock latency at the partitions' pins", -, -, -, -, -, -, eco2
    handoff-2.0-2, 12dd897 (working copy), both, "make handoff HANDOFF_TOP_BUILD=build/compact in rebuild-2.0-1's build folder, to compare release 2.0's views with handoff-6's by checksum (top netlist, SPEF, timing views and GDS differ; LEF, SDCs, chains and clock latency files are the same)", -, -, -, -, -, -, eco2
+   ci-12, d6979ce, both, "make ci through .ci/run in a fresh clone with an empty HOME (passed in 17 min 40 s at four threads)", -, -, -, -, -, -, -
